@@ -1,0 +1,336 @@
+.. ============================================================================
+.. specification.rst : txpe slice specification
+.. ============================================================================
+
+=============================================
+Nantahala-TXPE transmit pre-equalizer slice
+=============================================
+
+1. Function
+===========
+
+The ``txpe`` slice pre-equalizes the four real DAC tributaries (XI, XQ, YI,
+YQ) of one transmitter lane. Each polarization is one complex stream, cut by
+the distributor into 256-sample blocks whose first 64 samples repeat the end
+of the previous block of that polarization. The slice transforms a block,
+multiplies every bin k together with its mirror bin 256 - k by per-bin
+coefficients, transforms back, drops the first 64 samples and sends the other
+192 to the DAC interface. This is overlap-save filtering, as in "MIMO
+Digital Signal Processing in Few-Mode Fiber Optical Communication Systems"
+(dissertation, 2014), section 5.3, here with 64 samples of overlap in a block
+of 256.
+
+The coefficients come from response estimates H that the far-end receiver
+reports over the service channel, one complex value for each tributary and
+bin k = 0 to 128. Each estimate is inverted by regularized division,
+G = conj(H) / (\|H\|^2 + lambda). Bins beyond a programmed band edge get zero
+coefficients, which follows the out-of-band exclusion of the 2023 paper on a
+low-complexity, fast-converging frequency-domain MIMO equaliser, section
+"Proposed: Out-of-band exclusive (OBE) FDE with RLS adaptation". Pairing each
+bin with its mirror gives every real tributary its own response (section
+2.7).
+
+The block is one flat ASAP7 macro with one pipe (parameter ``PIPES`` = 1). The
+pipe takes X and Y blocks in turn, one block every 256 cycles of ``clk``, and
+delivers 0.75 samples per cycle, or 0.84 GS/s at 1.125 GHz. The ports,
+framing, registers and reset rules are given in the interface description
+(``doc/interface.rst``).
+
+The reference model ``model/txpe_model.py`` is part of this specification.
+The RTL is bit-exact with it, and every number below is taken from it.
+
+2. Number formats
+=================
+
+2.1 Words
+---------
+
+The formats used in the pipe are listed in the following table. A complex
+word holds the real part in bits 15 to 0 and the imaginary part in bits 31 to
+16.
+
+.. table:: Formats
+
+   ======================= ======= ========== ========================================
+   Quantity                Width   Format     Note
+   ======================= ======= ========== ========================================
+   input and output sample 12      integer    sign-extended to 16 bits on the ports
+   transform word          16      integer    every stage input and output
+   twiddle factor          16      Q1.14      16384 is 1.0
+   coefficient C1, C2      16      Q2.13      8192 is 1.0
+   response estimate H     16      Q1.14      from the report words
+   ``LAMBDA``              31      Q2.28      unsigned, at least 1
+   reciprocal r            16      Q0.16      unsigned
+   ======================= ======= ========== ========================================
+
+2.2 Rounding and saturation
+---------------------------
+
+Every product and every scaled sum is rounded to nearest with ties away from
+zero and then saturated to 16 bits. A right shift by s with rounding is
+rnd(v, s) = (v + 2^(s-1) - [v < 0]) >> s, with an arithmetic shift. A
+complex product is formed at full precision, both parts are rounded once,
+and both are saturated. Negation saturates -32768 to 32767.
+
+Twiddle factors are W256^m = exp(-j 2 pi m / 256), with each part rounded
+from 16384 cos and -16384 sin. The values are symmetric, so a table of 65
+cosines serves every m.
+
+2.3 Stage shifts
+----------------
+
+A DFT16 is built from four radix-2 stages with one twiddle multiply between
+the second and third (radix-2^2). Each radix-2 stage adds and subtracts its
+two inputs, then shifts right by a fixed amount with rounding. The shifts are
+given in the following table.
+
+.. table:: Fixed right shift of each radix-2 stage
+
+   ========= ===================== ======= ======= ======= =======
+   Unit      Transform             Stage 1 Stage 2 Stage 3 Stage 4
+   ========= ===================== ======= ======= ======= =======
+   S1        column DFT16, forward 0       0       0       1
+   S2        row DFT16, forward    1       1       1       1
+   S3        row DFT16, inverse    0       0       0       0
+   S4        column DFT16, inverse 0       1       1       1
+   ========= ===================== ======= ======= ======= =======
+
+The forward transform is scaled by 1/32. A full-scale input has a magnitude
+of at most 2048 sqrt(2) = 2896, and three unscaled radix-2 stages raise it to
+at most 23170, so no full-scale input can overflow a 16-bit word. The model
+test ``test_full_scale_forward`` drives worst-case blocks and finds no word
+above 32767. The inverse transform gains 256 and is scaled by 1/8, so a block
+with unit coefficients returns at unit gain. With unit coefficients the
+intermediate words of the inverse equal 2^m times a scaled partial transform
+of the input and stay below 23170 as well.
+
+The 16-bit transform words set the noise floor. With unit coefficients and
+full-scale random blocks, the kept samples differ from the input by 1.9 LSB
+rms and 6 LSB at most (model run over 20 blocks).
+
+2.4 Forward DFT16
+-----------------
+
+The forward DFT16 takes its 16 inputs in natural order and gives its bins in
+bit-reversed order. With n = 8 n1 + 4 n2 + n3 and output position p = 8 k1 +
+4 k2 + 2 k3a + k3b, the stages are:
+
+1. stage 1, span 8: sums to positions 0 to 7, differences to 8 to 15;
+2. stage 2, span 4: in positions 8 to 15 the lower input is multiplied by -j
+   first;
+3. twiddle W16^(n3 (k1 + 2 k2)) on position 8 k1 + 4 k2 + n3;
+4. stage 3, span 2;
+5. stage 4, span 1: the lower input of positions 2 and 3 of each group of
+   four is multiplied by -j first.
+
+Position p then holds bin bitrev4(p).
+
+2.5 Inverse DFT16
+-----------------
+
+The inverse DFT16 is the same graph run backwards, with +j and conjugate
+twiddles. It takes its inputs in bit-reversed order and gives its outputs in
+natural order:
+
+1. stage 1, span 1;
+2. stage 2, span 2: the lower input of the odd lane is multiplied by +j
+   first;
+3. twiddle W16^(-n3 (k1 + 2 k2)) on position 8 k1 + 4 k2 + n3;
+4. stage 3, span 4;
+5. stage 4, span 8: the lower input of positions 4 to 7 is multiplied by +j
+   first.
+
+2.6 The 256-point transforms
+----------------------------
+
+With sample index n = n2 + 16 n1 and bin k = k1 + 16 k2, the forward
+transform is S1 (a DFT16 over n1 for each column n2), the twiddle
+W256^(n2 k1), and S2 (a DFT16 over n2 for each row k1). The inverse, with
+n = n0 + 16 n1, is S3 (an inverse DFT16 over k2 for each row k1), the twiddle
+W256^(-n0 k1), and S4 (an inverse DFT16 over k1 for each n0).
+
+2.7 Mirror-pair multiply
+------------------------
+
+Each output bin is Y(k) = C1(k) X(k) + C2(k) conj(X(256 - k)), with bin 256
+read as bin 0. The four real products of each part are summed at full
+precision and rounded once by rnd(., 13). The block's polarization selects
+C1_X and C2_X or C1_Y and C2_Y.
+
+2.8 Coefficients
+----------------
+
+The coefficient engine computes each bin as follows:
+
+1. d = Hr^2 + Hi^2 + lambda, an unsigned value below 2^32;
+2. e is the position of the leading one of d, and the mantissa m16 is the 16
+   bits from the leading one down (Q1.15);
+3. the seed r0 is entry i of a 64-entry table, where i is the six bits below
+   the leading one, and entry i is 65536 / (1 + (i + 0.5)/64) rounded;
+4. two Newton-Raphson steps: t = rnd(2^32 - m16 r, 16), then
+   r = min(rnd(r t, 15), 65535);
+5. G = conj(H) r, shifted right by e - 11 with rounding (left by 11 - e when
+   e is below 11), and saturated;
+6. for each polarization, C1 = rnd(G_I + G_Q, 1) and C2 = rnd(G_I - G_Q, 1);
+7. both are multiplied by W256^(32 k), rounded by 14 bits and saturated;
+8. a bin with min(k, 256 - k) above the band edge gets C1 = C2 = 0.
+
+Bin 256 - k takes the conjugates of bin k's values for 1 <= k <= 127,
+because the tributaries are real. Across the model's test set the
+coefficients are within 1.7 LSB of the exact quotient where it does not
+saturate (model run over 20,000 random estimates).
+
+The factor W256^(32 k) is a bulk delay of 32 samples. The inverse of a
+response centred at n = 0 is two-sided, and the delay moves a span of up to
+32 taps on either side into the 65 taps that 64 samples of overlap keep exact
+(design review DR-6). The model tests ``test_two_sided_response``,
+``test_one_sample_advance`` and ``test_tributaries_apart`` compare the kept
+samples with a linear convolution, within 8 LSB, and ``test_span_limit``
+shows that a tap 33 samples late breaks the framing.
+
+3. Data order
+=============
+
+Inside the pipe, samples move one per cycle as a stream. A block is 256
+consecutive valid cycles, and its position t = 0 to 255 is counted from its
+first sample. Each unit restarts its position count at the first sample of
+every block it receives, and emits its output with that first sample delayed
+by its fixed latency. Blocks start at least 256 cycles apart, with any gap
+between them. The order at each unit boundary is given in the following
+table, where bitrev4 reverses four bits.
+
+.. table:: Stream order at unit boundaries
+
+   ============================ ====================================================
+   Boundary                     Position t = 16 a + b carries
+   ============================ ====================================================
+   input buffer to S1           x(a + 16 b), column a, natural order
+   S1 and twiddle to CT0        column a, bin k1 = bitrev4(b), after W256^(a k1)
+   S2 to mirror buffer          bin k1 + 16 k2 with k1 = bitrev4(a), k2 = bitrev4(b)
+   multiply to S3               Y of the same bin as its input, 128 cycles later
+   S3 and twiddle to S4         row k1 = bitrev4(a), n0 = b, after W256^(-b k1)
+   S4 to output stage           y(16 a + b), natural order
+   ============================ ====================================================
+
+4. Units and memories
+=====================
+
+4.1 Units
+---------
+
+The units and their memories are listed in the following table.
+
+.. table:: Units
+
+   ================== ====================== ========================================== ==========================
+   Unit               Instance               Function                                   Macros
+   ================== ====================== ========================================== ==========================
+   input buffer       ``u_inbuf``            beats in, framing, column reads            2 x fakeram_256x64
+   forward transform  ``g_pipe[0].u_fwd``    S1, twiddle, CT0 corner turn, S2           fakeregfile_128x64 (CT0)
+   mirror multiply    ``g_pipe[0].u_mirror`` mirror buffer, bin multiply                fakeregfile_128x64
+   inverse transform  ``g_pipe[0].u_inv``    S3, twiddle, S4 with delay lines in CT1    fakeregfile_128x64 (CT1)
+   output stage       ``u_outbuf``           drop, saturate, pack                       none
+   coefficient engine ``u_coef``             reciprocal, C1 and C2, banks               2 x fakeram_256x128
+   control            ``u_ctrl``             set arming, swap, bank release             none
+   registers          ``u_regs``             AHB-Lite registers, configuration, status  none
+   report FIFO        ``u_rpt_fifo``         16 x 33-bit asynchronous FIFO              none
+   ================== ====================== ========================================== ==========================
+
+4.2 Input buffer
+----------------
+
+Word w of a bank holds samples 2w (bits 31 to 0) and 2w + 1. Block b is
+written to bank b mod 2, so one bank is written while the other is read. A
+beat writes two words in the two cycles after it is taken. The read starts
+in cycle 130 of the block and takes one sample a cycle in column order, so
+every word is read twice.
+
+4.3 Corner turns and mirror buffer
+----------------------------------
+
+CT0 holds 256 samples, two a word, written through the mask. It is used in
+place: each slot is read for block b before block b + 1 writes it, so the
+write order of block b + 1 is the read order of block b, and the two address
+orders alternate from block to block.
+
+Word p of the mirror buffer holds bins p and 256 - p (bits 31 to 0 and 63 to
+32), and word 0 holds bins 0 and 128. S2 writes each bin into its half. The
+multiply reads the word of each bin, in the order S2 wrote the bins, exactly
+128 cycles later. Rows arrive in bit-reversed order, so row k1 and its
+partner 16 - k1 are at most eight rows apart, and every word is complete
+when its first bin is read.
+
+CT1 holds the 128-sample and 64-sample delay lines of S4, two samples a
+word, each line with one write and one read every two cycles. The 32-sample
+and 16-sample lines are flip-flops.
+
+4.4 Coefficient banks
+---------------------
+
+Word k of a bank holds C1_X, C2_X, C1_Y and C2_Y of bin k, 32 bits each from
+the low end. The engine writes the shadow bank at most once a cycle, word k
+and then word 256 - k. A finished set is armed and takes effect at the next
+X block's first beat. The bank index travels with the block, so both blocks
+of that pair and every later block use the new set. The old bank returns to
+the engine only after the last block that uses it has left the multiply.
+
+5. Latency
+==========
+
+The latency from the cycle in which a block's first beat is taken to the
+cycle in which its first output beat is valid is fixed. The share of each
+unit is given in the following table.
+
+.. table:: Latency budget in cycles
+
+   =============================== ======= =======
+   Step                            Plan    RTL
+   =============================== ======= =======
+   input window and first read     132
+   S1 and twiddle                  28
+   CT0 corner turn                 241
+   S2                              24
+   mirror pairing wait             128
+   bin multiply                    8
+   S3 and twiddle                  28
+   S4                              248
+   dropped samples 0 to 63         64
+   output packing                  6
+   total                           907
+   limit                           1,072   1,072
+   =============================== ======= =======
+
+The spare cycles against the limit are kept for registers that a late timing
+miss may need.
+
+6. Clocks, resets and modes
+===========================
+
+The block has two asynchronous clock domains, listed in the following table.
+
+.. table:: Clocks
+
+   =========== ======== =========== ====================================================
+   Clock       Period   Uncertainty Logic
+   =========== ======== =========== ====================================================
+   ``clk``     889 ps   27 / 8 ps   input buffer, pipe, coefficient engine, control,
+                                    output stage, read side of the report FIFO
+   ``fab_clk`` 2,000 ps 50 / 8 ps   registers, write side of the report FIFO
+   =========== ======== =========== ====================================================
+
+Each domain has its own active-low reset, asserted asynchronously and
+released through a two-flop reset synchronizer. Every other flip-flop has a
+synchronous reset or none, because the ASAP7 scan flip-flop has no
+asynchronous reset. Each reset is also synchronized into the other domain
+for the report FIFO pointers, the report word count and the configuration
+transfer. Every clock gate is enabled while its domain is in reset, so that
+a reset reaches gated flip-flops (design review DR-1).
+
+Domain crossings use a Gray-coded FIFO for reports, two-flop synchronizers
+for single status bits and a request and acknowledge handshake for the
+configuration (``LAMBDA`` and ``BAND_EDGE``).
+
+The sign-off modes are ``func`` and ``shift``. In ``shift`` both clocks run
+at 100 MHz, ``scan_en`` and ``test_mode`` are 1, the reset synchronizers are
+bypassed by the reset ports and the clock gates are open. There are 16 scan
+chains, none of which mixes clock domains.
