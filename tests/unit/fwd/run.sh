@@ -1,0 +1,28 @@
+#!/bin/sh
+# =============================================================================
+# run.sh : forward transform unit tests
+# =============================================================================
+
+set -e
+cd "$(dirname "$0")/../../.."
+work=build/unit/fwd
+mkdir -p "$work"
+
+# Vectors
+python3 tests/unit/fwd/gen_vectors.py --out "$work"
+
+# Primitives
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+  --top-module txpe_fwd_primitives_tb -Mdir "$work/primitives" \
+  tests/unit/fwd/txpe_fwd_primitives_tb.sv rtl/txpe_cmul.sv rtl/txpe_twiddle.sv > "$work/primitives.build.log"
+"$work/primitives/Vtxpe_fwd_primitives_tb" | tee "$work/primitives.log"
+tail -n 20 "$work/primitives.log" | grep -q "^BENCH PASS"
+
+# Unit
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+  --top-module txpe_fwd_tb -Mdir "$work/unit" \
+  tests/unit/fwd/txpe_fwd_tb.sv rtl/txpe_fwd.sv rtl/txpe_fwd_dft16.sv rtl/txpe_fwd_sdf_stage.sv \
+  rtl/txpe_cmul.sv rtl/txpe_twiddle.sv rtl/txpe_clock_gate.sv rtl/txpe_regfile_128x64.sv \
+  tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeregfile_128x64.v > "$work/unit.build.log"
+"$work/unit/Vtxpe_fwd_tb" | tee "$work/unit.log"
+tail -n 20 "$work/unit.log" | grep -q "^BENCH PASS"
