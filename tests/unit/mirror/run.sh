@@ -1,0 +1,26 @@
+#!/bin/sh
+# =============================================================================
+# run.sh : build and run the mirror multiply unit testbench
+# =============================================================================
+
+set -eu
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out="$root/build/unit/mirror"
+
+python3 "$root/tests/unit/mirror/gen_vectors.py" "$out"
+
+verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
+  --top-module txpe_mirror_tb -Mdir "$out/obj" -o txpe_mirror_tb \
+  "$root/tb/models/fakeregfile_128x64.v" \
+  "$root/tb/models/ICGx1_ASAP7_75t_R.v" \
+  "$root/rtl/txpe_clock_gate.sv" \
+  "$root/rtl/txpe_regfile_128x64.sv" \
+  "$root/rtl/txpe_mirror.sv" \
+  "$root/tests/unit/mirror/txpe_mirror_tb.sv" > "$out/build.log" 2>&1 || {
+  cat "$out/build.log"
+  exit 1
+}
+
+"$out/obj/txpe_mirror_tb" +verilator+error+limit+100 +vectors="$out" | tee "$out/run.log"
+tail -n 1 "$out/run.log" | grep -qx "BENCH PASS"
