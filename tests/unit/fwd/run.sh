@@ -24,5 +24,7 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
   tests/unit/fwd/txpe_fwd_tb.sv rtl/txpe_fwd.sv rtl/txpe_fwd_dft16.sv rtl/txpe_fwd_sdf_stage.sv \
   rtl/txpe_cmul.sv rtl/txpe_twiddle.sv rtl/txpe_clock_gate.sv rtl/txpe_regfile_128x64.sv \
   tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeregfile_128x64.v > "$work/unit.build.log"
-"$work/unit/Vtxpe_fwd_tb" | tee "$work/unit.log"
-tail -n 20 "$work/unit.log" | grep -q "^BENCH PASS"
+for run in gaps reset; do
+  "$work/unit/Vtxpe_fwd_tb" +test=$run | tee "$work/unit_$run.log"
+  tail -n 20 "$work/unit_$run.log" | grep -q "^BENCH PASS"
+done

@@ -6,10 +6,22 @@
 
 module txpe_fwd_tb;
 
-  localparam int BLOCKS      = 7;
-  localparam int SAMPLES     = BLOCKS * 256;
-  localparam int WATCHDOG    = 20000;
-  localparam int RESET_CYCLES = 8;
+  localparam int BLOCKS            = 7;
+  localparam int SAMPLES           = BLOCKS * 256;
+  localparam int WATCHDOG          = 20000;
+  localparam int RESET_CYCLES      = 8;
+  localparam int EXPECTED_LATENCY  = 276;
+
+  // The reset run asserts rst for four cycles twice. The first reset comes
+  // while block 1 is entering and block 0 is leaving, and block 2 starts in
+  // the first cycle after it. The second comes late in block 3, and block 4
+  // follows after its 300-cycle gap, when a schedule left over from block 3
+  // would have fired.
+  localparam int CUT_BLOCK         = 1;
+  localparam int CUT_POSITION      = 100;
+  localparam int LATE_CUT_BLOCK    = 3;
+  localparam int LATE_CUT_POSITION = 200;
+  localparam int CUT_CYCLES        = 4;
 
   logic clk = 1'b0;
   always #0.5 clk = ~clk;
@@ -56,7 +68,6 @@ module txpe_fwd_tb;
   int          start_cycle [0:BLOCKS-1];
   int          cycle = 0;
   int          errors = 0;
-  logic        driving_done = 1'b0;
 
   initial begin
     $readmemh("build/unit/fwd/fwd_in.hex", stimulus);
@@ -81,6 +92,16 @@ module txpe_fwd_tb;
     @(negedge clk);
   endtask
 
+  bit reset_run = 1'b0;
+  int first_kept = 0;
+
+  initial begin
+    string test;
+    if ($value$plusargs("test=%s", test)) begin
+      reset_run = (test == "reset");
+    end
+  end
+
   initial begin
     rst = 1'b1;
     in_valid = 1'b0;
@@ -92,7 +113,9 @@ module txpe_fwd_tb;
     rst <= 1'b0;
     @(negedge clk);
     for (int b = 0; b < BLOCKS; b++) begin
-      repeat (int'(blocks[b][15:4])) idle_cycle();
+      if (!(reset_run && b == CUT_BLOCK + 1)) begin
+        repeat (int'(blocks[b][15:4])) idle_cycle();
+      end
       start_cycle[b] = cycle;
       for (int t = 0; t < 256; t++) begin
         in_valid <= 1'b1;
@@ -105,6 +128,17 @@ module txpe_fwd_tb;
         end
         in_data <= stimulus[b * 256 + t];
         @(negedge clk);
+        if (reset_run && ((b == CUT_BLOCK && t == CUT_POSITION) ||
+                          (b == LATE_CUT_BLOCK && t == LATE_CUT_POSITION))) begin
+          // a block start offered during reset must be ignored
+          first_kept = b + 1;
+          rst      <= 1'b1;
+          in_valid <= 1'b1;
+          in_first <= 1'b1;
+          repeat (CUT_CYCLES) @(negedge clk);
+          rst <= 1'b0;
+          break;
+        end
       end
     end
     forever idle_cycle();
@@ -114,13 +148,28 @@ module txpe_fwd_tb;
   // Monitor
   // ---------------------------------------------------------------------------
 
+  // Reset as the device saw it at the last rising edge
+  logic reset_seen = 1'b1;
+
+  always @(posedge clk) begin
+    reset_seen <= rst;
+  end
+
   int out_block = -1;
   int out_position = 256;
   int latency = -1;
   int received = 0;
 
   always @(negedge clk) begin
-    if (!rst) begin
+    if (reset_seen) begin
+      out_block    = first_kept - 1;
+      out_position = 256;
+      received     = 0;
+      if (out_valid !== 1'b0 || out_first !== 1'b0) begin
+        $display("cycle %0d: output framing during reset", cycle);
+        errors++;
+      end
+    end else begin
       if (out_first && !out_valid) begin
         $display("cycle %0d: out_first without out_valid", cycle);
         errors++;
@@ -136,9 +185,10 @@ module txpe_fwd_tb;
           if (out_block < BLOCKS) begin
             if (latency < 0) begin
               latency = cycle - start_cycle[out_block];
-            end else if (cycle - start_cycle[out_block] != latency) begin
-              $display("block %0d: latency %0d, earlier blocks %0d", out_block,
-                       cycle - start_cycle[out_block], latency);
+            end
+            if (cycle - start_cycle[out_block] != EXPECTED_LATENCY) begin
+              $display("block %0d: latency %0d cycles, expected %0d", out_block,
+                       cycle - start_cycle[out_block], EXPECTED_LATENCY);
               errors++;
             end
           end
@@ -175,11 +225,14 @@ module txpe_fwd_tb;
   // ---------------------------------------------------------------------------
 
   initial begin
-    wait (received == SAMPLES || cycle == WATCHDOG);
+    int kept_samples;
+    wait (!reset_seen);
+    wait (cycle == WATCHDOG || (received > 0 && out_block == BLOCKS - 1 && out_position == 256));
     repeat (600) @(negedge clk);
-    $display("blocks %0d, bins %0d of %0d, latency %0d cycles, errors %0d", out_block + 1, received,
-             SAMPLES, latency, errors);
-    if (errors == 0 && received == SAMPLES && out_block == BLOCKS - 1) begin
+    kept_samples = (BLOCKS - first_kept) * 256;
+    $display("blocks %0d to %0d, bins %0d of %0d, latency %0d cycles, errors %0d", first_kept,
+             out_block, received, kept_samples, latency, errors);
+    if (errors == 0 && received == kept_samples && out_block == BLOCKS - 1) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");
