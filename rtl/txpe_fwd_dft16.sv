@@ -19,9 +19,9 @@ module txpe_fwd_dft16 #(
   output logic [15:0] out_im
 );
 
-  // 15 cycles of delay lines, one register a butterfly, three a multiply
-  localparam int LATENCY          = 22;
-  localparam int MULTIPLY_LATENCY = 3;
+  // 15 cycles of delay lines, one register a butterfly, three the W16 twiddle
+  localparam int LATENCY        = 22;
+  localparam int ROTATE_LATENCY = 3;
 
   // ---------------------------------------------------------------------------
   // Stages A and B
@@ -31,7 +31,7 @@ module txpe_fwd_dft16 #(
   logic [15:0] a_re;
   logic [15:0] a_im;
   logic        b_first;
-  logic [3:0]  b_next_position;
+  logic [3:0]  b_position;
   logic [15:0] b_re;
   logic [15:0] b_im;
 
@@ -47,7 +47,7 @@ module txpe_fwd_dft16 #(
     .in_im         (in_im),
     .out_first     (a_first),
     .next_first    (),
-    .next_position (),
+    .out_position  (),
     .out_re        (a_re),
     .out_im        (a_im)
   );
@@ -64,7 +64,7 @@ module txpe_fwd_dft16 #(
     .in_im         (a_im),
     .out_first     (b_first),
     .next_first    (),
-    .next_position (b_next_position),
+    .out_position  (b_position),
     .out_re        (b_re),
     .out_im        (b_im)
   );
@@ -73,65 +73,24 @@ module txpe_fwd_dft16 #(
   // W16 twiddle
   // ---------------------------------------------------------------------------
 
-  // W16^(n3 (k1 + 2 k2)) by position, n3 = position[1:0], k1 = position[3],
-  // k2 = position[2]
-  logic [15:0] w16_re;
-  logic [15:0] w16_im;
+  logic [15:0]               c_in_re;
+  logic [15:0]               c_in_im;
+  logic [ROTATE_LATENCY-1:0] rotate_first;
 
-  always_ff @(posedge clk) begin
-    case (b_next_position)
-      4'd5, 4'd10: begin
-        w16_re <= 16'sd11585;
-        w16_im <= -16'sd11585;
-      end
-      4'd6: begin
-        w16_re <= 16'sd0;
-        w16_im <= -16'sd16384;
-      end
-      4'd7, 4'd14: begin
-        w16_re <= -16'sd11585;
-        w16_im <= -16'sd11585;
-      end
-      4'd9: begin
-        w16_re <= 16'sd15137;
-        w16_im <= -16'sd6270;
-      end
-      4'd11, 4'd13: begin
-        w16_re <= 16'sd6270;
-        w16_im <= -16'sd15137;
-      end
-      4'd15: begin
-        w16_re <= -16'sd15137;
-        w16_im <= 16'sd6270;
-      end
-      default: begin
-        w16_re <= 16'sd16384;
-        w16_im <= 16'sd0;
-      end
-    endcase
-  end
-
-  logic [15:0]                 c_in_re;
-  logic [15:0]                 c_in_im;
-  logic [MULTIPLY_LATENCY-1:0] multiply_first;
-
-  txpe_cmul #(
-    .SHIFT (14)
-  ) u_w16_multiply (
-    .clk  (clk),
-    .a_re (b_re),
-    .a_im (b_im),
-    .b_re (w16_re),
-    .b_im (w16_im),
-    .p_re (c_in_re),
-    .p_im (c_in_im)
+  txpe_fwd_w16_rotate u_w16_rotate (
+    .clk      (clk),
+    .position (b_position),
+    .in_re    (b_re),
+    .in_im    (b_im),
+    .out_re   (c_in_re),
+    .out_im   (c_in_im)
   );
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      multiply_first <= '0;
+      rotate_first <= '0;
     end else begin
-      multiply_first <= {multiply_first[MULTIPLY_LATENCY-2:0], b_first};
+      rotate_first <= {rotate_first[ROTATE_LATENCY-2:0], b_first};
     end
   end
 
@@ -150,12 +109,12 @@ module txpe_fwd_dft16 #(
   ) u_stage_c (
     .clk           (clk),
     .rst           (rst),
-    .in_first      (multiply_first[MULTIPLY_LATENCY-1]),
+    .in_first      (rotate_first[ROTATE_LATENCY-1]),
     .in_re         (c_in_re),
     .in_im         (c_in_im),
     .out_first     (c_first),
     .next_first    (),
-    .next_position (),
+    .out_position  (),
     .out_re        (c_re),
     .out_im        (c_im)
   );
@@ -172,7 +131,7 @@ module txpe_fwd_dft16 #(
     .in_im         (c_im),
     .out_first     (out_first),
     .next_first    (next_first),
-    .next_position (),
+    .out_position  (),
     .out_re        (out_re),
     .out_im        (out_im)
   );

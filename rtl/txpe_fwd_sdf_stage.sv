@@ -14,7 +14,7 @@ module txpe_fwd_sdf_stage #(
   input  logic [15:0] in_im,
   output logic        out_first,
   output logic        next_first,
-  output logic [3:0]  next_position,
+  output logic [3:0]  out_position,
   output logic [15:0] out_re,
   output logic [15:0] out_im
 );
@@ -105,7 +105,7 @@ module txpe_fwd_sdf_stage #(
   // ---------------------------------------------------------------------------
 
   logic [DELAY-1:0] first_delay;
-  logic [3:0]       out_position;
+  logic [3:0]       next_position;
 
   assign next_first    = first_delay[DELAY-1];
   assign next_position = next_first ? 4'd0 : out_position + 4'd1;
