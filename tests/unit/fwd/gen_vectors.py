@@ -16,6 +16,7 @@ import txpe_model as model  # noqa: E402
 # Gaps between blocks, in cycles without valid, ahead of each block
 BLOCK_GAPS = [0, 0, 1, 17, 300, 0, 5]
 CMUL_CASES = 4000
+ROTATE_CASES = 4000
 
 
 def hex16(value):
@@ -64,6 +65,39 @@ def write_cmul(folder, rng):
             p = model.cmul(a, b, model.TWIDDLE_BITS)
             out.write(f"{hex16(a[1])}{hex16(a[0])}{hex16(b[1])}{hex16(b[0])}"
                       f"{hex16(p[1])}{hex16(p[0])}\n")
+
+
+def w16(position):
+    k1 = (position >> 3) & 1
+    k2 = (position >> 2) & 1
+    n3 = position & 3
+    return model.twiddle(16 * n3 * (k1 + 2 * k2))
+
+
+def write_rotate(folder, rng):
+    # Every position, with random words, extremes and, where one can occur, a
+    # tie of the rounding on each side of zero
+    cases = []
+    for position in range(16):
+        w = w16(position)
+        found = set()
+        tries = 0 if w[0] % 16384 == 0 and w[1] % 16384 == 0 else 100000
+        for _ in range(tries):
+            a = (rng.randint(-32768, 32767), rng.randint(-32768, 32767))
+            re = a[0] * w[0] - a[1] * w[1]
+            if re % 16384 == 8192 and (re < 0) not in found:
+                found.add(re < 0)
+                cases.append((position, a))
+            if len(found) == 2:
+                break
+        for a in ((-32768, -32768), (-32768, 32767), (32767, -32768), (32767, 32767), (-8192, 0)):
+            cases.append((position, a))
+    while len(cases) < ROTATE_CASES:
+        cases.append((rng.randint(0, 15), (rng.randint(-32768, 32767), rng.randint(-32768, 32767))))
+    with open(os.path.join(folder, "w16.hex"), "w") as out:
+        for position, a in cases[:ROTATE_CASES]:
+            p = model.cmul(a, w16(position), model.TWIDDLE_BITS)
+            out.write(f"{position:01x}{hex16(a[1])}{hex16(a[0])}{hex16(p[1])}{hex16(p[0])}\n")
 
 
 # -----------------------------------------------------------------------------
@@ -115,6 +149,7 @@ def main():
     rng = random.Random(args.seed)
     write_twiddle(args.out)
     write_cmul(args.out, rng)
+    write_rotate(args.out, rng)
     write_blocks(args.out, rng)
 
 

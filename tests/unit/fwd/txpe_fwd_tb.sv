@@ -83,12 +83,14 @@ module txpe_fwd_tb;
   // Driver
   // ---------------------------------------------------------------------------
 
+  // Inputs change at the falling edge, half a cycle away from the device's
+  // sampling edge.
   task automatic idle_cycle();
-    in_valid    <= 1'b0;
-    in_first    <= $urandom_range(0, 1);
-    in_pol      <= $urandom_range(0, 1);
-    in_coef_sel <= $urandom_range(0, 3);
-    in_data     <= $urandom;
+    in_valid    = 1'b0;
+    in_first    = $urandom_range(0, 1);
+    in_pol      = $urandom_range(0, 1);
+    in_coef_sel = $urandom_range(0, 3);
+    in_data     = $urandom;
     @(negedge clk);
   endtask
 
@@ -110,7 +112,7 @@ module txpe_fwd_tb;
     in_coef_sel = 2'd0;
     in_data = '0;
     repeat (RESET_CYCLES) @(negedge clk);
-    rst <= 1'b0;
+    rst = 1'b0;
     @(negedge clk);
     for (int b = 0; b < BLOCKS; b++) begin
       if (!(reset_run && b == CUT_BLOCK + 1)) begin
@@ -118,25 +120,25 @@ module txpe_fwd_tb;
       end
       start_cycle[b] = cycle;
       for (int t = 0; t < 256; t++) begin
-        in_valid <= 1'b1;
-        in_first <= (t == 0);
+        in_valid = 1'b1;
+        in_first = (t == 0);
         if (t == 0) begin
-          {in_pol, in_coef_sel} <= blocks[b][2:0];
+          {in_pol, in_coef_sel} = blocks[b][2:0];
         end else begin
-          in_pol      <= $urandom_range(0, 1);
-          in_coef_sel <= $urandom_range(0, 3);
+          in_pol      = $urandom_range(0, 1);
+          in_coef_sel = $urandom_range(0, 3);
         end
-        in_data <= stimulus[b * 256 + t];
+        in_data = stimulus[b * 256 + t];
         @(negedge clk);
         if (reset_run && ((b == CUT_BLOCK && t == CUT_POSITION) ||
                           (b == LATE_CUT_BLOCK && t == LATE_CUT_POSITION))) begin
           // a block start offered during reset must be ignored
           first_kept = b + 1;
-          rst      <= 1'b1;
-          in_valid <= 1'b1;
-          in_first <= 1'b1;
+          rst      = 1'b1;
+          in_valid = 1'b1;
+          in_first = 1'b1;
           repeat (CUT_CYCLES) @(negedge clk);
-          rst <= 1'b0;
+          rst = 1'b0;
           break;
         end
       end
