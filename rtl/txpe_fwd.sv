@@ -28,10 +28,15 @@ module txpe_fwd (
   localparam int MULTIPLY_LATENCY = 3;
   localparam int TWIDDLE_START    = DFT_LATENCY - TWIDDLE_LATENCY - 1;
   localparam int WRITE_START      = DFT_LATENCY + MULTIPLY_LATENCY - 1;
+
+  // Read position 15 (row 0, n2 = 15) needs write position 240, the largest
+  // lead of a write over its read. One more cycle passes between a write and
+  // a read that can see it.
   localparam int TURN_SPAN        = 225;
   localparam int READ_START       = WRITE_START + 1 + TURN_SPAN;
 
-  // Cycles from the first sample at the ports to the first bin
+  // Cycles from the first sample at the ports to the first bin: input
+  // register, S1 to the read, read address, macro and half select, S2
   localparam int LATENCY          = 1 + READ_START + 3 + DFT_LATENCY;
   localparam int BUSY_CYCLES      = LATENCY + 255;
 
