@@ -1,0 +1,258 @@
+# ==============================================================================
+# floorplan.tcl : L outline, macros, pins, taps and scan flops
+# ==============================================================================
+
+source $env(FLOW_DIR)/setup.tcl
+source $env(FLOW_DIR)/scan.tcl
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc microns {value} { expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])} }
+proc master_area {master} { expr {[microns [$master getWidth]] * [microns [$master getHeight]]} }
+proc plain_name {object} { string map {\\ ""} [$object getName] }
+
+# ------------------------------------------------------------------------------
+# Outline size
+# ------------------------------------------------------------------------------
+# The outline is an L: a 3:2 box whose northeast corner, 40% of the width by
+# 45% of the height, is outside the block. Its area follows from the netlist,
+# grown by what later steps add, at the specification's utilization of the L.
+set target_utilization 0.54
+set core_margin        2.0
+set hold_buffers       5
+set hold_buffer        BUFx2_ASAP7_75t_R
+set repair_growth      0.05
+set tap_share          0.006
+
+set cell_area    0.0
+set scan_growth  0.0
+set macro_area   0.0
+set macro_inputs 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [master_area $master]}]
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"
+                && ![regexp {clk$} [$mterm getName]]} {
+                incr macro_inputs
+            }
+        }
+        continue
+    }
+    set cell_area [expr {$cell_area + [master_area $master]}]
+    set twin [$db findMaster [scan_twin [$master getName]]]
+    if {$twin ne "NULL"} {
+        set scan_growth [expr {$scan_growth + [master_area $twin] - [master_area $master]}]
+    }
+}
+set hold_area [expr {$macro_inputs * $hold_buffers * [master_area [$db findMaster $hold_buffer]]}]
+set placed_area [expr {$cell_area * (1 + $repair_growth) + $scan_growth + $hold_area + $macro_area}]
+set core_needed [expr {$placed_area / ($target_utilization - $tap_share)}]
+
+# Core area of the L for a box width, with the core inset on every edge.
+proc l_core_area {width margin} {
+    set height [expr {$width / 1.5}]
+    expr {($width - 2 * $margin) * ($height - 2 * $margin) - 0.4 * $width * 0.45 * $height}
+}
+set low 10.0
+set high 2000.0
+while {$high - $low > 0.01} {
+    set width [expr {($low + $high) / 2}]
+    if {[l_core_area $width $core_margin] < $core_needed} { set low $width } else { set high $width }
+}
+
+# Widths on the site grid (0.054 um) and heights on the row grid (0.27 um),
+# so that the notch edges fall between sites and rows.
+set site_width 0.054
+set row_height 0.27
+set die_width    [expr {ceil($high / ($site_width * 10)) * $site_width * 10}]
+set die_height   [expr {ceil($die_width / 1.5 / $row_height) * $row_height}]
+set notch_width  [expr {round(0.4 * $die_width / $site_width) * $site_width}]
+set notch_height [expr {round(0.45 * $die_height / $row_height) * $row_height}]
+set notch_x      [expr {$die_width - $notch_width}]
+set notch_y      [expr {$die_height - $notch_height}]
+
+set report [open $env(FLOW_OUTPUT)/outline.txt w]
+puts $report [format "%-28s %10.1f um2" "cells (synthesis)" $cell_area]
+puts $report [format "%-28s %10.1f um2" "repair growth" [expr {$cell_area * $repair_growth}]]
+puts $report [format "%-28s %10.1f um2" "scan flops over plain ones" $scan_growth]
+puts $report [format "%-28s %10.1f um2" "hold buffers at macros" $hold_area]
+puts $report [format "%-28s %10.1f um2" "macros" $macro_area]
+puts $report [format "%-28s %10d"       "macro inputs" $macro_inputs]
+puts $report [format "%-28s %10.1f um2" "core of the L needed" $core_needed]
+puts $report [format "%-28s %10.3f x %.3f um" "box" $die_width $die_height]
+puts $report [format "%-28s %10.3f x %.3f um" "notch" $notch_width $notch_height]
+close $report
+
+# ------------------------------------------------------------------------------
+# Die and rows
+# ------------------------------------------------------------------------------
+# A polygon die and core: rows, placement and pins stay out of the notch, and
+# the notch is no part of the layout, so routing and straps cannot enter it.
+set m $core_margin
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0  $die_width 0  $die_width $notch_y  $notch_x $notch_y  $notch_x $die_height  0 $die_height] \
+    -core_area [list $m $m  [expr {$die_width - $m}] $m  [expr {$die_width - $m}] [expr {$notch_y - $m}] \
+                     [expr {$notch_x - $m}] [expr {$notch_y - $m}]  [expr {$notch_x - $m}] [expr {$die_height - $m}] \
+                     $m [expr {$die_height - $m}]]
+source $platform/openRoad/make_tracks.tcl
+set_layers
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+# The SRAM pins all lie on the west edge (M4) in R0, and MY turns them east.
+# Macros keep R0 or a mirror of it, never a rotation.
+set halo 2.0
+
+proc macros_of {master pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master && [regexp $pattern [plain_name $inst]]} {
+            lappend found [list [plain_name $inst] $inst]
+        }
+    }
+    lmap entry [lsort -index 0 $found] { lindex $entry 1 }
+}
+
+proc one_macro {master pattern} {
+    set found [macros_of $master $pattern]
+    if {[llength $found] != 1} { error "expected one $master under $pattern, found [llength $found]" }
+    lindex $found 0
+}
+
+proc macro_size {inst} {
+    set master [$inst getMaster]
+    list [microns [$master getWidth]] [microns [$master getHeight]]
+}
+
+proc place {inst x y orientation} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    $inst setPlacementStatus FIRM
+}
+
+set input_banks [macros_of fakeram_256x64  {^u_inbuf\.}]
+set coef_banks  [macros_of fakeram_256x128 {^u_coef\.}]
+set ct0         [one_macro fakeregfile_128x64 {^g_pipe\[0\]\.u_fwd\.}]
+set mirror      [one_macro fakeregfile_128x64 {^g_pipe\[0\]\.u_mirror\.}]
+set ct1         [one_macro fakeregfile_128x64 {^g_pipe\[0\]\.u_inv\.}]
+if {[llength $input_banks] != 2 || [llength $coef_banks] != 2} {
+    error "expected two input banks and two coefficient banks"
+}
+lassign [macro_size [lindex $input_banks 0]] bank_width bank_height
+lassign [macro_size [lindex $coef_banks 0]] coef_width coef_height
+lassign [macro_size $ct0] regfile_width regfile_height
+
+# Input banks, stacked down from the north edge 10 um inside the west edge of
+# the core, pins east. The column at the west holds port buffers, the beat
+# registers and the clock entry.
+set inbuf_x [expr {$m + 10.0}]
+set inbuf_top [expr {$die_height - $m - $halo}]
+place [lindex $input_banks 0] $inbuf_x [expr {$inbuf_top - $bank_height}] MY
+place [lindex $input_banks 1] $inbuf_x [expr {$inbuf_top - 2 * $bank_height}] MY
+
+# Coefficient banks, in the south of the main body with their pins facing each
+# other across the channel that holds the bin multiply. The east bank keeps
+# clear of the notch's inner edge.
+set multiply_channel 40.0
+set coef_y  [expr {$m + $halo}]
+set coef_east_x [expr {$notch_x - $m - $halo - 4.0 - $coef_width}]
+set coef_west_x [expr {$coef_east_x - $multiply_channel - $coef_width}]
+place [lindex $coef_banks 0] $coef_west_x $coef_y MY
+place [lindex $coef_banks 1] $coef_east_x $coef_y R0
+set coef_top [expr {$coef_y + $coef_height}]
+
+# Mirror buffer, in the multiply channel at the centre of the main body.
+set mirror_x [expr {($coef_west_x + $coef_width + $coef_east_x - $regfile_width) / 2}]
+place $mirror $mirror_x [expr {$coef_top - $regfile_height}] R0
+
+# Corner turn CT0, north half, east of the input banks and their logic.
+set ct0_x [expr {$inbuf_x + $bank_width + 24.0}]
+place $ct0 $ct0_x [expr {$die_height - $m - $halo - $regfile_height}] R0
+
+# Corner turn CT1, at the notch's inner corner above the coefficient banks. The
+# channel to the notch edge holds the output stage and the smp_* pins.
+set ct1_x [expr {$notch_x - $m - 12.0 - $regfile_width}]
+set ct1_y [expr {max($notch_y + $halo, $coef_top + 2 * $halo)}]
+place $ct1 $ct1_x $ct1_y R0
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+# Samples out on the notch's inner vertical edge, in bit order from the corner.
+set samples [list [get_ports smp_out_valid]]
+for {set bit 0} {$bit < 128} {incr bit} { lappend samples [get_ports "smp_out_data\[$bit\]"] }
+set first [expr {$notch_y + 2.0}]
+set pitch [expr {floor(($die_height - 2.0 - $first) / [llength $samples] / 0.048) * 0.048}]
+set track [expr {ceil(($first - 0.012) / 0.048) * 0.048 + 0.012}]
+foreach port $samples {
+    place_pin -pin_name [get_name $port] -layer M4 -location [list [expr {$notch_x - 0.042}] $track] -pin_size {0.084 0.024}
+    set track [expr {$track + $pitch}]
+}
+
+# Blocks in, clock and reset on the west edge, level with the input banks as
+# placed on the track grid.
+set inbuf_bottom [tcl::mathfunc::min {*}[lmap inst $input_banks { microns [[$inst getBBox] yMin] }]]
+set inbuf_top    [tcl::mathfunc::max {*}[lmap inst $input_banks { microns [[$inst getBBox] yMax] }]]
+set west_ports [concat [get_ports blk_*] [get_ports {clk rst_n}]]
+set_io_pin_constraint -pin_names [lmap port $west_ports { get_name $port }] \
+    -region [format "left:%.3f-%.3f" $inbuf_bottom $inbuf_top]
+
+# Reports, control and the fabric clock under the foot of the L; test ports on
+# the south edge of the main body.
+set fabric_ports [get_ports fab_*]
+set_io_pin_constraint -pin_names [lmap port $fabric_ports { get_name $port }] \
+    -region [format "bottom:%.2f-%.2f" [expr {$notch_x + 2.0}] [expr {$die_width - 2.0}]]
+set test_ports [concat [get_ports scan_*] [get_ports test_mode]]
+set_io_pin_constraint -pin_names [lmap port $test_ports { get_name $port }] \
+    -region [format "bottom:%.2f-%.2f" [expr {$m + 2.0}] [expr {$notch_x - 2.0}]]
+
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0
+
+# ------------------------------------------------------------------------------
+# Taps
+# ------------------------------------------------------------------------------
+# The kit allows 30 um from a tap along each well; taps 25 um apart in
+# alternate rows keep every cell well within it.
+set tap_master TAPCELL_ASAP7_75t_R
+tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $halo -halo_width_y $halo
+
+# Rows beside macros that are too short for tapcell get a tap at each end.
+set tap_cell [$db findMaster $tap_master]
+set taps_by_row [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+        lassign [$inst getLocation] x y
+        dict lappend taps_by_row $y $x
+    }
+}
+set added 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [$box yMin]
+    set xs [expr {[dict exists $taps_by_row $y] ? [dict get $taps_by_row $y] : {}}]
+    set covered 0
+    foreach x $xs {
+        if {$x >= [$box xMin] && $x < [$box xMax]} { set covered 1 }
+    }
+    if {$covered} continue
+    foreach x [list [$box xMin] [expr {[$box xMax] - [$tap_cell getWidth]}]] {
+        set tap [odb::dbInst_create $block $tap_cell "TAP_SHORT_ROW_[incr added]"]
+        $tap setOrient [$row getOrient]
+        $tap setLocation $x $y
+        $tap setPlacementStatus LOCKED
+    }
+}
+puts "Taps added on short rows: $added"
+
+# ------------------------------------------------------------------------------
+# Scan flops
+# ------------------------------------------------------------------------------
+scan_swap_flops
+
+write_db  $env(FLOW_OUTPUT)/floorplan.odb
+write_def $env(FLOW_OUTPUT)/floorplan.def
