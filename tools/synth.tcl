@@ -2,8 +2,9 @@
 # synth.tcl : gatesyn synthesis of a block at the slow corner
 # ==============================================================================
 # Words: top NAME files LIST sdc FILE out FOLDER platform FOLDER threads N
+#        include FOLDERS
 
-set args [dict create threads 8]
+set args [dict create threads 8 include {}]
 foreach {key value} $argv { dict set args $key $value }
 foreach key {top files sdc out platform} {
     if {![dict exists $args $key]} { error "synth.tcl: '$key' is missing" }
@@ -51,7 +52,9 @@ foreach line [split [read $list] \n] {
     if {$line ne "" && ![string match "#*" $line]} { lappend sources $line }
 }
 close $list
-read_rtl -top [dict get $args top] {*}$sources
+set includes {}
+foreach folder [dict get $args include] { lappend includes -include $folder }
+read_rtl -top [dict get $args top] {*}$includes {*}$sources
 
 # Registers pair by name with the RTL for the equivalence and reset checks.
 set_register_policy keep

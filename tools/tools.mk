@@ -15,7 +15,7 @@ TOOL_VERSIONS := $(shell $(GATESYN) --version 2>/dev/null; $(LAYPNR) --version 2
 # ------------------------------------------------------------------------------
 define run_synthesis
 $(GATESYN) tools/synth.tcl top $(TOP) files $(1) sdc $(2) out $(3) \
-    platform $(PLATFORM_DIR) threads $(THREADS) > $(3)/synth.log 2>&1
+    include "$(RTL_INCLUDES)" platform $(PLATFORM_DIR) threads $(THREADS) > $(3)/synth.log 2>&1
 endef
 
 # ------------------------------------------------------------------------------
