@@ -12,9 +12,11 @@ SDC_SHIFT := constraints/txpe_shift.sdc
 
 include tools/tools.mk
 
-# RTL from design.json, unless given on the command line
+# RTL and include folders from design.json, unless given on the command line
+design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' design.json $(1))
 ifneq ($(wildcard design.json),)
-RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json)
+RTL_FILES    ?= $(call design_list,files)
+RTL_INCLUDES ?= $(call design_list,inc)
 endif
 
 SHELL := /bin/bash
@@ -40,7 +42,7 @@ synth: $(BUILD)/synth/synth.v
 
 $(BUILD)/synth/inputs.sha: FORCE
 	@test -n "$(RTL_FILES)" || { echo "no RTL: design.json lists no files"; exit 1; }
-	$(call stamp,$@,$(RTL_FILES) $(SDC_FUNC) $(TOOL_FILES),$(TOP) $(THREADS) $(RTL_FILES))
+	$(call stamp,$@,$(RTL_FILES) $(SDC_FUNC) $(TOOL_FILES),$(TOP) $(THREADS) $(RTL_FILES) $(RTL_INCLUDES))
 
 $(BUILD)/synth/synth.v: $(BUILD)/synth/inputs.sha
 	rm -f $@
@@ -82,7 +84,8 @@ $(BUILD)/place/inputs.sha: $(BUILD)/pdn/pdn.odb FORCE
 $(BUILD)/place/place.odb: $(BUILD)/place/inputs.sha
 	rm -f $@
 	$(call run_layout,flow/place.tcl,$(BUILD)/pdn/pdn.odb,$(BUILD)/place)
-	cat $(BUILD)/place/summary.txt >> $(BUILD)/trials.txt
+	{ echo "commit $$(git rev-parse --short HEAD), netlist $$(sha256sum < $(BUILD)/synth/synth.v | cut -c1-12)"; \
+	  cat $(BUILD)/place/summary.txt; echo; } >> $(BUILD)/trials.txt
 
 # ------------------------------------------------------------------------------
 # Floorplan and scan targets on the placed design

@@ -25,6 +25,12 @@ global_placement -incremental -timing_driven -density $density
 # ------------------------------------------------------------------------------
 estimate_parasitics -placement
 repair_design
+
+# Paths as the netlist leaves them, for the RTL's long paths
+report_checks -path_delay max -group_path_count 20 -format end -digits 1 > $out/ends_before_repair.txt
+report_checks -path_delay max -group_path_count 10 -fields {fanout} -digits 1 > $out/paths_before_repair.txt
+set slack_before_repair [sta::worst_slack -max]
+
 repair_timing -setup
 detailed_placement
 improve_placement
@@ -66,6 +72,7 @@ set core_area [expr {(double([$core dx]) * [$core dy] - $notch_area) / $dbu / $d
 set cell_area 0.0
 set macro_area 0.0
 set cells 0
+set slvt 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -74,14 +81,17 @@ foreach inst [$block getInsts] {
     } else {
         set cell_area [expr {$cell_area + $area}]
         incr cells
+        if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
     }
 }
 
 set summary [open $out/summary.txt w]
 puts $summary [format "%-20s %s" "run" [clock format [clock seconds] -format %Y-%m-%dT%H:%M]]
+puts $summary [format "%-20s %10.1f ps" "WNS before repair" $slack_before_repair]
 puts $summary [format "%-20s %10.1f ps" "setup WNS" [sta::worst_slack -max]]
 puts $summary [format "%-20s %10.1f ps" "setup TNS" [sta::total_negative_slack -max]]
 puts $summary [format "%-20s %10d" "cells" $cells]
+puts $summary [format "%-20s %10.1f %%" "SLVT cells" [expr {100.0 * $slvt / $cells}]]
 puts $summary [format "%-20s %10.1f um2" "cell area" $cell_area]
 puts $summary [format "%-20s %10.1f um2" "macro area" $macro_area]
 puts $summary [format "%-20s %10.1f um2" "core of the L" $core_area]
