@@ -218,6 +218,7 @@ module txpe_tb;
   localparam int KIND_LATE   = 1;
   localparam int KIND_CUT    = 2;
   localparam int KIND_STRAY  = 3;
+  localparam int KIND_EARLY  = 4;
 
   localparam int LATE_BEAT  = 40;
   localparam int LATE_PAUSE = 60;
@@ -282,7 +283,7 @@ module txpe_tb;
     order_epoch = core_reset_count;
     stall_beat  = (random_stalls && current.kind == KIND_NORMAL && $urandom_range(1, 0) == 1)
                   ? int'($urandom_range(BEATS_IN - 1, 1)) : -1;
-    if (skip_spacing || current.kind == KIND_STRAY) begin
+    if (skip_spacing || current.kind == KIND_STRAY || current.kind == KIND_EARLY) begin
       skip_spacing = 1'b0;
     end else begin
       spacing = last_start + BLOCK_SPACING + (random_stalls ? $urandom_range(24, 0) : 0);
@@ -1024,17 +1025,21 @@ module txpe_tb;
     wait_started(14);
     clear_and_check_status(FRAMING_ERROR, FRAMING_ERROR | LATE_BLOCK, "Y block in place of X");
 
-    // beat 0 inside an X block, then inside a Y block
+    // beat 0 inside an X block, then an X block less than 256 cycles after
+    // the cut block's start, both dropped
     queue_block(14, KIND_CUT, 30, 1'b1, 1'b0);
     queue_block(15, KIND_NORMAL, 0, 1'b0, 1'b0);
-    queue_pair(16);
-    wait_started(18);
+    queue_block(16, KIND_EARLY, 0, 1'b0, 1'b0);
+    queue_pair(17);
+    wait_started(19);
     clear_and_check_status(FRAMING_ERROR, FRAMING_ERROR, "beat 0 inside an X block");
-    queue_block(18);
-    queue_block(19, KIND_CUT, 30, 1'b1, 1'b0);
-    queue_block(20, KIND_NORMAL, 0, 1'b0, 1'b0);
-    queue_pair(21);
-    wait_started(23);
+
+    // beat 0 inside a Y block
+    queue_block(19);
+    queue_block(20, KIND_CUT, 30, 1'b1, 1'b0);
+    queue_block(21, KIND_NORMAL, 0, 1'b0, 1'b0);
+    queue_pair(22);
+    wait_started(24);
     clear_and_check_status(FRAMING_ERROR, FRAMING_ERROR, "beat 0 inside a Y block");
 
     drain();
@@ -1240,12 +1245,16 @@ module txpe_tb;
     queue_pair(2);
     drain();
     wait_fab(40);
-    check_read(REG_STATUS, SET_ACTIVE | SET_READY, "set in use, slice idle",
-               SET_ARMED | SET_ACTIVE | SWAP_PENDING | SET_READY);
+    check_read(REG_STATUS, SET_ACTIVE, "set in use, slice idle",
+               SET_ARMED | SET_ACTIVE | SWAP_PENDING);
 
+    // with no register write since its word 0, word 0 of a new set is taken
     load_set(2, 1'b0);
     queue_pair(4);
     drain();
+    wait_fab(40);
+    check_read(REG_STATUS, SET_ACTIVE | SET_READY, "set in use, no write since, slice idle",
+               SET_ARMED | SET_ACTIVE | SWAP_PENDING | SET_READY);
 
     // a LAMBDA write whose data phase ends as word 0 is taken
     send_set(3, complete, 1'b1, REG_LAMBDA, lambda_of(4));
@@ -1269,8 +1278,14 @@ module txpe_tb;
 
     // fabric reset while idle, with a set armed
     ahb_write(REG_IRQ_ENABLE, 32'h5);
-    load_set(1);
-    check_read(REG_STATUS, SWAP_PENDING, "set armed before fabric reset", SWAP_PENDING | SET_ACTIVE);
+    program_set(1);
+    send_set(1, complete);
+    if (!complete)
+      fail("set 1 was cut");
+    wait_armed(1, 1'b0);
+    check_read(REG_STATUS, SET_ARMED | SWAP_PENDING, "set armed before fabric reset",
+               SET_ARMED | SWAP_PENDING | SET_ACTIVE);
+    check_irq(1'b1, "SET_ARMED enabled before fabric reset");
     fork
       begin
         assert_fabric_reset();
@@ -1294,6 +1309,7 @@ module txpe_tb;
     join
     read_all(LAMBDA_RESET, BAND_EDGE_RESET, 32'h0, STICKY_BITS, 32'h0,
              "first cycle after fabric reset while idle");
+    check_irq(1'b0, "after fabric reset");
     wait_fab(40);
     check_read(REG_STATUS, SWAP_PENDING, "set kept armed through fabric reset", SWAP_PENDING | SET_ACTIVE);
     armed_ps[1] = now_ps();

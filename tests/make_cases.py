@@ -317,9 +317,9 @@ def saturation():
 def framing():
     case = Case("framing", 6)
     case.add_sets(report_set(CHANNEL_B))
-    order = "XYXYXYXYXXYYXYXXXYXYXXY"
-    unchecked = {2, 14, 19}
-    dropped = {11, 15, 20}
+    order = "XYXYXYXYXXYYXYXXXXYXYXXY"
+    unchecked = {2, 14, 20}
+    dropped = {11, 15, 16, 21}
     length = model.KEPT * len(order) + model.OVERLAP
     streams = [qam_stream(case.rng, length, 1500), random_stream(case.rng, length, 1500)]
     used = [0, 0]
