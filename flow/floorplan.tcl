@@ -165,9 +165,11 @@ place [lindex $coef_banks 0] $coef_west_x $coef_y MY
 place [lindex $coef_banks 1] $coef_east_x $coef_y R0
 set coef_top [expr {$coef_y + $coef_height}]
 
-# Mirror buffer, in the multiply channel at the centre of the main body.
+# Mirror buffer, at the head of the multiply channel, so that it lies on the
+# west-to-east flow of the north half between CT0 and CT1.
 set mirror_x [expr {($coef_west_x + $coef_width + $coef_east_x - $regfile_width) / 2}]
-place $mirror $mirror_x [expr {$coef_top - $regfile_height}] R0
+set mirror_y [expr {max($die_height / 2, $coef_top + 2 * $halo)}]
+place $mirror $mirror_x $mirror_y R0
 
 # Corner turn CT0, north half, east of the input banks and their logic.
 set ct0_x [expr {$inbuf_x + $bank_width + 24.0}]

@@ -49,8 +49,8 @@ source $platform/setRC.tcl
 
 # The platform leaves M8 and M9 without resistance, which the grid's drop
 # analysis refuses; these are the extraction rules' values.
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-1
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-1
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
 
 # Signals route on M2 to M7 (M1 stays inside the cells), clocks from M4 up;
 # M8 and M9 carry only the supply mesh. A floorplan sets them once its tracks
