@@ -63,11 +63,55 @@ module txpe_inbuf (
     end
   end
 
+  // Loaded whenever the port is open, so the late valid input does not
+  // drive the enable of 130 flops. The port is closed in the cycle after a
+  // take, which keeps the beat for its second write.
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (ready_q) begin
       beat_first <= blk_in_first;
       beat_pol <= blk_in_pol;
       beat_data <= blk_in_data;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Block window
+  // ---------------------------------------------------------------------------
+  // The compares on block_cycle are registered one cycle ahead, so the
+  // decision on a beat, and the bank write it drives, see only flops.
+  logic [8:0] block_cycle;
+  logic [8:0] cycle_next;
+  logic       write_open;
+  logic       hunt_clear;
+  logic       block_end;
+  logic       read_start;
+  logic       full_window;
+  logic       start;
+
+  always_comb begin
+    cycle_next = block_cycle;
+    if (start) begin
+      cycle_next = 9'd2;
+    end else if (block_cycle != CYCLE_IDLE) begin
+      cycle_next = block_cycle + 9'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      block_cycle <= CYCLE_IDLE;
+      write_open <= 1'b0;
+      hunt_clear <= 1'b1;
+      block_end <= 1'b0;
+      read_start <= 1'b0;
+      full_window <= 1'b0;
+    end else begin
+      block_cycle <= cycle_next;
+      write_open <= cycle_next <= LAST_WRITE;
+      hunt_clear <= cycle_next > BLOCK_END;
+      block_end <= cycle_next == BLOCK_END;
+      read_start <= cycle_next == READ_SETUP;
+      full_window <= cycle_next <= FULL_LAST;
     end
   end
 
@@ -78,19 +122,10 @@ module txpe_inbuf (
   logic [1:0] state_next;
   logic [6:0] beat_count;
   logic [6:0] count_next;
-  logic [8:0] block_cycle;
   logic       write_bank;
-  logic       start;
   logic       error;
   logic       write_low;
-  logic       late_beat;
-  logic       hunt_clear;
   logic       full_next;
-  logic       read_start;
-
-  assign late_beat = block_cycle > LAST_WRITE;
-  assign hunt_clear = block_cycle > BLOCK_END;
-  assign read_start = block_cycle == READ_SETUP;
 
   always_comb begin
     start = 1'b0;
@@ -105,7 +140,7 @@ module txpe_inbuf (
             error = 1'b1;
           end else begin
             count_next = beat_count + 7'd1;
-            write_low = !late_beat;
+            write_low = write_open;
           end
         end
         EXPECT_X: begin
@@ -134,20 +169,19 @@ module txpe_inbuf (
       state_next = IN_BLOCK;
     end else if (error) begin
       state_next = HUNT;
-    end else if (state == IN_BLOCK && block_cycle == BLOCK_END) begin
+    end else if (state == IN_BLOCK && block_end) begin
       state_next = block_pol ? EXPECT_X : EXPECT_Y;
     end
   end
 
   // Once 64 beats are in, the port stays closed until cycle 256 of the block.
-  assign full_next = count_next == 7'd64 && block_cycle <= FULL_LAST;
+  assign full_next = count_next == 7'd64 && full_window;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ready_q <= 1'b1;
       state <= HUNT;
       beat_count <= 7'd0;
-      block_cycle <= CYCLE_IDLE;
       write_bank <= 1'b1;
       block_start <= 1'b0;
       block_pol <= 1'b0;
@@ -157,11 +191,6 @@ module txpe_inbuf (
       ready_q <= !take & !full_next;
       state <= state_next;
       beat_count <= count_next;
-      if (start) begin
-        block_cycle <= 9'd2;
-      end else if (block_cycle != CYCLE_IDLE) begin
-        block_cycle <= block_cycle + 9'd1;
-      end
       if (start) begin
         write_bank <= !write_bank;
         block_pol <= beat_pol;
@@ -274,14 +303,23 @@ module txpe_inbuf (
     assign bank_write = (write_low & (target_bank == 1'(bank))) | (write_high & (write_bank == 1'(bank)));
     assign bank_read = read_active & (read_bank == 1'(bank));
 
+    // A bank is never written while it is read: the read of a block ends
+    // before the block after next begins to write. The address select
+    // therefore needs only the read side.
     txpe_sram_256x64 u_sram (
       .clk        (clk),
       .enable     (bank_write | bank_read),
       .write      (bank_write),
-      .address    (bank_write ? write_address : read_address),
+      .address    (bank_read ? read_address : write_address),
       .write_data (write_data),
       .read_data  (read_data[bank])
     );
+
+    always_ff @(posedge clk) begin
+      if (!rst) begin
+        assert (!(bank_write && bank_read));
+      end
+    end
   end
 
 endmodule

@@ -15,10 +15,8 @@ module txpe_outbuf (
   output logic [127:0] smp_out_data
 );
 
-  logic        gated_clk;
-  logic        stage_valid;
-  logic        stage_first;
-  logic [31:0] stage_data;
+  logic gated_clk;
+  logic stage_valid;
 
   txpe_clock_gate u_gate (
     .clk         (clk),
@@ -28,35 +26,44 @@ module txpe_outbuf (
   );
 
   // ---------------------------------------------------------------------------
-  // Input register
-  // ---------------------------------------------------------------------------
-  always_ff @(posedge gated_clk) begin
-    if (rst) begin
-      stage_valid <= 1'b0;
-    end else begin
-      stage_valid <= in_valid;
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    stage_first <= in_first;
-    stage_data <= in_data;
-  end
-
-  // ---------------------------------------------------------------------------
   // Position in the block
   // ---------------------------------------------------------------------------
   logic [7:0] next_position;
   logic [7:0] position;
   logic       kept;
 
-  assign position = stage_first ? 8'd0 : next_position;
-  assign kept = stage_valid & (position[7:6] != 2'd0);
+  assign position = in_first ? 8'd0 : next_position;
+  assign kept = in_valid & (position[7:6] != 2'd0);
 
   always_ff @(posedge gated_clk) begin
-    if (stage_valid) begin
+    if (in_valid) begin
       next_position <= position + 8'd1;
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Input register and lane select
+  // ---------------------------------------------------------------------------
+  logic [31:0] stage_data;
+  logic [2:0]  stage_lane;
+  logic        stage_emit;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      stage_valid <= 1'b0;
+      stage_lane <= 3'd0;
+      stage_emit <= 1'b0;
+    end else begin
+      stage_valid <= in_valid;
+      stage_lane[0] <= kept & (position[1:0] == 2'd0);
+      stage_lane[1] <= kept & (position[1:0] == 2'd1);
+      stage_lane[2] <= kept & (position[1:0] == 2'd2);
+      stage_emit <= kept & (position[1:0] == 2'd3);
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    stage_data <= in_data;
   end
 
   // ---------------------------------------------------------------------------
@@ -89,10 +96,12 @@ module txpe_outbuf (
   logic [31:0] lane [3];
 
   always_ff @(posedge gated_clk) begin
-    if (kept && position[1:0] != 2'd3) begin
-      lane[position[1:0]] <= sample;
+    for (int index = 0; index < 3; index++) begin
+      if (stage_lane[index]) begin
+        lane[index] <= sample;
+      end
     end
-    if (kept && position[1:0] == 2'd3) begin
+    if (stage_emit) begin
       smp_out_data <= {sample, lane[2], lane[1], lane[0]};
     end
   end
@@ -101,7 +110,7 @@ module txpe_outbuf (
     if (rst) begin
       smp_out_valid <= 1'b0;
     end else begin
-      smp_out_valid <= kept & (position[1:0] == 2'd3);
+      smp_out_valid <= stage_emit;
     end
   end
 

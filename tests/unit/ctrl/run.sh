@@ -6,7 +6,7 @@ set -euo pipefail
 cd "$(dirname "$0")/../../.."
 out=build/unit/ctrl
 mkdir -p "$out"
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --top-module txpe_ctrl_tb -Mdir "$out" -o txpe_ctrl_tb \
   tb/models/ICGx1_ASAP7_75t_R.v \
   rtl/txpe_reset_sync.sv rtl/txpe_sync.sv rtl/txpe_clock_gate.sv \

@@ -6,7 +6,7 @@ set -euo pipefail
 cd "$(dirname "$0")/../../.."
 out=build/unit/io
 mkdir -p "$out"
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --top-module txpe_io_tb -Mdir "$out" -o txpe_io_tb \
   tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram_256x64.v \
   rtl/txpe_reset_sync.sv rtl/txpe_clock_gate.sv rtl/txpe_sram_256x64.sv \
