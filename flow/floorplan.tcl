@@ -90,8 +90,8 @@ close $report
 # ------------------------------------------------------------------------------
 # Die and rows
 # ------------------------------------------------------------------------------
-# A polygon die and core: rows, placement and pins stay out of the notch, and
-# the notch is no part of the layout, so routing and straps cannot enter it.
+# A polygon die and core: rows, cells, pins and the grid's straps stay out of
+# the notch, which is no part of the layout.
 set m $core_margin
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0  $die_width 0  $die_width $notch_y  $notch_x $notch_y  $notch_x $die_height  0 $die_height] \
@@ -100,6 +100,16 @@ initialize_floorplan -site asap7sc7p5t \
                      $m [expr {$die_height - $m}]]
 source $platform/openRoad/make_tracks.tcl
 set_layers
+
+# The global router's cells straddle the notch's edges, so every metal also
+# gets a routing blockage over the notch, which keeps detailed routes out.
+set tech [ord::get_db_tech]
+foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+        odb::dbObstruction_create $block $layer [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}] \
+            [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]
+    }
+}
 
 # ------------------------------------------------------------------------------
 # Macros
