@@ -6,6 +6,11 @@
 set -eu
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
+
+passed() {
+  grep -qx "BENCH PASS" "$1" && ! grep -q "BENCH FAIL\|%Error" "$1"
+}
+
 out="$root/build/unit/mirror"
 
 python3 "$root/tests/unit/mirror/gen_vectors.py" "$out"
@@ -23,4 +28,4 @@ verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
 }
 
 "$out/obj/txpe_mirror_tb" +verilator+error+limit+100 +vectors="$out" | tee "$out/run.log"
-tail -n 1 "$out/run.log" | grep -qx "BENCH PASS"
+passed "$out/run.log" || exit 1
