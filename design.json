@@ -65,7 +65,20 @@
     "data": [
       "tests/cases"
     ],
-    "plusargs": []
+    "seconds": 4,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=set_update",
+      "+test=band_edge",
+      "+test=lambda_zero",
+      "+test=saturation",
+      "+test=framing",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=registers",
+      "+test=idle_reset"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/txpe_model.py",
