@@ -1312,7 +1312,6 @@ module txpe_tb;
     check_irq(1'b0, "after fabric reset");
     wait_fab(40);
     check_read(REG_STATUS, SWAP_PENDING, "set kept armed through fabric reset", SWAP_PENDING | SET_ACTIVE);
-    armed_ps[1] = now_ps();
     queue_pair(0);
     drain();
 
