@@ -89,7 +89,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "Makefile",
     "sdc": [
       "constraints/txpe_func.sdc"
     ]
