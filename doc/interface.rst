@@ -120,10 +120,14 @@ block start is dropped as well.
 3.3 Late blocks
 ---------------
 
-The input buffer begins to read a block in cycle 130. If fewer than 64 beats
-of the block have been taken by then, the block is processed as it stands
-(missing samples hold whatever the buffer held), the sticky ``LATE_BLOCK``
-status bit is set, and the remaining beats are taken and dropped.
+Beats are written into the input buffer only when taken in cycles 0 to 127
+of their block, because the buffer begins to read the block in cycle 130. If
+fewer than 64 beats have been taken by cycle 127, the block is processed as
+it stands (missing samples hold whatever the buffer held), the sticky
+``LATE_BLOCK`` status bit is set, and the remaining beats are taken and
+dropped. A block cut short by a framing error is late in the same sense and
+sets ``LATE_BLOCK`` as well. A block ends in cycle 256 whatever number of
+beats it received.
 
 3.4 Core reset
 --------------
@@ -131,6 +135,8 @@ status bit is set, and the remaining beats are taken and dropped.
 A core reset drops every block in flight, clears the active and the armed
 coefficient set, and leaves the slice hunting for the first beat of an X
 block. No output beat is produced for a block that was in flight.
+``blk_in_ready`` is 1 in the first cycle after the reset ends, and the first
+beat of an X block taken then starts a block at once.
 
 4. Samples out
 ==============
@@ -200,7 +206,8 @@ resource.
    a write whose data phase ends in the cycle in which    applies to the next set
    word 0 is taken
    ``LAMBDA`` written as 0                                stored, read back and used as 1
-   ``BAND_EDGE`` written above 128                        stored, read back and used as 128
+   ``BAND_EDGE`` written above 128                        bits 7 to 0 are kept, and a value above 128 is
+                                                          stored, read back and used as 128
    fabric reset during a set                              the set is discarded, the words in the FIFO are
                                                           dropped, the sender restarts at word 0; the active
                                                           and armed sets are kept
@@ -256,11 +263,14 @@ cycle as the clearing write leaves the bit set.
    2   ``SET_ARMED``      W1C    a report set was turned into coefficients
    3   ``SET_ACTIVE``     RO     a coefficient set is in use
    4   ``SWAP_PENDING``   RO     a set is armed and waits for an X block
-   5   ``SET_READY``      RO     the slice would take word 0 of a new set
+   5   ``SET_READY``      RO     the slice would take word 0 of a new set (no set
+                                 armed, old bank released, engine idle and no
+                                 configuration transfer pending)
    === ================== ====== =====================================================
 
 ``fab_irq`` is 1 while any of ``STATUS`` bits 2 to 0 is set with its enable
-bit. Status from the core domain reaches ``STATUS`` a few ``fab_clk`` cycles
+bit. Addresses 0x020 to 0xFFC are unmapped. ``fab_hrdata`` is 0 outside the
+data phase of a read. Status from the core domain reaches ``STATUS`` a few ``fab_clk`` cycles
 after the event.
 
 7. Resets

@@ -274,6 +274,17 @@ X block's first beat. The bank index travels with the block, so both blocks
 of that pair and every later block use the new set. The old bank returns to
 the engine only after the last block that uses it has left the multiply.
 
+Only blocks that use a coefficient set are counted against a bank. Blocks
+that pass with unit gain read no bank, so the first set after a core reset
+can be written while blocks flow. The shadow bank is always the bank that is
+not active, so the first set after a core reset goes to bank 1.
+
+``LAMBDA`` and ``BAND_EDGE`` are transferred to the core only while the
+report word count is 0, so a write during a set, or in the cycle in which
+word 0 is taken, applies to the next set. The status synchronizers and their
+edge detectors are reset by the core reset alone, so a fabric reset makes no
+false status event.
+
 5. Latency
 ==========
 
@@ -283,25 +294,30 @@ unit is given in the following table.
 
 .. table:: Latency budget in cycles
 
-   =============================== ======= =======
-   Step                            Plan    RTL
-   =============================== ======= =======
-   input window and first read     132
-   S1 and twiddle                  28
-   CT0 corner turn                 241
-   S2                              24
-   mirror pairing wait             128
-   bin multiply                    8
-   S3 and twiddle                  28
-   S4                              248
-   dropped samples 0 to 63         64
-   output packing                  6
-   total                           907
-   limit                           1,072   1,072
-   =============================== ======= =======
+   ====================================== ======= =======
+   Step                                   Plan    RTL
+   ====================================== ======= =======
+   input window and first read            132     132
+   S1 and twiddle                         28      26
+   CT0 corner turn                        241     228
+   S2                                     24      22
+   mirror pairing wait and bin multiply   136     134
+   S3 and twiddle                         28      26
+   S4                                     248     247
+   dropped samples 0 to 63 and packing    70      69
+   total                                  907     884
+   limit                                  1,072   1,072
+   ====================================== ======= =======
 
-The spare cycles against the limit are kept for registers that a late timing
-miss may need.
+The RTL column gives the unit latencies that the unit testbenches measure,
+and the total is the latency that every run of the top-level testbench
+prints (``FIGURE latency_cycles 884``). The input buffer issues its first
+read in cycle 130 and delivers the first sample in cycle 132. The output
+stage adds two register stages after sample 67 of the block, the last of the
+first output beat.
+
+The 188 spare cycles against the limit are kept for registers that a late
+timing miss may need.
 
 6. Clocks, resets and modes
 ===========================
