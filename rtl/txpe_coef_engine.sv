@@ -417,10 +417,15 @@ module txpe_coef_engine (
   end
 
   always_ff @(posedge data_clk) begin
-    if (turn_valid) begin
-      write_data[32 * slot +: 32] <= coefficient;
-    end else if (mirror_pending) begin
-      for (int i = 0; i < 4; i++) begin
+    // One fixed slice per slot. A part-select at 32 * slot becomes a shift by
+    // a negative amount in the netlist that the mutant runs read, and the
+    // simulator takes that amount as positive.
+    for (int i = 0; i < 4; i++) begin
+      if (turn_valid) begin
+        if (slot == 2'(i)) begin
+          write_data[32 * i +: 32] <= coefficient;
+        end
+      end else if (mirror_pending) begin
         write_data[32 * i + 16 +: 16] <= negate(write_data[32 * i + 16 +: 16]);
       end
     end
