@@ -201,6 +201,7 @@ module txpe_tb;
   int              active_slot = 0;
   int              pair_slot   = 0;
   logic [MAX_SLOTS-1:0] slots_used = '0;
+  bit              set_waiting = 1'b0;
 
   function automatic void forget_sets();
     foreach (sent_ps[s]) begin
@@ -347,6 +348,8 @@ module txpe_tb;
       last_taken    = cycle;
       offered_since = -1;
       if (beat == 0 && current.kind != KIND_STRAY) begin
+        if (!pol_of(current.block))
+          set_waiting = 1'b0;
         last_start     = cycle;
         started_block  = current.block;
         blocks_started = blocks_started + 1;
@@ -541,6 +544,52 @@ module txpe_tb;
       fail("fab_rpt_ready is 1 while a reset is asserted");
     if (resets_applied && !fab_reset_active && (fab_hreadyout !== 1'b1 || fab_hresp !== 1'b0))
       fail($sformatf("fab_hreadyout %b and fab_hresp %b, expected 1 and 0", fab_hreadyout, fab_hresp));
+  end
+
+  // ---------------------------------------------------------------------------
+  // Word 0 readiness
+  // ---------------------------------------------------------------------------
+  // The words taken are counted as the slice counts them. After the last word
+  // of a set, word 0 of the next one waits for that set to take effect, which
+  // needs an X block start. After a LAMBDA or BAND_EDGE write, word 0 waits
+  // for the value to reach the core. The value leaves on the edge after the
+  // write at the earliest and then passes two clk flops, so word 0 can't be
+  // ready in either of the two fab_clk cycles after the write.
+  int rpt_taken      = 0;
+  bit config_address = 1'b0;
+  int config_guard   = 0;
+
+  always @(posedge fab_clk) begin : report_count
+    if (!rst_n || !fab_rst_n) begin
+      rpt_taken      = 0;
+      set_waiting    = 1'b0;
+      config_address = 1'b0;
+    end else begin
+      if (fab_rpt_valid && fab_rpt_ready) begin
+        if (rpt_taken == REPORT_WORDS - 1) begin
+          rpt_taken   = 0;
+          set_waiting = 1'b1;
+        end else begin
+          rpt_taken++;
+        end
+      end
+      if (config_address)
+        config_guard = 2;
+      config_address = fab_hsel && fab_htrans[1] && fab_hready && fab_hwrite && fab_hsize == 3'd2 &&
+                       (fab_haddr == REG_LAMBDA || fab_haddr == REG_BAND_EDGE);
+    end
+  end
+
+  always @(negedge fab_clk) begin : word_zero_rules
+    if (resets_applied && rpt_taken == 0 && fab_rpt_ready) begin
+      if (set_waiting)
+        fail("fab_rpt_ready is 1 at word 0 before the previous set could take effect");
+      if (config_guard > 0)
+        fail($sformatf("fab_rpt_ready is 1 at word 0 %0d fab_clk cycles after a configuration write",
+                       3 - config_guard));
+    end
+    if (config_guard > 0)
+      config_guard--;
   end
 
   // ---------------------------------------------------------------------------
@@ -967,8 +1016,10 @@ module txpe_tb;
     queue_pair(0);
     load_set(2);
     queue_pair(2);
+    load_set(3);
+    queue_pair(4);
     drain();
-    if (slots_used[2:1] != 2'b11)
+    if (slots_used[3:1] != 3'b111)
       fail($sformatf("sets used: %s", slot_list(slots_used)));
   endtask
 

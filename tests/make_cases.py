@@ -131,6 +131,31 @@ def zero_in_places(seed):
     return reports
 
 
+def leading_one_sweep(seed, lam):
+    """Every fourth bin steps the denominator's leading one from 6 to 30, the
+    other bins follow a mild channel."""
+    rng = random.Random(seed)
+    reports = []
+    step = 0
+    for k in range(129):
+        for t in range(4):
+            if k % 4 != 1:
+                h = cmath.rect(rng.uniform(0.7, 1.3), rng.uniform(-math.pi, math.pi))
+                reports.append((q14(h.real), q14(h.imag)))
+                continue
+            exponent = 6 + step % 25
+            step += 1
+            while True:
+                size = math.sqrt(max(0.0, rng.uniform(2 ** exponent, 2 ** (exponent + 1)) - lam))
+                h = cmath.rect(size, rng.uniform(-math.pi, math.pi))
+                re = max(-32768, min(32767, round(h.real)))
+                im = max(-32768, min(32767, round(h.imag)))
+                if (re * re + im * im + lam).bit_length() - 1 == exponent:
+                    break
+            reports.append((re, im))
+    return reports
+
+
 TWO_SIDED = inverse_of([
     {-32: 0.1, -3: -0.1, 0: 1.0, 3: -0.1, 32: 0.1},
     {-7: -0.1, 0: 0.9, 5: 0.15},
@@ -299,9 +324,11 @@ def band_edge():
 def lambda_zero():
     case = Case("lambda_zero", 4)
     case.add_sets(report_set(zero_in_places(40), 0, 128),
-                  report_set([(0, 0)] * model.REPORT_BEATS, 0, 128))
+                  report_set([(0, 0)] * model.REPORT_BEATS, 0, 128),
+                  report_set(leading_one_sweep(41, 100), 100, 128))
     case.add_pairs(1, [1])
     case.add_pairs(1, [2])
+    case.add_pairs(1, [3])
     return case
 
 
