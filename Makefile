@@ -96,3 +96,5 @@ check: $(BUILD)/place/place.odb
 
 clean:
 	rm -rf $(BUILD)
+
+include scripts/checks.mk

@@ -147,7 +147,8 @@ equalized block, sample 64+4j+i in lane i, each saturated to 12 bits and
 sign-extended to 16. Samples 0 to 63 are dropped, as overlap-save filtering
 requires.
 
-The latency is the number of cycles from cycle 0 of a block to the cycle in
+``smp_out_data`` carries no meaning while ``smp_out_valid`` is 0. The
+latency is the number of cycles from cycle 0 of a block to the cycle in
 which its output beat 0 is valid. It is the same for every block and is
 given in the specification (at most 1,072 cycles). The output port has no
 back-pressure.
@@ -187,6 +188,10 @@ block passes with unit gain (C1 = 1, C2 = 0).
 - at word 0 of a set, while a ``LAMBDA`` or ``BAND_EDGE`` value written since
   the last transfer of the configuration (or since either reset) has not yet
   reached the core.
+
+The configuration is sent to the core only while the report word count is
+0. A write between sets is sent at once, and a write during a set is sent
+after the last word of that set has been taken.
 
 5.3 Outcomes
 ------------
@@ -267,6 +272,10 @@ cycle as the clearing write leaves the bit set.
                                  armed, old bank released, engine idle and no
                                  configuration transfer pending)
    === ================== ====== =====================================================
+
+Bits 5 to 3 show the core's state through synchronizers that only the core
+reset clears, so they keep showing it during and after a fabric reset.
+Reserved bits of every register read 0.
 
 ``fab_irq`` is 1 while any of ``STATUS`` bits 2 to 0 is set with its enable
 bit. Addresses 0x020 to 0xFFC are unmapped. ``fab_hrdata`` is 0 outside the
