@@ -6,9 +6,12 @@ include tools/checks.mk
 
 REPORTS      := $(BUILD)/reports
 PLACED       := $(BUILD)/place/place.odb
+REPORT_STAGE ?= final
+REPORT_DB    ?= $(BUILD)/$(REPORT_STAGE)/$(REPORT_STAGE).odb
 CI_SIGNOFF   := lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-model ci-signoff placed-checks equivalence early
+.PHONY: ci ci-model ci-signoff placed-checks equivalence early \
+        reports slvt utilization port-clocks stage-slack control-fanout signoff
 
 # ------------------------------------------------------------------------------
 # CI
@@ -54,3 +57,40 @@ early: $(PLACED)
 	rm -rf build/signoff-early
 	-signoff run signoff/txpe.toml --early $(BUILD)/place/place.def --out build/signoff-early
 	python3 scripts/signoff_verdict.py build/signoff-early/report.json --verdicts PARTIAL
+
+# ------------------------------------------------------------------------------
+# Own reports, on the routed database unless REPORT_STAGE names another
+# ------------------------------------------------------------------------------
+reports: slvt utilization port-clocks stage-slack control-fanout
+
+slvt: $(REPORT_DB)
+	$(call run_report,scripts/report_slvt.tcl,$<,$(SDC_FUNC),$(REPORT_STAGE),$(REPORTS)/slvt.txt)
+
+# The floorplan check holds the utilization of the L; only its line counts here.
+utilization: $(REPORT_DB)
+	@mkdir -p $(REPORTS)
+	-$(call run_check,scripts/check_floorplan.tcl,$<) > $(REPORTS)/floorplan_$(REPORT_STAGE).txt
+	@grep -E '^(PASS|FAIL) +utilization ' $(REPORTS)/floorplan_$(REPORT_STAGE).txt > $(REPORTS)/utilization.txt \
+	    || echo "FAIL utilization line missing from the floorplan check" > $(REPORTS)/utilization.txt
+	@cat $(REPORTS)/utilization.txt
+	@grep -q '^PASS' $(REPORTS)/utilization.txt
+
+port-clocks: $(REPORT_DB)
+	$(call run_report,scripts/report_port_clocks.tcl,$<,$(SDC_FUNC),$(REPORT_STAGE),$(REPORTS)/port_clocks.txt)
+
+stage-slack: $(REPORT_DB)
+	$(call run_report,scripts/report_stage_slack.tcl,$<,$(SDC_FUNC),$(REPORT_STAGE),$(REPORTS)/stage_slack.txt)
+
+control-fanout: $(REPORT_DB)
+	$(call run_report,scripts/report_control_fanout.tcl,$<,$(SDC_FUNC),$(REPORT_STAGE),$(REPORTS)/control_fanout.txt)
+
+# ------------------------------------------------------------------------------
+# Sign-off: every level to GDS, the whole run, then the own reports
+# ------------------------------------------------------------------------------
+# Both halves run before the verdict, so one report lists every miss.
+signoff:
+	$(MAKE) gds
+	rm -f build/signoff/report.json
+	-signoff run signoff/txpe.toml --out build/signoff
+	$(MAKE) -k reports REPORT_STAGE=final; reports=$$?; \
+	python3 scripts/signoff_verdict.py build/signoff/report.json --verdicts PASS && exit $$reports
