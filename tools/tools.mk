@@ -40,3 +40,23 @@ define run_check
 CHECK_INPUT=$(2) PLATFORM_DIR=$(PLATFORM_DIR) $(LAYPNR) -threads $(THREADS) -no_splash -exit $(1) 2>&1 \
     | grep -E '^(PASS|FAIL|FLOORPLAN)'
 endef
+
+# ------------------------------------------------------------------------------
+# Other scripts on a layout: $(call run_layout_script,SCRIPT,INPUT,OUTPUT)
+# ------------------------------------------------------------------------------
+define run_layout_script
+SCRIPT_INPUT=$(2) SCRIPT_OUTPUT=$(3) $(LAYPNR) -threads $(THREADS) -no_splash -exit -log $(3).log $(1) \
+    > /dev/null 2>&1 || { tail -n 20 $(3).log; exit 1; }
+endef
+
+# ------------------------------------------------------------------------------
+# Simulation: $(call run_simulation,FILE_LIST,TOP,LOG,PLUSARGS)
+# ------------------------------------------------------------------------------
+# Four states from an unknown start. Kit cells run without their specify
+# blocks, so without delays or timing checks. The simulator exits with 1 on
+# $error or $fatal.
+POPPY ?= poppy
+
+define run_simulation
+$(POPPY) sim -f $(1) --top $(2) -nospecify --threads 1 $(4) > $(3) 2>&1 || { tail -n 30 $(3); exit 1; }
+endef
