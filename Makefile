@@ -97,4 +97,5 @@ check: $(BUILD)/place/place.odb
 clean:
 	rm -rf $(BUILD)
 
+include scripts/verify.mk
 include scripts/checks.mk

@@ -1,0 +1,68 @@
+# ==============================================================================
+# verify.mk : four-state reset check and scan shift simulation
+# ==============================================================================
+
+VERIFY       := $(BUILD)/verify
+CELL_DIR     := $(PLATFORM_DIR)/verilog/stdcell
+MACRO_MODELS := tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v tb/models/fakeregfile_128x64.v
+
+.PHONY: xcheck scan-shift
+
+# ------------------------------------------------------------------------------
+# Kit cell models
+# ------------------------------------------------------------------------------
+# The kit models the RVT cells only. The LVT and SLVT cells have the same
+# function, so copies with their names are made in the build folder.
+CELL_FILES := $(filter-out %/dff.v %/empty.v,$(wildcard $(CELL_DIR)/*.v))
+
+$(VERIFY)/cells/cells.f: $(CELL_FILES)
+	@test -n "$(CELL_FILES)" || { echo "FAIL no cell models in $(CELL_DIR)"; exit 1; }
+	mkdir -p $(dir $@)
+	for vt in L SL; do cat $(CELL_FILES) | sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" > $(dir $@)cells_$$vt.v; done
+	printf -- '-v %s\n' $(CELL_FILES) $(abspath $(dir $@))/cells_L.v $(abspath $(dir $@))/cells_SL.v > $@
+
+# ------------------------------------------------------------------------------
+# Four-state reset check: RTL and synthesized netlist
+# ------------------------------------------------------------------------------
+# The RTL run takes an unknown gated clock as a rising edge, so a clock gate
+# that stays shut in reset shows only in the netlist run, where the kit's
+# flops keep X on such an edge.
+XCHECK_RTL     ?= $(RTL_FILES)
+XCHECK_NETLIST ?= $(BUILD)/synth/synth.v
+XCHECK_BENCH   := tests/xcheck/txpe_xcheck_tb.sv
+
+xcheck: $(VERIFY)/cells/cells.f $(XCHECK_NETLIST) $(XCHECK_BENCH)
+	mkdir -p $(VERIFY)/xcheck
+	printf '%s\n' $(XCHECK_RTL) $(MACRO_MODELS) $(XCHECK_BENCH) | cat - $< > $(VERIFY)/xcheck/rtl.f
+	printf '%s\n' $(XCHECK_NETLIST) $(MACRO_MODELS) $(XCHECK_BENCH) | cat - $< > $(VERIFY)/xcheck/netlist.f
+	$(call run_simulation,$(VERIFY)/xcheck/rtl.f,txpe_xcheck_tb,$(VERIFY)/xcheck/rtl.log)
+	grep -qx 'XCHECK PASS' $(VERIFY)/xcheck/rtl.log || { tail -n 30 $(VERIFY)/xcheck/rtl.log; exit 1; }
+	@echo "PASS four-state reset check on the RTL"
+	$(call run_simulation,$(VERIFY)/xcheck/netlist.f,txpe_xcheck_tb,$(VERIFY)/xcheck/netlist.log)
+	grep -qx 'XCHECK PASS' $(VERIFY)/xcheck/netlist.log || { tail -n 30 $(VERIFY)/xcheck/netlist.log; exit 1; }
+	@echo "PASS four-state reset check on $(XCHECK_NETLIST)"
+
+# ------------------------------------------------------------------------------
+# Scan shift through every chain of the placed design
+# ------------------------------------------------------------------------------
+SCAN_DB      ?= $(BUILD)/place/place.odb
+SCAN_ORDER   ?= $(dir $(SCAN_DB))scan_chains.order
+SCAN_NETLIST ?= $(VERIFY)/scan/layout.v
+SCAN_BENCH   := tests/scan/txpe_scan_tb.sv
+
+$(VERIFY)/scan/layout.v: $(SCAN_DB) scripts/layout_netlist.tcl
+	mkdir -p $(dir $@)
+	rm -f $@
+	$(call run_layout_script,scripts/layout_netlist.tcl,$<,$@)
+
+# One line a chain, its number of flops in hex
+$(VERIFY)/scan/lengths.hex: $(SCAN_ORDER)
+	mkdir -p $(dir $@)
+	awk '{count[$$1]++} END {for (chain = 0; chain < 16; chain++) printf "%x\n", count[chain] + 0}' $< > $@
+
+scan-shift: $(VERIFY)/cells/cells.f $(SCAN_NETLIST) $(VERIFY)/scan/lengths.hex $(SCAN_BENCH)
+	printf '%s\n' $(SCAN_NETLIST) $(MACRO_MODELS) $(SCAN_BENCH) | cat - $< > $(VERIFY)/scan/files.f
+	$(call run_simulation,$(VERIFY)/scan/files.f,txpe_scan_tb,$(VERIFY)/scan/shift.log,+lengths=$(VERIFY)/scan/lengths.hex)
+	grep -qx 'SCAN PASS' $(VERIFY)/scan/shift.log || { tail -n 30 $(VERIFY)/scan/shift.log; exit 1; }
+	@grep '^chain' $(VERIFY)/scan/shift.log
+	@echo "PASS scan shift through 16 chains of $(SCAN_NETLIST)"
