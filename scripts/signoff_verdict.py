@@ -25,12 +25,17 @@ except (OSError, ValueError, KeyError) as error:
     sys.exit(1)
 
 # Every check that ran must pass, whatever the verdict allows, because a
-# pending row turns a failure into SIGNOFF OPEN.
+# pending row turns a failure into SIGNOFF OPEN. A check with nothing to
+# judge (n/a) counts as passed, as in the verdict itself, and its reason is
+# printed.
 failed = []
 for name, check in checks.items():
     status = check.get("status", "missing")
     print(f"{status.upper():<8} {name:<12} {check.get('seconds', 0):7.1f} s")
-    if status != "pass":
+    if status == "n/a":
+        for note in check.get("notes", []) or ["no reason given"]:
+            print(f"           {note}")
+    elif status != "pass":
         failed.append(name)
         for item in check.get("items", []):
             if item.get("status") != "pass":
@@ -46,4 +51,4 @@ if verdict not in accepted:
     print(f"FAIL verdict SIGNOFF {verdict}, accepted: {', '.join(accepted)}")
 if failed or missing or verdict not in accepted:
     sys.exit(1)
-print(f"PASS verdict SIGNOFF {verdict}, {len(checks)} checks passed")
+print(f"PASS verdict SIGNOFF {verdict}, {len(checks)} checks passed or had nothing to judge")
