@@ -36,6 +36,7 @@ module txpe_tb;
   localparam logic [31:0] SWAP_PENDING  = 32'h10;
   localparam logic [31:0] SET_READY     = 32'h20;
   localparam logic [31:0] STICKY_BITS   = 32'h07;
+  localparam logic [31:0] CORE_STATE    = 32'h38;
 
   localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
 
@@ -220,6 +221,7 @@ module txpe_tb;
   localparam int KIND_CUT    = 2;
   localparam int KIND_STRAY  = 3;
   localparam int KIND_EARLY  = 4;
+  localparam int KIND_LAST   = 5;
 
   localparam int LATE_BEAT  = 40;
   localparam int LATE_PAUSE = 60;
@@ -345,6 +347,9 @@ module txpe_tb;
 
     // Beat taken at the coming edge
     if (offer && ready) begin
+      if (current.kind == KIND_LAST && beat == BEATS_IN - 1 && cycle != last_start + current.param)
+        fail($sformatf("last beat of block %0d taken in cycle %0d of the block, not %0d",
+                       current.block, cycle - last_start, current.param));
       last_taken    = cycle;
       offered_since = -1;
       if (beat == 0 && current.kind != KIND_STRAY) begin
@@ -373,6 +378,8 @@ module txpe_tb;
         earliest = cycle + 3;
       if (current.kind == KIND_LATE && beat == LATE_BEAT)
         earliest = cycle + LATE_PAUSE;
+      if (current.kind == KIND_LAST && beat == BEATS_IN - 1)
+        earliest = last_start + current.param;
       if (beat == BEATS_IN && current.expect_out && order_epoch == core_reset_count)
         hold_low_until = last_start + BLOCK_SPACING;
       if (current.kind == KIND_STRAY || beat == BEATS_IN ||
@@ -547,6 +554,41 @@ module txpe_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // Read data
+  // ---------------------------------------------------------------------------
+  // A data phase is taken to last while fab_hready is 0, so fab_hrdata is
+  // only judged where no read can be in its data phase.
+  bit          read_phase   = 1'b0;
+  logic [11:0] read_address = '0;
+
+  function automatic logic [31:0] readable_bits(logic [11:0] address);
+    case (address)
+      REG_ID:         return 32'hFFFF_FFFF;
+      REG_LAMBDA:     return 32'h7FFF_FFFF;
+      REG_BAND_EDGE:  return 32'h0000_00FF;
+      REG_STATUS:     return 32'h0000_003F;
+      REG_IRQ_ENABLE: return 32'h0000_0007;
+      default:        return 32'h0;
+    endcase
+  endfunction
+
+  always @(posedge fab_clk) begin : read_phases
+    if (fab_hready || !read_phase) begin
+      read_phase   = fab_hsel && fab_htrans[1] && fab_hready && !fab_hwrite;
+      read_address = fab_haddr;
+    end
+  end
+
+  always @(negedge fab_clk) begin : read_data_rules
+    if (resets_applied && !read_phase && fab_hrdata !== 32'h0)
+      fail($sformatf("fab_hrdata is 0x%08h outside the data phase of a read", fab_hrdata));
+    if (resets_applied && read_phase && !fab_reset_active && read_address[1:0] == 2'b00 &&
+        (fab_hrdata & ~readable_bits(read_address)) !== 32'h0)
+      fail($sformatf("read of 0x%03h gives 0x%08h, with reserved or unmapped bits 0x%08h set",
+                     read_address, fab_hrdata, fab_hrdata & ~readable_bits(read_address)));
+  end
+
+  // ---------------------------------------------------------------------------
   // Word 0 readiness
   // ---------------------------------------------------------------------------
   // The words taken are counted as the slice counts them. After the last word
@@ -597,6 +639,7 @@ module txpe_tb;
   // ---------------------------------------------------------------------------
   int report_words = 0;
   bit report_abort = 1'b0;
+  bit report_hold  = 1'b0;
 
   function automatic void flush_core();
     pending.delete();
@@ -784,6 +827,37 @@ module txpe_tb;
     check_rdata(6, 32'h0, {what, ", unmapped 0xFFC"});
   endtask
 
+  // Reads STATUS once a cycle and checks every value read.
+  task automatic watch_status(logic [31:0] want, logic [31:0] mask, int reads, string what);
+    repeat (reads)
+      ahb_queue(REG_STATUS, 1'b0);
+    ahb_run();
+    foreach (ahb_rdata[i])
+      check_rdata(i, want, $sformatf("%s, read %0d", what, i), mask);
+  endtask
+
+  // Reads STATUS once a cycle for 40 cycles after a configuration write. The
+  // last eight reads must show SET_READY and fab_rpt_ready must then be 1.
+  // The early reads are not judged because they can still show the SET_READY
+  // of before the write.
+  task automatic check_config_sent(string what);
+    string trace = "";
+    repeat (40)
+      ahb_queue(REG_STATUS, 1'b0);
+    ahb_run();
+    foreach (ahb_rdata[i])
+      trace = {trace, ahb_rdata[i][5] ? "1" : "0"};
+    if (verbose)
+      $display("%s: SET_READY after the write %s", what, trace);
+    for (int i = 32; i < 40; i++)
+      if (!ahb_rdata[i][5]) begin
+        fail($sformatf("%s: SET_READY is 0 in read %0d after the write (%s)", what, i, trace));
+        break;
+      end
+    if (!fab_rpt_ready)
+      fail($sformatf("%s: fab_rpt_ready is 0 40 fab_clk cycles after the write", what));
+  endtask
+
   task automatic check_irq(bit want, string what);
     repeat (3) @(negedge fab_clk);
     if (fab_irq !== want)
@@ -830,8 +904,9 @@ module txpe_tb;
       @(negedge fab_clk);
       if (report_abort)
         break;
-      if (gap > 0) begin
-        gap--;
+      if (gap > 0 || report_hold) begin
+        if (gap > 0)
+          gap--;
         fab_rpt_valid = 1'b0;
         fab_rpt_data  = $urandom;
         continue;
@@ -1093,10 +1168,24 @@ module txpe_tb;
     wait_started(24);
     clear_and_check_status(FRAMING_ERROR, FRAMING_ERROR, "beat 0 inside a Y block");
 
+    // last beat in cycle 127 is kept, in cycle 128 or 129 it is dropped and
+    // the block is read with the buffer's old samples
+    queue_block(24, KIND_LAST, 127);
+    wait (orders.size() == 0 && !sending);
+    clear_and_check_status(32'h0, FRAMING_ERROR | LATE_BLOCK, "last beat in cycle 127");
+    queue_block(25, KIND_LAST, 128);
+    wait (orders.size() == 0 && !sending);
+    clear_and_check_status(LATE_BLOCK, FRAMING_ERROR | LATE_BLOCK, "last beat in cycle 128");
+    queue_block(26, KIND_LAST, 129);
+    wait (orders.size() == 0 && !sending);
+    clear_and_check_status(LATE_BLOCK, FRAMING_ERROR | LATE_BLOCK, "last beat in cycle 129");
+    queue_block(27);
+    queue_pair(28);
+
     drain();
     clear_and_check_status(32'h0, FRAMING_ERROR | LATE_BLOCK, "after good blocks");
-    if (blocks_checked != 17)
-      fail($sformatf("%0d blocks checked, expected 17", blocks_checked));
+    if (blocks_checked != 23)
+      fail($sformatf("%0d blocks checked, expected 23", blocks_checked));
   endtask
 
   task automatic run_core_reset();
@@ -1158,9 +1247,11 @@ module txpe_tb;
       begin
         wait_started(3);
         wait_clk(100);
+        check_read(REG_STATUS, SET_ACTIVE, "set active before fabric reset", SET_ACTIVE | SWAP_PENDING);
         fabric_reset(8);
-        read_all(LAMBDA_RESET, BAND_EDGE_RESET, 32'h0, STICKY_BITS, 32'h0,
+        read_all(LAMBDA_RESET, BAND_EDGE_RESET, SET_ACTIVE, STICKY_BITS | SET_ACTIVE | SWAP_PENDING, 32'h0,
                  "first cycle after fabric reset in mid-traffic");
+        watch_status(SET_ACTIVE, SET_ACTIVE | SWAP_PENDING, 16, "after fabric reset in mid-traffic");
         wait_fab(40);
         check_read(REG_STATUS, SET_ACTIVE, "set still active after fabric reset",
                    SET_ACTIVE | SWAP_PENDING);
@@ -1171,8 +1262,8 @@ module txpe_tb;
           begin
             wait (report_words >= 200);
             fabric_reset(8);
-            read_all(LAMBDA_RESET, BAND_EDGE_RESET, 32'h0, STICKY_BITS, 32'h0,
-                     "first cycle after fabric reset in mid-set");
+            read_all(LAMBDA_RESET, BAND_EDGE_RESET, SET_ACTIVE, STICKY_BITS | SET_ACTIVE | SWAP_PENDING,
+                     32'h0, "first cycle after fabric reset in mid-set");
           end
         join
         if (complete)
@@ -1191,6 +1282,7 @@ module txpe_tb;
   task automatic run_registers();
     bit complete;
     logic [31:0] status;
+    logic [11:0] unmapped [$];
     random_stalls = 1'b1;
     start_up();
 
@@ -1212,11 +1304,11 @@ module txpe_tb;
     check_rdata(5, 32'h0000_0005, "IRQ_ENABLE read after write");
 
     ahb_write(REG_LAMBDA, 32'hFFFF_FFFF);
-    check_read(REG_LAMBDA, 32'h7FFF_FFFF, "LAMBDA all ones", 32'h7FFF_FFFF);
+    check_read(REG_LAMBDA, 32'h7FFF_FFFF, "LAMBDA all ones");
     ahb_write(REG_LAMBDA, 32'h0);
     check_read(REG_LAMBDA, 32'h1, "LAMBDA written as 0");
     ahb_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
-    check_read(REG_IRQ_ENABLE, 32'h7, "IRQ_ENABLE all ones", 32'h7);
+    check_read(REG_IRQ_ENABLE, 32'h7, "IRQ_ENABLE all ones");
     ahb_write(REG_IRQ_ENABLE, 32'h0);
     ahb_write(REG_BAND_EDGE, 32'd0);
     check_read(REG_BAND_EDGE, 32'd0, "BAND_EDGE 0");
@@ -1227,7 +1319,7 @@ module txpe_tb;
     ahb_write(REG_BAND_EDGE, 32'd255);
     check_read(REG_BAND_EDGE, 32'd128, "BAND_EDGE 255");
     ahb_write(REG_BAND_EDGE, 32'hFFFF_FF40);
-    check_read(REG_BAND_EDGE, 32'h40, "BAND_EDGE upper bits set", 32'hFF);
+    check_read(REG_BAND_EDGE, 32'h40, "BAND_EDGE upper bits set");
 
     // transfers that must write nothing
     ahb_write(REG_LAMBDA, 32'h0000_1111);
@@ -1244,6 +1336,33 @@ module txpe_tb;
     ahb_run();
     check_read(REG_LAMBDA, 32'h0000_1111, "after ignored transfers");
     read_all(32'h0000_1111, 32'h40, 32'h0, 32'h7, 32'h0, "after unmapped writes");
+
+    // unmapped words, each register's offset with one address bit inverted
+    // and a random spread, read while every register holds ones
+    ahb_write(REG_LAMBDA, 32'h7FFF_FFFF);
+    ahb_write(REG_BAND_EDGE, 32'h80);
+    ahb_write(REG_IRQ_ENABLE, 32'h7);
+    unmapped.delete();
+    for (int bit_index = 2; bit_index < 12; bit_index++)
+      for (int offset = 0; offset <= 16; offset += 4)
+        if ((offset ^ (1 << bit_index)) >= 12'h014)
+          unmapped.push_back(12'(offset ^ (1 << bit_index)));
+    unmapped.push_back(12'hFF8);
+    unmapped.push_back(12'hFFC);
+    repeat (16)
+      unmapped.push_back(12'($urandom_range(12'hFFC, 12'h020)) & 12'hFFC);
+    foreach (unmapped[i])
+      ahb_queue(unmapped[i], 1'b0);
+    ahb_run();
+    foreach (unmapped[i])
+      check_rdata(i, 32'h0, $sformatf("unmapped 0x%03h", unmapped[i]));
+
+    // writes of zero to the same words change nothing
+    foreach (unmapped[i])
+      ahb_queue(unmapped[i], 1'b1, 32'h0);
+    ahb_run();
+    read_all(32'h7FFF_FFFF, 32'h80, 32'h0, 32'h7, 32'h7, "after zeros to unmapped words");
+    ahb_write(REG_IRQ_ENABLE, 32'h0);
 
     // sticky status from a late block and a stray beat
     queue_block(0, KIND_LATE, 0, 1'b1, 1'b0);
@@ -1273,15 +1392,21 @@ module txpe_tb;
     check_irq(1'b0, "all cleared");
     drain();
 
-    // a LAMBDA and BAND_EDGE write during a set applies to the next set
+    // a LAMBDA and BAND_EDGE write during a set applies to the next set and
+    // is held back, with SET_READY at 0, while the set pauses
     ahb_write(REG_IRQ_ENABLE, 32'h4);
     program_set(1);
     fork
       send_set(1, complete);
       begin
         wait (report_words >= 200);
+        report_hold = 1'b1;
         ahb_write(REG_LAMBDA, lambda_of(2));
         ahb_write(REG_BAND_EDGE, band_edge_of(2));
+        watch_status(32'h0, SET_READY, 60, "configuration written during a paused set");
+        if (report_words >= REPORT_WORDS)
+          fail("set 1 ended before the pause");
+        report_hold = 1'b0;
       end
     join
     if (!complete)
@@ -1296,8 +1421,8 @@ module txpe_tb;
     queue_pair(2);
     drain();
     wait_fab(40);
-    check_read(REG_STATUS, SET_ACTIVE, "set in use, slice idle",
-               SET_ARMED | SET_ACTIVE | SWAP_PENDING);
+    check_read(REG_STATUS, SET_ACTIVE | SET_READY, "set in use, configuration sent after the set's last word",
+               CORE_STATE | SET_ARMED);
 
     // with no register write since its word 0, word 0 of a new set is taken
     load_set(2, 1'b0);
@@ -1306,6 +1431,12 @@ module txpe_tb;
     wait_fab(40);
     check_read(REG_STATUS, SET_ACTIVE | SET_READY, "set in use, no write since, slice idle",
                SET_ARMED | SET_ACTIVE | SWAP_PENDING | SET_READY);
+
+    // a write between sets is sent at once, with no report word
+    ahb_write(REG_LAMBDA, 32'h0ABC_DEF0);
+    check_config_sent("LAMBDA written between sets");
+    ahb_write(REG_LAMBDA, lambda_of(3));
+    check_config_sent("LAMBDA written back between sets");
 
     // a LAMBDA write whose data phase ends as word 0 is taken
     send_set(3, complete, 1'b1, REG_LAMBDA, lambda_of(4));
@@ -1358,12 +1489,22 @@ module txpe_tb;
         ahb_bus_idle();
       end
     join
-    read_all(LAMBDA_RESET, BAND_EDGE_RESET, 32'h0, STICKY_BITS, 32'h0,
+    read_all(LAMBDA_RESET, BAND_EDGE_RESET, SWAP_PENDING, STICKY_BITS | CORE_STATE, 32'h0,
              "first cycle after fabric reset while idle");
+    watch_status(SWAP_PENDING, CORE_STATE, 16, "after fabric reset while idle");
     check_irq(1'b0, "after fabric reset");
     wait_fab(40);
-    check_read(REG_STATUS, SWAP_PENDING, "set kept armed through fabric reset", SWAP_PENDING | SET_ACTIVE);
+    check_read(REG_STATUS, SWAP_PENDING, "set kept armed through fabric reset", CORE_STATE);
+
+    // the armed set takes effect at an X block taken during a fabric reset
+    assert_fabric_reset();
     queue_pair(0);
+    wait_started(1);
+    wait_clk(64);
+    release_fabric_reset();
+    read_all(LAMBDA_RESET, BAND_EDGE_RESET, SET_ACTIVE, STICKY_BITS | SET_ACTIVE | SWAP_PENDING, 32'h0,
+             "first cycle after a fabric reset across a set swap");
+    watch_status(SET_ACTIVE, SET_ACTIVE | SWAP_PENDING, 16, "after a fabric reset across a set swap");
     drain();
 
     // core reset while idle

@@ -208,6 +208,7 @@ class Case:
         self.blocks = []
         self.sets = []
         self.slots = []
+        self.held = []
 
     def add_sets(self, *sets):
         self.sets.extend(sets)
@@ -222,9 +223,12 @@ class Case:
             for pol in (0, 1):
                 self.add_block(cut[pol][i], pol, slots)
 
-    def add_block(self, samples, pol, slots):
+    def add_block(self, samples, pol, slots, held=None):
+        """held gives the samples that the input buffer is expected to read
+        when some beats of the block are dropped; by default the block itself."""
         self.blocks.append((samples, pol))
         self.slots.append(tuple(slots))
+        self.held.append(held or samples)
 
     def coefficient_words(self, slot):
         if slot == 0:
@@ -262,11 +266,11 @@ class Case:
         # expected beats of block b under set s start at (s * blocks + b) * 48
         sections = []
         cache = {}
-        for index, (samples, pol) in enumerate(self.blocks):
+        for index, (_, pol) in enumerate(self.blocks):
             for slot in self.slots[index]:
                 if slot not in cache:
                     cache[slot] = self.coefficient_words(slot)
-                out = model.process_block(samples, cache[slot], pol)
+                out = model.process_block(self.held[index], cache[slot], pol)
                 address = (slot * len(self.blocks) + index) * BEATS_OUT
                 sections.append((address, model.pack_beats(out)))
         sections.sort()
@@ -344,18 +348,31 @@ def saturation():
 def framing():
     case = Case("framing", 6)
     case.add_sets(report_set(CHANNEL_B))
-    order = "XYXYXYXYXXYYXYXXXXYXYXXY"
+    order = "XYXYXYXYXXYYXYXXXXYXYXXY" + "XYXYXY"
     unchecked = {2, 14, 20}
     dropped = {11, 15, 16, 21}
+    late = {25, 26}
     length = model.KEPT * len(order) + model.OVERLAP
     streams = [qam_stream(case.rng, length, 1500), random_stream(case.rng, length, 1500)]
+
+    # The last beat of every block carries the same samples, so the buffer
+    # holds them wherever a late block's last beat is dropped.
+    last_beat = [(1201, -877), (-1650, 333), (45, 1999), (-702, -1404)]
+    for stream in streams:
+        for start in range(model.BLOCK - 4, length - 3, model.KEPT):
+            stream[start: start + 4] = last_beat
+
     used = [0, 0]
     for index, name in enumerate(order):
         pol = "XY".index(name)
         block = streams[pol][model.KEPT * used[pol]: model.KEPT * used[pol] + model.BLOCK]
         used[pol] += 1
         slots = [] if index in unchecked | dropped else [1]
-        case.add_block(block, pol, slots)
+        if index in late:
+            sent = block[:-4] + random_stream(case.rng, 4, 1500)
+            case.add_block(sent, pol, slots, held=block)
+        else:
+            case.add_block(block, pol, slots)
     return case
 
 
