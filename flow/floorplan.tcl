@@ -102,11 +102,16 @@ source $platform/openRoad/make_tracks.tcl
 set_layers
 
 # The global router's cells straddle the notch's edges, so every metal also
-# gets a routing blockage over the notch, which keeps detailed routes out.
+# gets a routing blockage over the notch, which keeps detailed routes out. On
+# M4 the smp_* pins end on the notch's inner edge, and a blockage that touches
+# them is a short to the rule checker, so there it starts M4's wide-metal
+# spacing (0.072 um) east of the edge.
 set tech [ord::get_db_tech]
+set pin_clearance 0.072
 foreach layer [$tech getLayers] {
     if {[$layer getType] eq "ROUTING"} {
-        odb::dbObstruction_create $block $layer [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}] \
+        set left [expr {$notch_x + ([$layer getName] eq "M4" ? $pin_clearance : 0)}]
+        odb::dbObstruction_create $block $layer [expr {round($left * $dbu)}] [expr {round($notch_y * $dbu)}] \
             [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]
     }
 }
@@ -158,11 +163,14 @@ lassign [macro_size $ct0] regfile_width regfile_height
 
 # Input banks, stacked down from the north edge 10 um inside the west edge of
 # the core, pins east. The column at the west holds port buffers, the beat
-# registers and the clock entry.
+# registers and the clock entry. The banks stand 1 um apart: abutted, the wire
+# from bank 0's lowest pin (rd_out[0], 0.048 um above its edge) breaks M4's
+# wide-metal spacing to bank 1.
 set inbuf_x [expr {$m + 10.0}]
 set inbuf_top [expr {$die_height - $m - $halo}]
+set bank_gap 1.0
 place [lindex $input_banks 0] $inbuf_x [expr {$inbuf_top - $bank_height}] MY
-place [lindex $input_banks 1] $inbuf_x [expr {$inbuf_top - 2 * $bank_height}] MY
+place [lindex $input_banks 1] $inbuf_x [expr {$inbuf_top - 2 * $bank_height - $bank_gap}] MY
 
 # Coefficient banks, in the south of the main body with their pins facing each
 # other across the channel that holds the bin multiply. The east bank keeps
