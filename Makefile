@@ -1,5 +1,5 @@
 # ==============================================================================
-# Makefile : txpe build, from RTL to placement
+# Makefile : txpe build, from RTL to GDS
 # ==============================================================================
 # Each stage runs again only when the content of its inputs changes: a stamp
 # holds a hash of its scripts, inputs and settings, and is rewritten only when
@@ -22,9 +22,9 @@ endif
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-.PHONY: all synth floorplan pdn place check clean FORCE
+.PHONY: all synth floorplan pdn place clone cts route final gds picture check clean FORCE
 
-all: place
+all: gds
 
 # Stamp: $(call stamp,FILE,INPUT_FILES,SETTINGS)
 define stamp
@@ -34,6 +34,12 @@ define stamp
 endef
 
 FLOW_COMMON := flow/setup.tcl $(SDC_FUNC) $(TOOL_FILES) Makefile
+
+# From the clock tree on, stages time both modes at the slow and fast corners;
+# the last stage adds the typical corner for clock slew and static drop.
+SCENES       := FLOW_CORNERS="slow fast" SDC_SHIFT_FILE=$(SDC_SHIFT)
+SCENES_FINAL := FLOW_CORNERS="slow typical fast" SDC_SHIFT_FILE=$(SDC_SHIFT)
+FLOW_LATE := $(FLOW_COMMON) $(SDC_SHIFT) flow/report.tcl flow/fanout.tcl
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -86,6 +92,81 @@ $(BUILD)/place/place.odb: $(BUILD)/place/inputs.sha
 	$(call run_layout,flow/place.tcl,$(BUILD)/pdn/pdn.odb,$(BUILD)/place)
 	{ echo "commit $$(git rev-parse --short HEAD), netlist $$(sha256sum < $(BUILD)/synth/synth.v | cut -c1-12)"; \
 	  cat $(BUILD)/place/summary.txt; echo; } >> $(BUILD)/trials.txt
+
+# ------------------------------------------------------------------------------
+# Copies of control registers with wide fanout
+# ------------------------------------------------------------------------------
+clone: $(BUILD)/clone/clone.odb
+
+$(BUILD)/clone/inputs.sha: $(BUILD)/place/place.odb FORCE
+	$(call stamp,$@,$< flow/clone.tcl flow/fanout.tcl $(FLOW_COMMON),$(TOP) $(THREADS))
+
+$(BUILD)/clone/clone.odb: $(BUILD)/clone/inputs.sha
+	rm -f $@
+	$(call run_layout,flow/clone.tcl,$(BUILD)/place/place.odb,$(BUILD)/clone)
+
+# ------------------------------------------------------------------------------
+# Clock trees and repair in both modes
+# ------------------------------------------------------------------------------
+cts: $(BUILD)/cts/cts.odb
+
+$(BUILD)/cts/inputs.sha: $(BUILD)/clone/clone.odb FORCE
+	$(call stamp,$@,$< flow/cts.tcl $(FLOW_LATE),$(TOP) $(THREADS) $(SCENES))
+
+$(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha
+	rm -f $@
+	$(SCENES) $(call run_layout,flow/cts.tcl,$(BUILD)/clone/clone.odb,$(BUILD)/cts)
+
+# ------------------------------------------------------------------------------
+# Global and detailed routing
+# ------------------------------------------------------------------------------
+route: $(BUILD)/route/route.odb
+
+$(BUILD)/route/inputs.sha: $(BUILD)/cts/cts.odb FORCE
+	$(call stamp,$@,$< flow/route.tcl $(FLOW_LATE),$(TOP) $(THREADS) $(SCENES))
+
+$(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha
+	rm -f $@
+	$(SCENES) $(call run_layout,flow/route.tcl,$(BUILD)/cts/cts.odb,$(BUILD)/route)
+
+# ------------------------------------------------------------------------------
+# Fill, extracted timing, power grid and reports
+# ------------------------------------------------------------------------------
+final: $(BUILD)/final/final.odb
+
+$(BUILD)/final/inputs.sha: $(BUILD)/route/route.odb FORCE
+	$(call stamp,$@,$< flow/final.tcl $(FLOW_LATE),$(TOP) $(THREADS) $(SCENES_FINAL))
+
+$(BUILD)/final/final.odb: $(BUILD)/final/inputs.sha
+	rm -f $@
+	$(SCENES_FINAL) $(call run_layout,flow/final.tcl,$(BUILD)/route/route.odb,$(BUILD)/final)
+
+# ------------------------------------------------------------------------------
+# GDS: the routed DEF with the cells' layouts; the SRAMs have none and stay
+# black boxes
+# ------------------------------------------------------------------------------
+PYTHON_EXE ?= python3
+
+gds: $(BUILD)/final/final.gds
+
+$(BUILD)/final/gds.sha: $(BUILD)/final/final.odb FORCE
+	$(call stamp,$@,$(BUILD)/final/final.def flow/stream.py Makefile,$(PLATFORM_DIR))
+
+$(BUILD)/final/final.gds: $(BUILD)/final/gds.sha
+	rm -f $@
+	$(PYTHON_EXE) flow/stream.py --platform $(PLATFORM_DIR) --def $(BUILD)/final/final.def \
+	    --black-box 'fake.*' --out $@ > $(BUILD)/final/stream.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Layout picture for the README, a generated file that is committed
+# ------------------------------------------------------------------------------
+OPENROAD ?= openroad
+
+picture: doc/layout.png
+
+doc/layout.png: $(BUILD)/final/final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_OUT=$@ PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
 
 # ------------------------------------------------------------------------------
 # Floorplan and scan targets on the placed design

@@ -8,18 +8,39 @@ set lef_dir  $platform/lef
 set macros   {fakeram_256x64 fakeregfile_128x64 fakeram_256x128}
 
 # ------------------------------------------------------------------------------
-# Slow corner libraries
+# Libraries by corner
 # ------------------------------------------------------------------------------
-# The first library sets ps and fF; the macros' views are typical only.
-foreach vt {LVT RVT SLVT} {
-    read_liberty [glob $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_*.lib.gz]
-    read_liberty [glob $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_*.lib.gz]
-    read_liberty [glob $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_*.lib.gz]
-    read_liberty [glob $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_*.lib.gz]
-    read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
+# Stages up to placement time the slow corner alone; later stages name their
+# corners in FLOW_CORNERS. The slow libraries are read first, because the first
+# library sets ps and fF. The macros' views are typical only and serve every
+# corner.
+set corners [expr {[info exists env(FLOW_CORNERS)] ? $env(FLOW_CORNERS) : "slow"}]
+set corner_tags {slow SS typical TT fast FF}
+
+proc corner_libraries {corner} {
+    global lib_dir macros corner_tags
+    set tag [dict get $corner_tags $corner]
+    set files {}
+    foreach vt {LVT RVT SLVT} {
+        foreach group {INVBUF SIMPLE AO OA} {
+            lappend files [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_2*.lib.gz]] 0]
+        }
+        lappend files [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_*.lib]
+    }
+    foreach macro $macros {
+        lappend files $lib_dir/$macro.lib
+    }
+    return $files
 }
-foreach macro $macros {
-    read_liberty $lib_dir/$macro.lib
+
+set libraries_read {}
+foreach corner [concat [lsearch -all -inline $corners slow] [lsearch -all -inline -not $corners slow]] {
+    foreach file [corner_libraries $corner] {
+        if {$file ni $libraries_read} {
+            read_liberty $file
+            lappend libraries_read $file
+        }
+    }
 }
 
 # ------------------------------------------------------------------------------
@@ -40,7 +61,35 @@ if {[string match *.odb $env(FLOW_INPUT)]} {
     link_design $env(DESIGN_TOP)
 }
 
-read_sdc $env(SDC_FILE)
+# ------------------------------------------------------------------------------
+# Modes and scenes
+# ------------------------------------------------------------------------------
+# With several corners, or the shift constraints in SDC_SHIFT_FILE, each mode
+# is timed at each corner, so that repair sees shift paths and fast-corner hold.
+set modes [list func $env(SDC_FILE)]
+if {[info exists env(SDC_SHIFT_FILE)] && $env(SDC_SHIFT_FILE) ne ""} {
+    lappend modes shift $env(SDC_SHIFT_FILE)
+}
+
+proc read_constraints {} {
+    global modes corners
+    if {[llength $modes] == 2 && [llength $corners] == 1} {
+        read_sdc [lindex $modes 1]
+        return
+    }
+    foreach {mode file} $modes {
+        read_sdc -mode $mode $file
+    }
+}
+
+read_constraints
+if {[llength $modes] > 2 || [llength $corners] > 1} {
+    foreach {mode file} $modes {
+        foreach corner $corners {
+            define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
+        }
+    }
+}
 
 # ------------------------------------------------------------------------------
 # Wires and cells
