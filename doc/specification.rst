@@ -350,3 +350,89 @@ The sign-off modes are ``func`` and ``shift``. In ``shift`` both clocks run
 at 100 MHz, ``scan_en`` and ``test_mode`` are 1, the reset synchronizers are
 bypassed by the reset ports and the clock gates are open. There are 16 scan
 chains, none of which mixes clock domains.
+
+7. Floorplan
+============
+
+7.1 Outline
+-----------
+
+The outline is an L: a box of 3:2 whose northeast corner, 40% of the width
+by 45% of the height, holds the DAC interface block and is no part of this
+block. The notch carries no cell, wire or strap, so the layout has a
+rectilinear die and core, and every metal has a routing blockage over the
+notch. The core is inset 2 um from the die on every edge.
+
+The area of the L is derived from the synthesized netlist with the growth
+of the later steps, at the specification's utilization of 54%, as the
+following table shows (``build/txpe/floorplan/outline.txt`` of the run that
+gave the routed figures in section 7.4).
+
+.. table:: Outline derivation
+
+   ================================== ============
+   Item                               Area um2
+   ================================== ============
+   cells after synthesis              7,183.6
+   timing repair, 5%                  359.2
+   scan flops over plain flops        667.8
+   hold buffers, 5 at each of 856     312.0
+   macro inputs
+   macros                             5,056.1
+   core of the L needed at 54%        25,428.2
+   ================================== ============
+
+Solving for the width of a 3:2 box whose L-shaped core gives that area, on
+the site and row grid, gives a box of 221.94 by 147.96 um and a notch of
+88.78 by 66.69 um. The outline is fixed at these numbers from RTL freeze on.
+
+7.2 Macros and pins
+-------------------
+
+The data flows west to east along the north half and ends at the notch,
+and the coefficients come up from the south. The macros and pins are placed
+as the following table gives. Every SRAM pin lies on the west edge of its
+macro on M4 in R0, so a macro turned MY faces east. Macros are never
+rotated.
+
+.. table:: Placement of macros and pins
+
+   ============================== =================================================
+   Object                         Place
+   ============================== =================================================
+   ``blk_*``, ``clk``, ``rst_n``  west edge, at the height of the input banks
+   input banks 0 and 1            stacked 10 um inside the west edge of the core,
+                                  1 um apart, pins east
+   CT0                            north half, east of the input banks
+   mirror buffer                  center of the main body
+   CT1                            north half, against the notch's inner corner
+   coefficient banks              side by side in the south of the main body, pins
+                                  facing the multiply
+   ``smp_*``                      the notch's inner vertical edge (M4)
+   ``fab_*``, ``fab_clk``,        south edge, ``fab_*`` under the foot of the L
+   ``fab_rst_n``, ``scan_*``,
+   ``test_mode``
+   ============================== =================================================
+
+The column west of the input banks holds the port buffers, the beat
+registers and the clock entry, and keeps the west pins clear of the banks'
+obstructions (design review DR-8).
+
+7.3 Power grid
+--------------
+
+The grid has M1 and M2 rails, M5 and M6 straps over the L, sparse M7
+straps that join M6 to M8, and an M8 and M9 mesh that carries the supply
+pins. Signal routing uses M1 to M7. Static drop is at most 3% for each rail,
+with 1.6, 1.1 and 2.4 mW for each 256x64, 128x64 and 256x128 macro.
+
+7.4 Clocking
+------------
+
+The ``clk`` tree is built from the middle of the main body and the
+``fab_clk`` tree from the foot of the L. The SRAM clock pins hang on the
+register tree, not on a tree of their own, so that the memories and the
+flops that feed them see the same insertion delay. The stage-control,
+twiddle-address and bank-select registers fan out across the pipe and
+around the notch's inner corner, so they are cloned after placement until
+no datapath control register drives more than 32 loads.
