@@ -23,7 +23,7 @@ the standard-cell area without macros (5,056 um2 of macros in every run).
    R02    3760536   placement      58,088   +20.3  0      n/a      0        n/a   8,204     ``r02_first_placement.rst``
    R03    30891c7   mutants        n/a      n/a    n/a    n/a      n/a      n/a   n/a       ``r03_mutants_bench_mismatch.rst``
    R04    24cab94   mutants        n/a      n/a    n/a    n/a      n/a      n/a   n/a       ``r03_mutants_bench_mismatch.rst``
-   R05    a233a78   routing        61,895   +11.3  0      +12.2    0        517   8,658     ``r05_first_route_markers.rst``
+   R05    a233a78   routing        n/a      n/a    n/a    n/a      0        517   n/a       ``r05_first_route_markers.rst``
    R06    a233a78   final          61,895   +11.3  0      +12.2    0        258   8,658     ``r06_static_drop.rst``
    R07    a233a78   sign-off       61,895   +21.1  0      +3.1     0        0     8,658     ``r07_signoff_layout_clocks.rst``
    R08    a233a78   sign-off       61,895   +24.7  0      +12.3    0        0     8,659     ``r08_signoff_layout_pass.rst``
