@@ -128,8 +128,10 @@ foreach entry $sram_clocks {
         foreach driver [$nearest getITerms] {
             if {[$driver isOutputSignal]} { set leaf_driver [$driver getInst] }
         }
+        # The buffer and its net need names apart, or a netlist reader refuses
+        # a cell and a wire of one name.
         set name "[string map {\\ "" . _ \[ _ \] _} [$inst getName]]_clock"
-        set buffer [odb::dbInst_create $block [$leaf_driver getMaster] $name]
+        set buffer [odb::dbInst_create $block [$leaf_driver getMaster] ${name}_buffer]
         [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
         set net [odb::dbNet_create $block $name]
         [$buffer findITerm Y] connect $net
