@@ -1,0 +1,72 @@
+.. ============================================================================
+.. integration.rst : notes for the top-level owner
+.. ============================================================================
+
+==========================
+txpe integration notes
+==========================
+
+1. Views
+========
+
+The block is handed over as the views listed in the following table, all
+built by ``make handoff`` from the routed database into
+``build/txpe/handoff/``.
+
+.. table:: Hand-off views
+
+   ==================== ==============================================================
+   View                 Content
+   ==================== ==============================================================
+   GDS                  routed layout with the kit's cells; the seven SRAMs are empty
+                        cells, because the kit ships no layout for them
+   LEF abstract         L-shaped outline, pins, supply pins on the M8 and M9 mesh
+   netlist              routed Verilog, with and without supply pins
+   SPEF                 one file for each corner
+   Liberty              SS, TT and FF timing models of the block
+   SDC                  ``func`` and ``shift`` constraints
+   ==================== ==============================================================
+
+Timing through the SRAMs rests on their typical-only views, with 10% of
+derate, so every figure on a path into or out of a macro is an estimate.
+
+2. Outline and pins
+===================
+
+The block is an L. Its box is 221.94 by 147.96 um and the northeast notch,
+88.78 by 66.69 um, belongs to the DAC interface block: the layout holds no
+cell, wire or strap there, and every metal carries a blockage over it. The
+``smp_*`` pins lie on M4 along the notch's inner vertical edge, facing the
+DAC interface. The ``blk_*``, ``clk`` and ``rst_n`` pins are on the west
+edge, and the fabric, scan and test pins on the south edge.
+
+3. Supplies
+===========
+
+VDD and VSS come in on the M8 and M9 mesh, which the top must strap from
+above. The block's own static drop was estimated at 2.25% on VDD and 2.30%
+on VSS at TT with the specified SRAM powers (run R06), so the top's grid
+has about 0.7% of the supply left within the 3% of the specification.
+
+4. Clocks and resets
+====================
+
+``clk`` and ``fab_clk`` are asynchronous. The mean insertion delay of
+``clk`` is 249, 178 and 139 ps at SS, TT and FF, and that of ``fab_clk`` is
+116 ps at SS (run R08). The port budgets of the specification count from
+the mean clock arrival at the registers, so a top that delays ``clk`` by a
+tree of its own must shift its port delays by the same amount.
+
+Each reset is asynchronous at the port and is synchronized inside, and a
+reset must last at least four cycles of its clock. ``blk_in_ready`` and
+``fab_rpt_ready`` fall at once when the reset of their domain is asserted.
+
+5. Test
+=======
+
+There are 16 scan chains: chains 0 to 14 shift on ``clk`` (566 or 567
+flops) and chain 15 on ``fab_clk`` (669 flops). Each chain passes
+``scan_in`` to ``scan_out`` without inversion after its length in shift
+cycles. ``scan_en`` and ``test_mode`` are 1 in shift mode, where both clocks
+run at 100 MHz, the reset synchronizers are bypassed by the reset ports and
+the clock gates are open. Both must be 0 in functional operation.
