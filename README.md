@@ -46,6 +46,12 @@ run are open work, listed under Status.
 
 ## Status
 
+The RTL is frozen at commit 0369d4c (run record R09). The outline is fixed
+at a 3:2 box of 221.94 by 147.96 um with a northeast notch of 88.78 by
+66.69 um, which the first full pass fills to 54.1% with 8,658.5 um2 of cells
+(scan, hold buffers, clock trees and taps included) and 5,056.1 um2 of
+macros.
+
 Closed:
 
 - specification, interface description, design review table and
