@@ -30,6 +30,16 @@ SDC_FILE=$(SDC_FUNC) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_HOOK_SETUP=tools/layout_s
     > /dev/null 2>&1
 endef
 
+# ------------------------------------------------------------------------------
+# Hand-off views: $(call run_view,SCRIPT,INPUT,OUT_DIR,SDC,CORNERS,LOG)
+# ------------------------------------------------------------------------------
+# As run_layout, with the constraints and corners of one session given
+define run_view
+FLOW_DIR=flow FLOW_INPUT=$(2) FLOW_OUTPUT=$(3) DESIGN_TOP=$(TOP) SDC_FILE=$(4) FLOW_CORNERS="$(5)" \
+PLATFORM_DIR=$(PLATFORM_DIR) FLOW_HOOK_SETUP=tools/layout_setup.tcl \
+    $(LAYPNR) -threads $(THREADS) -no_splash -exit -log $(6) $(1) > /dev/null 2>&1 || { tail -n 20 $(6); exit 1; }
+endef
+
 # Files that the tool commands read beside the flow's own
 TOOL_FILES := tools/tools.mk tools/synth.tcl tools/layout_setup.tcl
 
