@@ -180,3 +180,4 @@ clean:
 
 include scripts/verify.mk
 include scripts/checks.mk
+include scripts/handoff.mk
