@@ -5,6 +5,17 @@
 source $env(FLOW_DIR)/setup.tcl
 source $env(FLOW_DIR)/scan.tcl
 
+# ------------------------------------------------------------------------------
+# Frozen outline
+# ------------------------------------------------------------------------------
+# Fixed at RTL freeze from the derivation below, as it gave them for the
+# frozen netlist. The derivation still runs as a report.
+set die_width    221.940
+set die_height   147.960
+set notch_width  88.776
+set notch_height 66.690
+set core_margin  2.0
+
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
@@ -14,13 +25,12 @@ proc master_area {master} { expr {[microns [$master getWidth]] * [microns [$mast
 proc plain_name {object} { string map {\\ ""} [$object getName] }
 
 # ------------------------------------------------------------------------------
-# Outline size
+# Outline that the netlist needs
 # ------------------------------------------------------------------------------
 # The outline is an L: a 3:2 box whose northeast corner, 40% of the width by
 # 45% of the height, is outside the block. Its area follows from the netlist,
 # grown by what later steps add, at the specification's utilization of the L.
 set target_utilization 0.54
-set core_margin        2.0
 set hold_buffers       5
 set hold_buffer        BUFx2_ASAP7_75t_R
 set repair_growth      0.05
@@ -68,12 +78,15 @@ while {$high - $low > 0.01} {
 # so that the notch edges fall between sites and rows.
 set site_width 0.054
 set row_height 0.27
-set die_width    [expr {ceil($high / ($site_width * 10)) * $site_width * 10}]
-set die_height   [expr {ceil($die_width / 1.5 / $row_height) * $row_height}]
-set notch_width  [expr {round(0.4 * $die_width / $site_width) * $site_width}]
-set notch_height [expr {round(0.45 * $die_height / $row_height) * $row_height}]
-set notch_x      [expr {$die_width - $notch_width}]
-set notch_y      [expr {$die_height - $notch_height}]
+set needed_width        [expr {ceil($high / ($site_width * 10)) * $site_width * 10}]
+set needed_height       [expr {ceil($needed_width / 1.5 / $row_height) * $row_height}]
+set needed_notch_width  [expr {round(0.4 * $needed_width / $site_width) * $site_width}]
+set needed_notch_height [expr {round(0.45 * $needed_height / $row_height) * $row_height}]
+
+# Core of the frozen L as the derivation counts it, with the inset on every
+# edge and before the core snaps to the site and row grid
+set frozen_core [expr {($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin)
+                       - $notch_width * $notch_height}]
 
 set report [open $env(FLOW_OUTPUT)/outline.txt w]
 puts $report [format "%-28s %10.1f um2" "cells (synthesis)" $cell_area]
@@ -83,15 +96,25 @@ puts $report [format "%-28s %10.1f um2" "hold buffers at macros" $hold_area]
 puts $report [format "%-28s %10.1f um2" "macros" $macro_area]
 puts $report [format "%-28s %10d"       "macro inputs" $macro_inputs]
 puts $report [format "%-28s %10.1f um2" "core of the L needed" $core_needed]
-puts $report [format "%-28s %10.3f x %.3f um" "box" $die_width $die_height]
-puts $report [format "%-28s %10.3f x %.3f um" "notch" $notch_width $notch_height]
+puts $report [format "%-28s %10.3f x %.3f um" "box needed" $needed_width $needed_height]
+puts $report [format "%-28s %10.3f x %.3f um" "notch needed" $needed_notch_width $needed_notch_height]
+puts $report [format "%-28s %10.3f x %.3f um" "box (frozen)" $die_width $die_height]
+puts $report [format "%-28s %10.3f x %.3f um" "notch (frozen)" $notch_width $notch_height]
+puts $report [format "%-28s %10.1f um2" "core of the L (frozen)" $frozen_core]
 close $report
+if {$frozen_core < $core_needed} {
+    puts [format "WARNING the frozen core of the L (%.1f um2) is below the %.1f um2 that the netlist needs" \
+        $frozen_core $core_needed]
+}
 
 # ------------------------------------------------------------------------------
 # Die and rows
 # ------------------------------------------------------------------------------
 # A polygon die and core: rows, cells, pins and the grid's straps stay out of
 # the notch, which is no part of the layout.
+set notch_x [expr {$die_width - $notch_width}]
+set notch_y [expr {$die_height - $notch_height}]
+
 set m $core_margin
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0  $die_width 0  $die_width $notch_y  $notch_x $notch_y  $notch_x $die_height  0 $die_height] \
