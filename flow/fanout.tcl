@@ -111,6 +111,12 @@ proc centre {loads} {
 # A copy shares the clock, data, scan enable and scan input of the register,
 # so it holds the same value in every mode; the chain goes on from the
 # register alone.
+#
+# Copies therefore stay outside the 16 chains. Shift loads each copy as it
+# loads its register, so the logic that a copy drives is set from the chains,
+# but no pattern unloads a copy. A fault on its data pin or scan mux, or its
+# scan enable stuck at 1, shows only when a second capture cycle carries the
+# copy's value into a chain flop.
 proc clone_register {inst} {
     global control_limit
     set block [ord::get_db_block]
