@@ -20,7 +20,8 @@ built by ``make handoff`` from the routed database into
    ==================== ==============================================================
    GDS                  routed layout with the kit's cells; the seven SRAMs are empty
                         cells, because the kit ships no layout for them
-   LEF abstract         L-shaped outline, pins, supply pins on the M8 and M9 mesh
+   LEF abstract         box outline with obstructions over the L only, so the notch
+                        stays free; signal pins on M4 and M5; supply pins on M9
    netlist              routed Verilog, with and without supply pins
    SPEF                 one file for each corner
    Liberty              SS, TT and FF timing models of the block
@@ -29,6 +30,14 @@ built by ``make handoff`` from the routed database into
 
 Timing through the SRAMs rests on their typical-only views, with 10% of
 derate, so every figure on a path into or out of a macro is an estimate.
+
+The Liberty models carry no on-chip variation derate on their
+clock-to-output arcs, so the top must apply its 5% cell derate to them; the
+setup and hold values already include it. The models also leave out the
+bound on the reset ports, which the block's own SDC sets to the reset
+synchronizers' clear pins. Each model was written with only its corner
+loaded, so its figures can differ by a few ps from the block's own
+three-corner reports.
 
 2. Outline and pins
 ===================
@@ -43,8 +52,8 @@ edge, and the fabric, scan and test pins on the south edge.
 3. Supplies
 ===========
 
-VDD and VSS come in on the M8 and M9 mesh, which the top must strap from
-above. The block's own static drop was estimated at 2.25% on VDD and 2.30%
+VDD and VSS come in on the M9 straps of the M8 and M9 mesh, which are the
+supply pins of the abstract and which the top must strap from above. The block's own static drop was estimated at 2.25% on VDD and 2.30%
 on VSS at TT with the specified SRAM powers (run R06), so the top's grid
 has about 0.7% of the supply left within the 3% of the specification.
 
