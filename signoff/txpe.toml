@@ -48,3 +48,66 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # ------------------------------------------------------------------------------
 [power]
 workload = "test=workload"
+
+# ------------------------------------------------------------------------------
+# Netlist structure
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["fab_hreadyout", "fab_hresp", "fab_hrdata[31]"]
+reason = "the register slave has no wait state and no error response, and no register holds a bit 31"
+
+[[allow]]
+what   = "unread_input"
+names  = ["fab_haddr[0]", "fab_haddr[1]", "fab_htrans[0]", "fab_hburst", "fab_hprot", "fab_hwdata[31]"]
+reason = "registers are word aligned, a transfer starts on htrans[1] alone, burst type and protection are ignored, and no register holds a bit 31"
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n"]
+to     = ["u_rst_sync.stage1", "u_rst_sync.stage2", "u_rst_sync_fab.stage1", "u_rst_sync_fab.stage2"]
+reason = "the core reset is released through two-flop synchronizers in each domain"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["fab_rst_n"]
+to     = ["u_fab_rst_sync.stage1", "u_fab_rst_sync.stage2", "u_fab_rst_sync_core.stage1", "u_fab_rst_sync_core.stage2"]
+reason = "the fabric reset is released through two-flop synchronizers in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rpt_fifo.write_gray", "u_rpt_fifo.read_gray"]
+reason = "Gray-coded pointers of the report FIFO"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.cfg_request", "u_regs_core.cfg_acknowledge"]
+reason = "request and acknowledge toggles of the configuration handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs_core.status_toggle", "u_ctrl.armed", "u_ctrl.set_active", "u_ctrl.set_ready"]
+reason = "status event toggles and status levels of the core, one bit each"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_rpt_fifo.storage"]
+to     = ["u_rpt_fifo.fifo_data", "u_rpt_fifo.fifo_start"]
+reason = "FIFO words are read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.cfg_lambda", "u_regs.cfg_band_edge"]
+to     = ["u_regs_core.cfg_lambda", "u_regs_core.cfg_band_edge"]
+reason = "held stable from the request toggle until its acknowledge, and captured on the synchronized request"
+
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["rst_n", "fab_rst_n"]
+reason = "each reset is asserted at once through its synchronizers' clear pins, so the synchronous resets and the ready outputs behind them follow the port asynchronously on assertion; registers are held in reset for at least four cycles and released by the synchronizers"
