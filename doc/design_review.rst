@@ -52,8 +52,8 @@ Bench runs are named by their ``+test`` argument.
                                                                                         model
    DR-7  medium   An outline sized at 54% from the   First floorplan about 213 x 142    floorplan check in CI
                   synthesized area routes at 57 to   um; the outline is fixed at RTL    (utilization of the L on the placed
-                  63% once hold buffers, taps and    freeze from a placed trial run.    design); run record of the outline
-                  scan are added.
+                  63% once hold buffers, taps and    freeze from a placed trial run.    design); run record R09 of the
+                  scan are added.                                                       outline (54.1% routed)
    DR-8  medium   Input banks against the west edge  Input banks about 10 um off the    floorplan check in CI (no pin in a
                   cover the pin layer, so the west   west edge, leaving a cell column.  macro's obstruction, keep-out from
                   pins land in their obstruction.                                       the edge)
