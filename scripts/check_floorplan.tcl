@@ -74,8 +74,12 @@ result outline [expr {[llength $points] >= 6 && abs($aspect - 1.5) < 0.01 && abs
 # ------------------------------------------------------------------------------
 # Utilization of the L
 # ------------------------------------------------------------------------------
-# The placed design lacks the hold buffers at the macro inputs that the outline
-# allows for; they are added to it before the comparison.
+# A placed design lacks the hold buffers at the macro inputs that the outline
+# allows for, so they are added to it before the comparison. A database after
+# hold repair holds them already (CHECK_HOLD_ALLOWANCE=0). Fill is no part of
+# the utilization.
+set hold_allowance 1
+if {[info exists env(CHECK_HOLD_ALLOWANCE)]} { set hold_allowance $env(CHECK_HOLD_ALLOWANCE) }
 set core [$block getCoreArea]
 set notch_area [expr {double([$die xMax] - $notch_x) * ([$die yMax] - $notch_y)}]
 set core_area [expr {(double([$core dx]) * [$core dy] - $notch_area) / $dbu / $dbu}]
@@ -83,6 +87,7 @@ set used 0.0
 set macro_inputs 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
     set used [expr {$used + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
         foreach mterm [$master getMTerms] {
@@ -93,12 +98,12 @@ foreach inst [$block getInsts] {
     }
 }
 set buffer [[ord::get_db] findMaster $hold_buffer]
-set hold_area [expr {$macro_inputs * $hold_buffers * double([$buffer getWidth]) * [$buffer getHeight] / $dbu / $dbu}]
+set hold_area [expr {$hold_allowance * $macro_inputs * $hold_buffers * double([$buffer getWidth]) * [$buffer getHeight] / $dbu / $dbu}]
 set placed_share [expr {100 * $used / $core_area}]
 set expected_share [expr {100 * ($used + $hold_area) / $core_area}]
 result utilization [expr {abs($expected_share - $target_utilization) <= $utilization_band}] \
     [format "%.1f%% placed, %.1f%% with %d hold buffers, target %.0f%% +- %.1f" \
-        $placed_share $expected_share [expr {$macro_inputs * $hold_buffers}] $target_utilization $utilization_band]
+        $placed_share $expected_share [expr {$hold_allowance * $macro_inputs * $hold_buffers}] $target_utilization $utilization_band]
 
 # ------------------------------------------------------------------------------
 # Macros: count, orientation, place, keep-outs

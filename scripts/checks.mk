@@ -65,7 +65,8 @@ slvt: $(REPORT_DB)
 # The floorplan check holds the utilization of the L; only its line counts here.
 utilization: $(REPORT_DB)
 	@mkdir -p $(REPORTS)
-	-$(call run_check,scripts/check_floorplan.tcl,$<) > $(REPORTS)/floorplan_$(REPORT_STAGE).txt
+	-CHECK_HOLD_ALLOWANCE=$(if $(filter floorplan pdn place clone,$(REPORT_STAGE)),1,0) \
+	    $(call run_check,scripts/check_floorplan.tcl,$<) > $(REPORTS)/floorplan_$(REPORT_STAGE).txt
 	@grep -E '^(PASS|FAIL) +utilization ' $(REPORTS)/floorplan_$(REPORT_STAGE).txt > $(REPORTS)/utilization.txt \
 	    || echo "FAIL utilization line missing from the floorplan check" > $(REPORTS)/utilization.txt
 	@cat $(REPORTS)/utilization.txt
