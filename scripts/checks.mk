@@ -89,5 +89,6 @@ signoff:
 	$(MAKE) gds
 	rm -f build/signoff/report.json
 	signoff run signoff/txpe.toml --out build/signoff; verdict=$$?; \
-	$(MAKE) -k reports REPORT_STAGE=final; reports=$$?; \
-	test $$verdict -eq 0 && test $$reports -eq 0
+	$(MAKE) -k reports xcheck scan-shift handoff REPORT_STAGE=final \
+	    SCAN_DB=$(BUILD)/final/final.odb SCAN_ORDER=$(BUILD)/place/scan_chains.order; own=$$?; \
+	test $$verdict -eq 0 && test $$own -eq 0
