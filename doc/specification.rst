@@ -251,7 +251,12 @@ every word is read twice.
 CT0 holds 256 samples, two a word, written through the mask. It is used in
 place: each slot is read for block b before block b + 1 writes it, so the
 write order of block b + 1 is the read order of block b, and the two address
-orders alternate from block to block.
+orders alternate from block to block. A read can fall on a word in the
+same cycle as a write to its other half, and then relies on the register
+file returning the old word. The project's model of the macro does so, and
+the macro's own views say nothing about it, so this is a risk to confirm
+with the memory's real behaviour. CT1 and the mirror buffer never read and
+write one word in one cycle.
 
 Word p of the mirror buffer holds bins p and 256 - p (bits 31 to 0 and 63 to
 32), and word 0 holds bins 0 and 128. S2 writes each bin into its half. The
