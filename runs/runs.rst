@@ -31,6 +31,7 @@ the standard-cell area without macros (5,056 um2 of macros in every run).
    R10    a233a78   sign-off       61,895   +24.7  0      +12.3    0        0     8,522     ``r10_first_full_signoff.rst``
    R11    33a40d1   sign-off       61,895   +24.7  0      +10.2    0        0     8,522     ``r11_second_full_signoff.rst``
    R12    81b2bc9   make signoff   61,895   +24.7  0      +10.2    0        0     8,522     ``r12_first_release_run.rst``
+   R13    50c3c93   make signoff   61,895   +24.7  0      +10.2    0        0     8,522     ``r13_release_run.rst``
    ====== ========= ============== ======== ====== ====== ======== ======== ===== ========= ======================================
 
 In R05 and R06 the DRC column is the router's own marker count, and in R07

@@ -21,63 +21,65 @@ latest measured figure and the run that gave it. Runs are described in
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS, `func` | 889 ps, 27 ps uncertainty, 5% OCV | +24.7 ps worst slack | R08, a233a78 |
-| Hold at FF | 8 ps uncertainty | +12.3 ps worst slack | R08, a233a78 |
-| Fabric clock | 2.0 ns | met (in the slack check above) | R08, a233a78 |
-| Scan shift mode | 100 MHz | +1,190 ps setup, +12.3 ps hold | R08, a233a78 |
-| Throughput | 0.75 samples per cycle | 0.75 (`FIGURE samples_per_cycle`) | bench workload run, 7003d5b |
-| Latency | fixed, at most 1,072 cycles | 884 in every block of every run | bench, 7003d5b |
-| SLVT share | at most 32% | 19.0% of cells | routed database, fd8b445 |
-| Utilization of the L | 54% | 54.1% | R08, a233a78 |
-| Signal layers | M1 to M7 | M1 to M7 (sign-off routing check) | R08, a233a78 |
-| Static IR drop | 3% per rail | 2.25% VDD, 2.30% VSS, estimate | R06, a233a78 |
-| Control-register fanout | at most 32 | 31 | R08, a233a78 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | R04, 24cab94 |
-| Coverage | 90% lines and branches | 100% lines, 99.55% branches | R04, 24cab94 |
+| Core clock, setup at SS, `func` | 889 ps, 27 ps uncertainty, 5% OCV | +24.7 ps worst slack | R13, 50c3c93 |
+| Hold at FF | 8 ps uncertainty | +10.2 ps worst slack | R13, 50c3c93 |
+| Fabric clock | 2.0 ns, 50 ps uncertainty | met (in the slack above) | R13, 50c3c93 |
+| Scan shift mode | 100 MHz | +1,190 ps setup, +10.2 ps hold | R13, 50c3c93 |
+| Every transform, multiply and reciprocal stage | meets timing | worst stage +11.3 ps (S3) | R13, [doc/results.rst](doc/results.rst) |
+| Throughput | 0.75 samples per cycle | 0.75 (`FIGURE samples_per_cycle`) | R13, 50c3c93 |
+| Latency | fixed, at most 1,072 cycles | 884 in every block of every run | R13, 50c3c93 |
+| SLVT share | at most 32% | 13.6% of cells | R13, 50c3c93 |
+| Utilization of the L | 54% | 54.1% | R13, 50c3c93 |
+| Signal layers | M1 to M7 | M1 to M7 | R13, 50c3c93 |
+| Static IR drop | 3% per rail | 2.05% (14.3 mV), estimate | R13, 50c3c93 |
+| Control-register fanout | at most 32 | 31 | R13, 50c3c93 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | R13, 50c3c93 |
+| Coverage | 90% lines and branches | 100% lines, 99.55% branches | R13, 50c3c93 |
 
-The timing figures come from the sign-off command's slack, clocks and
-electrical checks on the routed layout, with extracted parasitics; paths
-into and out of the SRAMs rest on their typical-only views and are
-estimates. The static drop is the flow's own estimate with every signal net
-switching every other cycle; the sign-off drop check has not yet run.
-
-The block is **not signed off**. The routed layout and the whole sign-off
-run are open work, listed under Status.
+Run R13 is `make signoff` in a clean checkout: every stage from the RTL to
+the GDS, the whole sign-off command (SIGNOFF PASS, 28 checks passed), the
+own checks and the hand-off views. Paths into and out of the SRAMs, power
+and drop rest on the SRAMs' typical-only views and specified powers, so
+those figures are estimates.
 
 ## Status
 
+The block is signed off: `make signoff` from a clean checkout gives SIGNOFF
+PASS with every check of the sign-off command, and the own checks pass (run
+records R12 and R13 in `runs/`). Nothing stands in `signoff/pending`.
+
 The RTL is frozen at commit 0369d4c (run record R09). The outline is fixed
 at a 3:2 box of 221.94 by 147.96 um with a northeast notch of 88.78 by
-66.69 um, which the first full pass fills to 54.1% with 8,658.5 um2 of cells
+66.69 um, which the routed design fills to 54.1% with 8,658.5 um2 of cells
 (scan, hold buffers, clock trees and taps included) and 5,056.1 um2 of
 macros.
 
 Closed:
 
-- specification, interface description, design review table and
-  integration notes (`doc/`);
+- specification, interface description, design review table, integration
+  notes and routed results (`doc/`);
 - bit-exact reference model with its framing tests (`model/`);
-- full RTL at `PIPES` = 1, bit-exact with the model in the top-level
-  testbench's ten runs;
-- testbench, mutants and coverage in CI;
+- full RTL at `PIPES` = 1, bit-exact with the model in the testbench's ten
+  runs, with mutants and coverage in CI;
 - flow to GDS at 889 ps: the L outline, macros and pins placed from the
   data flow, the power grid, 16 scan chains, clock trees, control-register
-  cloning, routing on M1 to M7 and the GDS merge;
+  cloning, routing on M1 to M7, the GDS merge and the hand-off views;
 - own checks: four-state reset simulation, scan shift through every chain
   of the routed netlist, SLVT share, utilization of the L, port clocks,
   stage slack and control-register fanout.
 
 Open:
 
-- the whole sign-off run on the routed GDS (power, drop, DRC, LVS,
-  equivalence and gate-level simulation of the final netlist have not yet
-  passed); misses are listed in `signoff/pending`;
 - `PIPES` = 2 is not implemented (its cell count is an estimate in R01), so
   design review finding DR-4 has no run;
 - three mutants survive that change no port in functional mode by analysis
   (R03);
 - the router's own checker counts 258 markers between the `smp_*` pins and
-  the notch, which the sign-off routing check does not find (R05).
+  the notch, which the sign-off routing and DRC checks do not find (R05);
+- the kit has no layout for the SRAMs, so the GDS holds them as empty cells
+  and LVS compares only their pins;
+- the copies of control registers share their original's scan input and
+  sit outside the chains, so no pattern unloads a copy directly.
 
 ## Use
 
@@ -100,7 +102,8 @@ Other targets:
 | `make gds` | clock tree, routing and GDS |
 | `make xcheck` | four-state reset simulation |
 | `make scan-shift` | shift through every scan chain |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff` and the own checks |
+| `make handoff` | GDS, LEF abstract, netlists, SPEF, SDC and Liberty models of the block |
+| `make signoff` | every stage from a clean checkout to GDS, then `signoff`, the own checks and the hand-off views |
 
 `build/` holds every generated file. Each stage runs again only when the
 content of its inputs changes.
@@ -117,5 +120,5 @@ content of its inputs changes.
 | `tools/` | tool command lines, synthesis script, versions |
 | `scripts/` | own checks and reports |
 | `signoff/` | sign-off configuration, locked limits, pending list |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes, routed results |
 | `runs/` | run table and records |
