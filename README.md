@@ -8,8 +8,8 @@ coefficients, transforms back and sends the 192 kept samples to the DAC
 interface (overlap-save filtering with 64 samples of overlap). The
 coefficients are computed on chip from response estimates that the far-end
 receiver reports, by regularized division with a table-seeded reciprocal and
-two Newton-Raphson steps. The block has one pipe, seven SRAM macros, about
-58,000 placed cells and a fixed latency of 884 cycles.
+two Newton-Raphson steps. The block has one pipe, seven SRAM macros, 57,198
+placed cells (61,895 with the well taps) and a fixed latency of 884 cycles.
 
 ![txpe layout](doc/layout.png)
 
