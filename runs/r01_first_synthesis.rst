@@ -2,9 +2,9 @@
 .. r01_first_synthesis.rst : first full synthesis and the pipe count
 .. ============================================================================
 
-==========================================
+===========================================
 R01 First synthesis and the choice of PIPES
-==========================================
+===========================================
 
 The whole RTL at ``PIPES`` = 1 was synthesized at SS (0.63 V, 100 C) with
 LVT, RVT and SLVT cells, registers kept by name and the instantiated clock

@@ -2,9 +2,9 @@
 .. r10_first_full_signoff.rst : first whole sign-off run on the routed GDS
 .. ============================================================================
 
-=============================================
+==============================================
 R10 First whole sign-off run on the routed GDS
-=============================================
+==============================================
 
 The whole sign-off command ran on the routed layout of commit a233a78
 (``signoff run signoff/txpe.toml``, 22 minutes, both modes, SS, TT and FF).

@@ -2,9 +2,9 @@
 .. r13_release_run.rst : make signoff with every own check
 .. ============================================================================
 
-====================================================
+=====================================================
 R13 Sign-off run with every own check, clean checkout
-====================================================
+=====================================================
 
 ``make signoff`` ran in a fresh clone of commit 50c3c93 with an empty home
 folder (32 minutes, 8 threads). It rebuilt every stage from the RTL to the
