@@ -55,8 +55,8 @@ that edge.
    ``fab_hprot``      in     4     fab_clk   protection (ignored)
    ``fab_hwdata``     in     32    fab_clk   write data
    ``fab_hready``     in     1     fab_clk   previous transfer complete
-   ``fab_hreadyout``  out    1     fab_clk   always 1 (no wait states)
-   ``fab_hresp``      out    1     fab_clk   always 0 (OKAY)
+   ``fab_hreadyout``  out    1     fab_clk   transfer done, 0 only around a fabric reset
+   ``fab_hresp``      out    1     fab_clk   ERROR, only after a fabric reset
    ``fab_hrdata``     out    32    fab_clk   read data
    ``fab_irq``        out    1     fab_clk   interrupt, active high, level
    ``scan_en``        in     1     both      scan shift enable
@@ -85,7 +85,7 @@ The slice accepts at most one beat every two cycles, so ``blk_in_ready`` is
 block within 128 cycles of its first beat. A new block can start 256 cycles
 or more after the previous one. After the 64th beat of a block,
 ``blk_in_ready`` stays 0 until 256 cycles after that block's first beat.
-While ``rst_n`` is low, ``blk_in_ready`` is 0 at once.
+``blk_in_ready`` is 0 while the core reset is asserted (section 7).
 
 The cycle in which beat 0 is taken is cycle 0 of the block. Every block then
 follows one fixed schedule, so the output of a block never depends on the
@@ -134,9 +134,10 @@ beats it received.
 
 A core reset drops every block in flight, clears the active and the armed
 coefficient set, and leaves the slice hunting for the first beat of an X
-block. No output beat is produced for a block that was in flight.
-``blk_in_ready`` is 1 in the first cycle after the reset ends, and the first
-beat of an X block taken then starts a block at once.
+block. No output beat is produced for a block that was in flight, including
+a block whose beats were taken in the last cycles before ``blk_in_ready``
+fell. ``blk_in_ready`` is 1 in the first cycle after the reset ends, and the
+first beat of an X block taken then starts a block at once.
 
 4. Samples out
 ==============
@@ -172,16 +173,22 @@ is written the set is armed and the sticky ``SET_ARMED`` bit is set. An
 armed set takes effect at the first beat of the next X block that is taken
 as a block start. That X block, its Y block and every later block then use
 the new set, so a new set takes effect at one block boundary for both
-polarizations. Until the first set takes effect after a core reset, every
-block passes with unit gain (C1 = 1, C2 = 0).
+polarizations.
+
+Until the first set takes effect after a core reset, every block uses the
+default set, which passes each polarization with unit gain and the same bulk
+delay of 32 samples as a computed set (specification section 2.8). Output
+beat j of such a block holds samples 32+4j to 32+4j+3 of its input block,
+each part within 8 LSB (the rounding of the transforms), so a slice that has
+no set yet stays aligned with slices that have one.
 
 5.2 Flow control
 ----------------
 
 ``fab_rpt_ready`` is 0 in the following cases:
 
-- while either reset is asserted, and until both domains are out of reset
-  (it falls at once when a reset is asserted);
+- while either reset is asserted in the fabric domain (section 7), so it
+  returns only once both are released;
 - while the report FIFO (16 words) is full;
 - at word 0 of a set, until the previous set has taken effect, the bank it
   replaced is no longer used by any block in flight, and the engine is idle;
@@ -210,6 +217,8 @@ resource.
                                                           keeps the values taken at its word 0
    a write whose data phase ends in the cycle in which    applies to the next set
    word 0 is taken
+   a write whose data phase ends in an earlier cycle      applies to the set of that word 0, which waits
+   than word 0 is taken                                   (ready 0) until the new value has reached the core
    ``LAMBDA`` written as 0                                stored, read back and used as 1
    ``BAND_EDGE`` written above 128                        bits 7 to 0 are kept, and a value above 128 is
                                                           stored, read back and used as 128
@@ -217,7 +226,8 @@ resource.
                                                           dropped, the sender restarts at word 0; the active
                                                           and armed sets are kept
    core reset during a set                                the set is discarded, the FIFO is cleared, the
-                                                          sender restarts at word 0; no set is active
+                                                          word count restarts and the sender restarts at
+                                                          word 0; no set is active
    either reset while a set is armed                      fabric reset: the set stays armed; core reset: it
                                                           is lost
    set armed in the same cycle as an X block's beat 0     the set takes effect at the next X block
@@ -232,9 +242,10 @@ resource.
 The registers sit on a 32-bit AHB-Lite slave with a 12-bit byte address. A
 transfer starts when ``fab_hsel``, ``fab_htrans[1]`` and ``fab_hready`` are
 1. Only word transfers (``fab_hsize`` = 2) write. Other sizes and unmapped
-addresses write nothing, and unmapped addresses read 0. Every transfer
-completes with no wait state and an OKAY response. A read that directly
-follows a write to the same register returns the new value.
+addresses write nothing, and unmapped addresses read 0. Outside a fabric
+reset every transfer completes with no wait state and an OKAY response. A
+read that directly follows a write to the same register returns the new
+value. A transfer that meets a fabric reset ends as section 7 gives.
 
 6.2 Map
 -------
@@ -285,10 +296,33 @@ after the event.
 7. Resets
 =========
 
-Each domain has its own reset, asserted asynchronously and released
-synchronously after two edges of its clock. A reset must last at least four
-cycles of its clock. The effect of each reset alone is given in the
-following table.
+7.1 Timing
+----------
+
+Each reset port is sampled by a two-flop synchronizer in every domain that
+it reaches, and both of its edges are synchronized. In a domain, a reset is
+asserted just after the second rising clock edge after the port falls, and
+released just after the second rising edge after the port rises. A port edge
+that lands within a setup or hold time of the first of these clock edges can
+be seen one edge later. The logic of the domain is held in reset from the
+next edge on, so its first cycle in reset is the cycle after the reset is
+asserted, and its first cycle out of reset is the cycle after the reset is
+released. The latter is called the first cycle after the reset ends.
+
+The ready outputs of a domain (``blk_in_ready`` in the core domain,
+``fab_rpt_ready`` and ``fab_hreadyout`` in the fabric domain) are 0 from the
+assertion of the reset to its release. A transfer taken at or before the
+edge that asserts the reset is taken by logic that is not yet in reset, and
+the reset then discards it. No transfer is taken in a cycle in which the
+logic behind its port is held in reset.
+
+Each reset must be held low for at least eight cycles of ``fab_clk`` (16 ns),
+so that the report FIFO is held in both domains at once (section 7.3).
+
+7.2 Effects
+-----------
+
+The effect of each reset alone is given in the following table.
 
 .. table:: Reset effects
 
@@ -303,7 +337,36 @@ following table.
                  active set, configuration sent again once the reset ends
    ============= ========================================================================
 
-No port takes a transfer while the logic behind it is in reset:
-``blk_in_ready`` is 0 during a core reset, ``fab_rpt_ready`` is 0 during
-either reset, and the register interface ignores transfers during a fabric
-reset.
+7.3 Ports in reset
+------------------
+
+``blk_in_ready`` follows the core reset alone. ``fab_rpt_ready`` follows
+both resets as they are seen in the fabric domain, where the core reset
+arrives through its own synchronizer. Words taken before ``fab_rpt_ready``
+falls belong to the set that the reset cuts and are discarded with it. The
+sender restarts at word 0 once the reset has ended.
+
+The register slave follows the fabric reset. ``fab_hreadyout`` is 0 while
+the reset is asserted, and no register is written or read in that time. A
+data phase that is still open when ``fab_hreadyout`` falls, or that begins
+while the reset is asserted (an address phase taken because ``fab_hready``
+is 1), is held and ends with a two-cycle ERROR response. The response starts
+in the first cycle after the reset ends, with ``fab_hresp`` at 1 in both
+cycles and ``fab_hreadyout`` at 0 in the first and 1 in the second. Such a
+transfer writes nothing, and a read gets 0. A data phase that ends before
+``fab_hreadyout`` falls completes normally, and the reset then restores the
+register's reset value. The outcomes are listed in the following table.
+
+.. table:: Register transfers and the fabric reset
+
+   =============================================== =====================================================
+   Case                                            Outcome
+   =============================================== =====================================================
+   data phase ends at or before the edge that      OKAY, the write takes effect, then the reset value
+   asserts the reset                               returns
+   data phase open after that edge                 held, then ERROR in the first two cycles after the
+                                                   reset ends, nothing written
+   address phase taken while the reset is asserted held, then ERROR as above
+   address phase taken in the first cycle after    OKAY with no wait state, unless an ERROR response is
+   the reset ends                                  under way, whose second cycle it then follows
+   =============================================== =====================================================

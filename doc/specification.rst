@@ -176,7 +176,31 @@ The coefficient engine computes each bin as follows:
 8. a bin with min(k, 256 - k) above the band edge gets C1 = C2 = 0.
 
 Bin 256 - k takes the conjugates of bin k's values for 1 <= k <= 127,
-because the tributaries are real. Across the model's test set the
+because the tributaries are real.
+
+Until the first set takes effect after a core reset, the multiply uses the
+default set, which step 7 gives for G = 1 in every tributary: C1(k) =
+rnd(8192 W256^(32 k), 14) and C2(k) = 0 for both polarizations. A slice with
+no set then delays its samples by the same 32 samples as a slice with a set,
+so the output that the collector merges stays aligned while slices start or
+restart (design review DR-10). The values repeat with k mod 8, as the
+following table gives. The model test ``test_default_set_delay`` checks the
+delay and the table.
+
+.. table:: C1 of the default set
+
+   ======= ======= =======
+   k mod 8 real    imag
+   ======= ======= =======
+   0       8192    0
+   1       5793    -5793
+   2       0       -8192
+   3       -5793   -5793
+   4       -8192   0
+   5       -5793   5793
+   6       0       8192
+   7       5793    5793
+   ======= ======= ======= Across the model's test set the
 coefficients are within 1.7 LSB of the exact quotient where it does not
 saturate (model run over 20,000 random estimates).
 
@@ -280,15 +304,20 @@ of that pair and every later block use the new set. The old bank returns to
 the engine only after the last block that uses it has left the multiply.
 
 Only blocks that use a coefficient set are counted against a bank. Blocks
-that pass with unit gain read no bank, so the first set after a core reset
+that use the default set read no bank, so the first set after a core reset
 can be written while blocks flow. The shadow bank is always the bank that is
 not active, so the first set after a core reset goes to bank 1.
 
 ``LAMBDA`` and ``BAND_EDGE`` are transferred to the core only while the
-report word count is 0, so a write during a set, or in the cycle in which
-word 0 is taken, applies to the next set. The status synchronizers and their
-edge detectors are reset by the core reset alone, so a fabric reset makes no
-false status event.
+report word count is 0, and word 0 is not taken while a written value has
+not yet reached the core. The engine copies both values when it takes word
+0, and the core's copy changes again only after word 515 has been taken. A
+write during a set, or in the cycle in which word 0 is taken, therefore
+applies to the next set, and a write in any earlier cycle applies to the set
+of that word 0, whatever the delay of the crossing (design review DR-13).
+
+The status synchronizers and their edge detectors are reset by the core
+reset alone, so a fabric reset makes no false status event.
 
 5. Latency
 ==========
@@ -339,13 +368,30 @@ The block has two asynchronous clock domains, listed in the following table.
    ``fab_clk`` 2,000 ps 50 / 8 ps   registers, write side of the report FIFO
    =========== ======== =========== ====================================================
 
-Each domain has its own active-low reset, asserted asynchronously and
-released through a two-flop reset synchronizer. Every other flip-flop has a
-synchronous reset or none, because the ASAP7 scan flip-flop has no
-asynchronous reset. Each reset is also synchronized into the other domain
-for the report FIFO pointers, the report word count and the configuration
-transfer. Every clock gate is enabled while its domain is in reset, so that
-a reset reaches gated flip-flops (design review DR-1).
+Each domain has its own active-low reset. Every flip-flop has a synchronous
+reset or none, because the ASAP7 scan flip-flop has no asynchronous reset, so
+both edges of each reset port pass a two-flop synchronizer before they reach
+any logic. An edge that reached the synchronous resets or the ready outputs
+directly would have no launch clock, could fall inside the setup window of
+the distributor or the DAC interface, and could not be timed (design review
+DR-11). Each reset is also synchronized into the other domain for the report
+FIFO pointers, the report word count and the configuration transfer. Every
+clock gate is enabled while its domain is in reset, so that a reset reaches
+gated flip-flops (design review DR-1).
+
+Every ready output is the AND of its own register and the synchronized
+reset, so it falls just after the edge at which the synchronizer asserts the
+reset, one edge before the logic behind it takes its first reset edge. The
+register slave keeps its data-phase flag out of the fabric reset, so that a
+transfer that meets the reset ends with an ERROR response rather than an
+OKAY for a write that was never made (design review DR-12). The cycle-level
+rules are in the interface description, section 7.
+
+A reset must last at least eight cycles of ``fab_clk``. A core reset then
+reaches the fabric side of the report FIFO while the core side is still
+held, and a fabric reset reaches the core side while the fabric side is
+still held, so neither side leaves reset while the other still shows an old
+pointer.
 
 Domain crossings use a Gray-coded FIFO for reports, two-flop synchronizers
 for single status bits and a request and acknowledge handshake for the

@@ -10,6 +10,10 @@ import unittest
 
 import txpe_model as model
 
+# C1 of the default set by k mod 8, as the specification lists it
+DEFAULT_C1 = [(8192, 0), (5793, -5793), (0, -8192), (-5793, -5793),
+              (-8192, 0), (-5793, 5793), (0, 8192), (5793, 5793)]
+
 
 def response_reports(gain_i, gain_q, pol_gains=None):
     """Reports whose inverse is the wanted per-bin gain of each tributary."""
@@ -110,8 +114,20 @@ class Arithmetic(unittest.TestCase):
 
     def test_identity(self):
         block = random_block(3, 2047)
-        got = model.process_block(block, None, 1)
+        got = model.process_block(block, model.identity_set(), 1)
         self.assertLessEqual(worst_error(got, block[model.OVERLAP:]), 8)
+
+    def test_default_set_delay(self):
+        # the set used before any set is active delays by 32 samples, like
+        # every computed set, so a reset slice stays aligned with the others
+        block = random_block(4, 2047)
+        delay = model.BULK_DELAY
+        got = model.process_block(block, None, 0)
+        self.assertLessEqual(worst_error(got, block[model.OVERLAP - delay:model.BLOCK - delay]), 8)
+        flat = model.coefficient_set([(16384, 0)] * model.REPORT_BEATS, lam=1)
+        self.assertLessEqual(worst_error(got, model.process_block(block, flat, 0)), 2)
+        for k in range(8):
+            self.assertEqual(model.default_set()[k][0], DEFAULT_C1[k])
 
     def test_band_edge(self):
         reports = [(16384, 0)] * model.REPORT_BEATS

@@ -18,6 +18,7 @@ SHIFT_S4 = (0, 1, 1, 1)
 TWIDDLE_BITS = 14
 COEF_BITS = 13
 COEF_ONE = 1 << COEF_BITS
+BULK_DELAY = 32
 SEED_BITS = 6
 LAMBDA_DEFAULT = 1 << 20
 BAND_EDGE_DEFAULT = 128
@@ -235,10 +236,20 @@ def identity_set():
     return [(one, zero, one, zero) for _ in range(256)]
 
 
+def default_set():
+    # G = 1 with the bulk delay of every computed set, used until a set is active
+    zero = (0, 0)
+    words = []
+    for k in range(256):
+        c1 = cmul((COEF_ONE, 0), twiddle(BULK_DELAY * k), TWIDDLE_BITS)
+        words.append((c1, zero, c1, zero))
+    return words
+
+
 def process_block(samples, coefficients, pol):
     """One 256-sample block -> the 192 kept samples, 12-bit saturated."""
     if coefficients is None:
-        coefficients = identity_set()
+        coefficients = default_set()
     bins = forward(samples)
     equalized = mirror_multiply(bins, coefficients, pol)
     y = inverse(equalized)
@@ -296,7 +307,7 @@ def coefficient_set(reports, lam=LAMBDA_DEFAULT, band_edge=BAND_EDGE_DEFAULT):
             gq = g[2 * pol + 1]
             c1 = (sat(rnd(gi[0] + gq[0], 1)), sat(rnd(gi[1] + gq[1], 1)))
             c2 = (sat(rnd(gi[0] - gq[0], 1)), sat(rnd(gi[1] - gq[1], 1)))
-            delay = twiddle(32 * k)
+            delay = twiddle(BULK_DELAY * k)
             values.append(cmul(c1, delay, TWIDDLE_BITS))
             values.append(cmul(c2, delay, TWIDDLE_BITS))
         if min(k, 256 - k) > band_edge:
