@@ -13,15 +13,12 @@ module txpe_reset_sync (
   logic stage1;
   logic stage2;
 
-  // asserted at once, released after two edges
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
+  // Both edges of the port pass the two stages, with no clear pin, so the
+  // reset is asserted and released on an edge of clk and can be timed. The
+  // clock must run while the port is low, or the reset never arrives.
+  always_ff @(posedge clk) begin
+    stage1 <= rst_n;
+    stage2 <= stage1;
   end
 
   // scan shift and capture take the reset straight from the port

@@ -9,6 +9,7 @@ module txpe_ctrl_tb;
   localparam int CORE_PERIOD   = 889;
   localparam int FABRIC_PERIOD = 2000;
   localparam int SKEW          = 100;
+  localparam int RESET_CYCLES  = 8;
 
   localparam logic [11:0] ID_ADDRESS         = 12'h000;
   localparam logic [11:0] LAMBDA_ADDRESS     = 12'h004;
@@ -542,13 +543,23 @@ module txpe_ctrl_tb;
     repeat (cycles) fab_edge();
   endtask
 
+  // Either port falls between edges, and fab_rpt_ready is 0 from just after
+  // the second fab_clk edge after the fall until the release.
+  task automatic ready_falls(input string which);
+    @(posedge fab_clk);
+    #1;
+    check(!link_rst_fab, $sformatf("%s reset asserted at the first fab_clk edge", which));
+    @(posedge fab_clk);
+    #1;
+    check(link_rst_fab && fab_rpt_ready == 1'b0, $sformatf("report ready not 0 after the second fab_clk edge of a %s reset", which));
+  endtask
+
   task automatic fabric_reset();
     @(negedge fab_clk);
     #(FABRIC_PERIOD / 8);
     fab_rst_n = 1'b0;
-    #1;
-    check(fab_rpt_ready == 1'b0, "report ready did not fall at once in a fabric reset");
-    wait_fabric(5);
+    ready_falls("fabric");
+    wait_fabric(RESET_CYCLES);
     fab_rst_n = 1'b1;
     @(posedge fab_rst_n_sync);
     #SKEW;
@@ -558,10 +569,8 @@ module txpe_ctrl_tb;
     @(negedge clk);
     #(CORE_PERIOD / 8);
     rst_n = 1'b0;
-    #1;
-    check(fab_rpt_ready == 1'b0, "report ready did not fall at once in a core reset");
-    repeat (6) @(posedge clk);
-    #SKEW;
+    ready_falls("core");
+    wait_fabric(RESET_CYCLES);
     rst_n = 1'b1;
     @(posedge core_rst_n_fab);
     #SKEW;

@@ -439,17 +439,26 @@ module txpe_io_tb;
   // ===========================================================================
   // Sequence
   // ===========================================================================
+  // The port falls between edges. Ready keeps its own rule up to the second
+  // edge after the fall and is 0 from just after it. Callers hold the port
+  // low for 16 ns or more, the shortest reset allowed.
   task automatic core_reset(input int cycles);
-    // asserted between edges, so ready must fall before the next edge
     #(PERIOD / 4);
     rst_n = 1'b0;
+    @(posedge clk);
     #1;
-    check(blk_in_ready == 1'b0, "ready did not fall at once in reset");
+    check(rst_n_sync == 1'b1, "core reset asserted at the first edge after the port fell");
+    @(posedge clk);
+    #1;
+    check(rst == 1'b1 && blk_in_ready == 1'b0, "ready not 0 just after the second edge after the port fell");
     repeat (cycles) begin
       @(posedge clk);
     end
     #SKEW;
     rst_n = 1'b1;
+    @(posedge clk);
+    #1;
+    check(rst_n_sync == 1'b0, "core reset released at the first edge after the port rose");
   endtask
 
   logic pol_next;
@@ -500,7 +509,7 @@ module txpe_io_tb;
           send_block(0, pol_next);
           begin
             repeat ($urandom_range(20, 120)) @(posedge clk);
-            core_reset(5);
+            core_reset(18);
             @(posedge rst_n_sync);
           end
         join
@@ -524,7 +533,7 @@ module txpe_io_tb;
       send_stream(256);
       begin
         repeat (150) @(posedge clk);
-        core_reset(5);
+        core_reset(18);
         @(posedge rst_n_sync);
       end
     join
