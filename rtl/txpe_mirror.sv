@@ -24,7 +24,8 @@ module txpe_mirror (
   output logic [1:0]   mirror_done_sel
 );
 
-  localparam logic signed [15:0] COEF_ONE = 16'sd8192;
+  localparam logic signed [15:0] COEF_ONE       = 16'sd8192;
+  localparam logic signed [15:0] COEF_SQRT_HALF = 16'sd5793;
 
   // ---------------------------------------------------------------------------
   // Stream order and buffer layout
@@ -218,6 +219,7 @@ module txpe_mirror (
   logic [1:0] pick_sel;
   logic       pick_bin_high;
   logic       pick_mirror_high;
+  logic [2:0] pick_octant;
 
   always_ff @(posedge unit_clk) begin
     if (rst) begin
@@ -233,6 +235,7 @@ module txpe_mirror (
     pick_sel <= read_sel;
     pick_bin_high <= read_bin[7];
     pick_mirror_high <= (read_bin == 8'd128) || (!read_bin[7] && (read_bin != 8'd0));
+    pick_octant <= read_bin[2:0];
   end
 
   logic               operand_valid;
@@ -251,11 +254,28 @@ module txpe_mirror (
   logic [31:0]        mirror_sample;
   logic [31:0]        c1_word;
   logic [31:0]        c2_word;
+  logic signed [15:0] default_re;
+  logic signed [15:0] default_im;
 
   assign bin_sample = pick_bin_high ? read_word[63:32] : read_word[31:0];
   assign mirror_sample = pick_mirror_high ? read_word[63:32] : read_word[31:0];
   assign c1_word = pick_pol ? coef_rd_data[95:64] : coef_rd_data[31:0];
   assign c2_word = pick_pol ? coef_rd_data[127:96] : coef_rd_data[63:32];
+
+  // Without a set, C1(k) = W256^(32k) gives the bulk delay of a computed set
+  // at unit gain. It repeats with k mod 8, and bin 256 - k gets the conjugate.
+  always_comb begin
+    case (pick_octant)
+      3'd0: {default_re, default_im} = {COEF_ONE, 16'sd0};
+      3'd1: {default_re, default_im} = {COEF_SQRT_HALF, -COEF_SQRT_HALF};
+      3'd2: {default_re, default_im} = {16'sd0, -COEF_ONE};
+      3'd3: {default_re, default_im} = {-COEF_SQRT_HALF, -COEF_SQRT_HALF};
+      3'd4: {default_re, default_im} = {-COEF_ONE, 16'sd0};
+      3'd5: {default_re, default_im} = {-COEF_SQRT_HALF, COEF_SQRT_HALF};
+      3'd6: {default_re, default_im} = {16'sd0, COEF_ONE};
+      default: {default_re, default_im} = {COEF_SQRT_HALF, COEF_SQRT_HALF};
+    endcase
+  end
 
   always_ff @(posedge unit_clk) begin
     if (rst) begin
@@ -274,15 +294,15 @@ module txpe_mirror (
     xm_re <= mirror_sample[15:0];
     xm_im <= mirror_sample[31:16];
 
-    // identity without an active set
+    // default set without an active set
     if (pick_sel[1]) begin
       c1_re <= c1_word[15:0];
       c1_im <= c1_word[31:16];
       c2_re <= c2_word[15:0];
       c2_im <= c2_word[31:16];
     end else begin
-      c1_re <= COEF_ONE;
-      c1_im <= '0;
+      c1_re <= default_re;
+      c1_im <= default_im;
       c2_re <= '0;
       c2_im <= '0;
     end

@@ -72,7 +72,7 @@ def main():
         control += [gap, pol, sel, int(reload is not None),
                     reload[0] if reload else 0, reload[1] if reload else 0]
         bins = [random_pair(rng, kind) for _ in range(256)]
-        words = sets[banks[sel & 1]] if sel & 2 else model.identity_set()
+        words = sets[banks[sel & 1]] if sel & 2 else model.default_set()
         result = model.mirror_multiply(bins, words, pol)
         for position in range(256):
             k = bitrev8(position)

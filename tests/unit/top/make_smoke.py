@@ -3,7 +3,8 @@
 # make_smoke.py : blocks and expected output for the top smoke test
 # =============================================================================
 """Writes blocks.hex (64 beats a block) and expect.hex (48 beats a block) for
-blocks X, Y, X, Y with unit-gain coefficients, from the reference model."""
+blocks X, Y, X, Y with the default coefficient set of a slice that has no set
+yet, from the reference model."""
 
 import os
 import random
@@ -25,7 +26,7 @@ def main():
         for block in range(BLOCKS):
             samples = [(rng.randint(-2048, 2047), rng.randint(-2048, 2047))
                        for _ in range(model.BLOCK)]
-            kept = model.process_block(samples, None, block % 2)
+            kept = model.process_block(samples, model.default_set(), block % 2)
             for beat in model.pack_beats(samples):
                 blocks.write(f"{beat:032x}\n")
             for beat in model.pack_beats(kept):

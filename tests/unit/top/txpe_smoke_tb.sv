@@ -1,5 +1,5 @@
 // =============================================================================
-// txpe_smoke_tb.sv : four blocks through the slice at unit gain
+// txpe_smoke_tb.sv : four blocks through the slice, default set
 // =============================================================================
 
 `timescale 1ps / 1ps
