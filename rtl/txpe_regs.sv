@@ -43,8 +43,35 @@ module txpe_regs (
   localparam int STATUS     = 3;
   localparam int IRQ_ENABLE = 4;
 
-  assign hreadyout = 1'b1;
-  assign hresp = 1'b0;
+  // ---------------------------------------------------------------------------
+  // Response
+  // ---------------------------------------------------------------------------
+  // phase has no reset, so a data phase that meets a fabric reset is still
+  // known when the reset ends and gets an ERROR instead of a lost OKAY.
+  logic phase;
+  logic phase_next;
+  logic ready_q;
+  logic resp_q;
+
+  assign phase_next = hready ? (hsel & htrans[1]) : phase;
+
+  always_ff @(posedge fab_clk) begin
+    phase <= phase_next;
+  end
+
+  // two-cycle ERROR after a held data phase, else ready with OKAY
+  always_ff @(posedge fab_clk) begin
+    if (fab_rst) begin
+      ready_q <= !phase_next;
+      resp_q <= phase_next;
+    end else begin
+      ready_q <= 1'b1;
+      resp_q <= resp_q & !ready_q;
+    end
+  end
+
+  assign hreadyout = ready_q & !fab_rst;
+  assign hresp = resp_q & !fab_rst;
 
   // ---------------------------------------------------------------------------
   // Address phase
@@ -238,6 +265,8 @@ module txpe_regs (
     end
   end
 
-  assign hrdata = data_read ? read_value : 32'd0;
+  // A read taken at the edge that asserts the reset ends in ERROR, so its
+  // data is held back while the reset is asserted.
+  assign hrdata = (data_read & !fab_rst) ? read_value : 32'd0;
 
 endmodule
