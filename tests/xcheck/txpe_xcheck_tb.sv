@@ -113,6 +113,22 @@ module txpe_xcheck_tb;
       $display("XCHECK FAIL %s at %0.3f ns", message, $realtime);
   endfunction
 
+  // A reset is asserted in a domain just after the second edge of its clock
+  // after the port falls, and released just after the second edge after the
+  // port rises. Each pair of flops below holds the port at those two edges.
+  logic [1:0] core_seen = 2'b00;
+  logic [1:0] fab_seen  = 2'b00;
+  logic [1:0] core_seen_fab = 2'b00;
+
+  always @(posedge clk) begin
+    core_seen <= {core_seen[0], rst_n};
+  end
+
+  always @(posedge fab_clk) begin
+    fab_seen <= {fab_seen[0], fab_rst_n};
+    core_seen_fab <= {core_seen_fab[0], rst_n};
+  end
+
   always @(negedge clk) begin : core_outputs
     if (checking) begin
       if ($isunknown(blk_in_ready))
@@ -124,8 +140,8 @@ module txpe_xcheck_tb;
         if ($isunknown(smp_out_data))
           fail($sformatf("smp_out_data is %h in a valid beat", smp_out_data));
       end
-      if (!rst_n && blk_in_ready !== 1'b0)
-        fail("blk_in_ready is not 0 during a core reset");
+      if (!core_seen[1] && blk_in_ready !== 1'b0)
+        fail("blk_in_ready is not 0 while the core reset is asserted");
     end
   end
 
@@ -139,10 +155,32 @@ module txpe_xcheck_tb;
         fail("fab_hresp is unknown");
       if ($isunknown(fab_irq))
         fail("fab_irq is unknown");
-      if ((!rst_n || !fab_rst_n) && fab_rpt_ready !== 1'b0)
-        fail("fab_rpt_ready is not 0 during a reset");
+      if ((!core_seen_fab[1] || !fab_seen[1]) && fab_rpt_ready !== 1'b0)
+        fail("fab_rpt_ready is not 0 while a reset is asserted in the fabric domain");
+      if (!fab_seen[1] && (fab_hreadyout !== 1'b0 || fab_hresp !== 1'b0))
+        fail("fab_hreadyout or fab_hresp is not 0 while the fabric reset is asserted");
     end
   end
+
+  // The ready outputs change only at an edge of their clock, never with the
+  // port itself. An output whose clock has an edge within the 1 ps window is
+  // not compared.
+  realtime clk_edge = -1.0;
+  realtime fab_edge = -1.0;
+
+  always @(posedge clk) clk_edge = $realtime;
+  always @(posedge fab_clk) fab_edge = $realtime;
+
+  task automatic ready_held(input logic core_ready, input logic report_ready, input logic bus_ready,
+                            input string which);
+    realtime start;
+    start = $realtime;
+    #0.001;
+    if (clk_edge < start && blk_in_ready !== core_ready)
+      fail($sformatf("blk_in_ready changed with the %s reset port", which));
+    if (fab_edge < start && (fab_rpt_ready !== report_ready || fab_hreadyout !== bus_ready))
+      fail($sformatf("a fabric ready output changed with the %s reset port", which));
+  endtask
 
   // ---------------------------------------------------------------------------
   // Register reads
@@ -156,6 +194,8 @@ module txpe_xcheck_tb;
         reads_done++;
         if ($isunknown(fab_hrdata))
           fail($sformatf("fab_hrdata is %h in the data phase of a read of 0x%03h", fab_hrdata, address - 4));
+        if (fab_hreadyout !== 1'b1 || fab_hresp !== 1'b0)
+          fail($sformatf("read of 0x%03h is not a zero-wait OKAY", address - 4));
       end
       if (address <= 12'h014) begin
         fab_hsel   = 1'b1;
@@ -176,18 +216,38 @@ module txpe_xcheck_tb;
   // ---------------------------------------------------------------------------
   // Resets
   // ---------------------------------------------------------------------------
+  // Each port is held low for RESET_CYCLES cycles of fab_clk or more.
   task automatic core_reset();
+    logic core_ready;
+    logic report_ready;
+    logic bus_ready;
     @(posedge clk);
-    #(CLK_HIGH_NS / 2.0) rst_n = 1'b0;
-    repeat (RESET_CYCLES) @(posedge clk);
-    #(CLK_HIGH_NS / 2.0) rst_n = 1'b1;
+    #(CLK_HIGH_NS / 2.0);
+    {core_ready, report_ready, bus_ready} = {blk_in_ready, fab_rpt_ready, fab_hreadyout};
+    rst_n = 1'b0;
+    ready_held(core_ready, report_ready, bus_ready, "core");
+    #(2.0 * FAB_HALF_NS * RESET_CYCLES);
+    @(posedge clk);
+    #(CLK_HIGH_NS / 2.0);
+    {core_ready, report_ready, bus_ready} = {blk_in_ready, fab_rpt_ready, fab_hreadyout};
+    rst_n = 1'b1;
+    ready_held(core_ready, report_ready, bus_ready, "core");
   endtask
 
   task automatic fabric_reset();
+    logic core_ready;
+    logic report_ready;
+    logic bus_ready;
     @(posedge fab_clk);
-    #(FAB_HALF_NS / 2.0) fab_rst_n = 1'b0;
+    #(FAB_HALF_NS / 2.0);
+    {core_ready, report_ready, bus_ready} = {blk_in_ready, fab_rpt_ready, fab_hreadyout};
+    fab_rst_n = 1'b0;
+    ready_held(core_ready, report_ready, bus_ready, "fabric");
     repeat (RESET_CYCLES) @(posedge fab_clk);
-    #(FAB_HALF_NS / 2.0) fab_rst_n = 1'b1;
+    #(FAB_HALF_NS / 2.0);
+    {core_ready, report_ready, bus_ready} = {blk_in_ready, fab_rpt_ready, fab_hreadyout};
+    fab_rst_n = 1'b1;
+    ready_held(core_ready, report_ready, bus_ready, "fabric");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -217,9 +277,13 @@ module txpe_xcheck_tb;
   // Sequence
   // ---------------------------------------------------------------------------
   initial begin
-    // both resets from the first instant, every register unknown
+    // Both resets from the first instant, every register unknown. The units'
+    // assertions stay off until the synchronizers assert the resets, because
+    // rst itself is unknown at the first two edges.
+    $assertoff;
     repeat (4) @(posedge clk);
     repeat (4) @(posedge fab_clk);
+    $asserton;
     checking = 1'b1;
     repeat (RESET_CYCLES) @(posedge fab_clk);
     fork
@@ -239,7 +303,7 @@ module txpe_xcheck_tb;
     repeat (100) @(posedge fab_clk);
     read_registers();
 
-    // one X and Y pair at unit gain
+    // one X and Y pair with the default set
     send_block(1'b0, 0);
     send_block(1'b1, 1);
     repeat (1400) @(posedge clk);
