@@ -91,13 +91,22 @@ set_output_delay {*}$fabric -min 0   $fabric_scan_out
 # ------------------------------------------------------------------------------
 # Resets
 # ------------------------------------------------------------------------------
-# rst_n and fab_rst_n assert asynchronously at the reset synchronizers, the only
-# flops with an asynchronous clear; each reset has a synchronizer in both
-# domains. Assertion is bounded to one core cycle at their clear pins, and
-# release is timed inside the synchronizers.
+# rst_n and fab_rst_n are asynchronous to both clocks. With test_mode at 0
+# they reach only the first stages of the reset synchronizers, one in each
+# domain for each port, and both edges are timed from there on. rst_n counts
+# from the core clock and fab_rst_n from the fabric's port budget, so that
+# the synchronizers' first stages are timed endpoints.
 set resets [get_ports {rst_n fab_rst_n}]
-set_max_delay 889 -ignore_clock_latency -from $resets -to [all_registers -async_pins]
-# The reset ports have no clock, so no hold check applies to their assertion.
+set_input_delay {*}$core   -max 0   [get_ports rst_n]
+set_input_delay {*}$core   -min 0   [get_ports rst_n]
+set_input_delay {*}$fabric -max 900 [get_ports fab_rst_n]
+set_input_delay {*}$fabric -min 0   [get_ports fab_rst_n]
+# Asynchronous inputs: each reset wire is bounded to one core cycle after its
+# input delay, so that both domains take an edge within about a cycle of each
+# other.
+set_max_delay 889  -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 1789 -ignore_clock_latency -from [get_ports fab_rst_n]
+# The reset ports are asynchronous, so no hold relation applies to them.
 set_false_path -hold -from $resets
 
 # ------------------------------------------------------------------------------

@@ -5,9 +5,11 @@
 # A register is a datapath control register unless its name ends in a data
 # word (samples, twiddles, coefficients, the reciprocal estimate). Synchronizer
 # stages are never copied, since two copies could resolve a late edge apart.
+# The reset synchronizers' last stages drive the reset trees, which the repair
+# buffers.
 set control_limit    32
 set data_word        {(_re|_im|data|step_r)$}
-set synchronizer     {_sync\.stage[12]$}
+set synchronizer     {_sync(_[a-z]+)?\.stage[12]$}
 
 proc register_name {inst} {
     set name [string map {\\ ""} [$inst getName]]

@@ -33,8 +33,7 @@ proc scan_net_of_port {name} {
 # ------------------------------------------------------------------------------
 # Swap, after the floorplan
 # ------------------------------------------------------------------------------
-# Every flop with a scan twin takes it, with its enable on scan_en. The reset
-# synchronizers' flops have no twin and stay out of the chains.
+# Every flop with a scan twin takes it, with its enable on scan_en.
 proc scan_swap_flops {} {
     set db [ord::get_db]
     set block [ord::get_db_block]
@@ -96,7 +95,10 @@ proc scan_source {net} {
 }
 
 # Clock port of each sequential cell, and the flops whose data come straight
-# from a register or a port of another domain: the synchronizers' first stages.
+# from a register of another domain or from a reset port: the synchronizers'
+# first stages.
+set scan_reset_ports {rst_n fab_rst_n}
+
 proc scan_domains {} {
     set domain [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -117,6 +119,9 @@ proc scan_first_stages {domain} {
         if {$data eq "NULL"} continue
         lassign [scan_source [$data getNet]] kind source
         if {$kind eq "register" && [dict exists $domain $source] && [dict get $domain $source] ne $clock} {
+            dict set first $inst 1
+        }
+        if {$kind eq "port" && $source in $::scan_reset_ports} {
             dict set first $inst 1
         }
     }

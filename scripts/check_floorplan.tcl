@@ -336,10 +336,13 @@ dict for {clock chains} $chains_by_clock {
         if {$parity} { lappend chain_errors "chain $chain inverts" }
 
         # A synchronizer's first stage takes its data from a register of the
-        # other clock.
+        # other clock, or from a reset port.
         if {$last ne ""} {
             lassign [source_of [[$last findITerm D] getNet]] kind driver
             if {$kind eq "register" && [clock_of $driver] ne "" && [clock_of $driver] ne $clock} {
+                lappend ends_on_first_stage $chain
+            }
+            if {$kind eq "port" && $driver in {rst_n fab_rst_n}} {
                 lappend ends_on_first_stage $chain
             }
         }
