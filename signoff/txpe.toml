@@ -54,8 +54,8 @@ workload = "test=workload"
 # ------------------------------------------------------------------------------
 [[allow]]
 what   = "constant_output"
-names  = ["fab_hreadyout", "fab_hresp", "fab_hrdata[31]"]
-reason = "the register slave has no wait state and no error response, and no register holds a bit 31"
+names  = ["fab_hrdata[31]"]
+reason = "no register holds a bit 31"
 
 [[allow]]
 what   = "unread_input"
@@ -70,14 +70,14 @@ scheme = "reset"
 modes  = ["func"]
 from   = ["rst_n"]
 to     = ["u_rst_sync.stage1", "u_rst_sync.stage2", "u_rst_sync_fab.stage1", "u_rst_sync_fab.stage2"]
-reason = "the core reset is released through two-flop synchronizers in each domain"
+reason = "both edges of the core reset pass a two-flop synchronizer in each domain"
 
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
 from   = ["fab_rst_n"]
 to     = ["u_fab_rst_sync.stage1", "u_fab_rst_sync.stage2", "u_fab_rst_sync_core.stage1", "u_fab_rst_sync_core.stage2"]
-reason = "the fabric reset is released through two-flop synchronizers in each domain"
+reason = "both edges of the fabric reset pass a two-flop synchronizer in each domain"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -105,9 +105,3 @@ scheme = "qualified"
 from   = ["u_regs.cfg_lambda", "u_regs.cfg_band_edge"]
 to     = ["u_regs_core.cfg_lambda", "u_regs_core.cfg_band_edge"]
 reason = "held stable from the request toggle until its acknowledge, and captured on the synchronized request"
-
-[[crossing]]
-scheme = "other"
-modes  = ["func"]
-from   = ["rst_n", "fab_rst_n"]
-reason = "each reset is asserted at once through its synchronizers' clear pins, so the synchronous resets and the ready outputs behind them follow the port asynchronously on assertion; registers are held in reset for at least four cycles and released by the synchronizers"
