@@ -34,8 +34,8 @@ derate, so every figure on a path into or out of a macro is an estimate.
 The Liberty models carry no on-chip variation derate on their
 clock-to-output arcs, so the top must apply its 5% cell derate to them; the
 setup and hold values already include it. The models also leave out the
-bound on the reset ports, which the block's own SDC sets to the reset
-synchronizers' clear pins. Each model was written with only its corner
+bound on the reset ports, which the block's own SDC sets to the first stages
+of the reset synchronizers. Each model was written with only its corner
 loaded, so its figures can differ by a few ps from the block's own
 three-corner reports.
 
@@ -66,9 +66,20 @@ has about 0.7% of the supply left within the 3% of the specification.
 the mean clock arrival at the registers, so a top that delays ``clk`` by a
 tree of its own must shift its port delays by the same amount.
 
-Each reset is asynchronous at the port and is synchronized inside, and a
-reset must last at least four cycles of its clock. ``blk_in_ready`` and
-``fab_rpt_ready`` fall at once when the reset of their domain is asserted.
+Each reset is asynchronous at the port, and both of its edges pass a
+two-flop synchronizer in every domain that it reaches. Both clocks must
+therefore run while a reset is asserted, and a reset must last at least
+eight cycles of ``fab_clk`` (16 ns). The ready outputs of a domain fall two
+clock edges after its reset port falls, one edge before the logic behind
+them is held in reset (interface description, section 7).
+
+The register slave keeps its data-phase flag out of the fabric reset and
+loads it in every cycle in which ``fab_hready`` is 1. Its power-up value is
+unknown until then. On a bus whose other slaves or default slave drive
+``fab_hready`` to 1 during the first reset, the flag is cleared there. Where
+``fab_hready`` is this slave's own ``fab_hreadyout`` alone, the first reset
+after power-up can end with a two-cycle ERROR response although no transfer
+was made.
 
 5. Test
 =======

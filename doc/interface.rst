@@ -355,7 +355,11 @@ in the first cycle after the reset ends, with ``fab_hresp`` at 1 in both
 cycles and ``fab_hreadyout`` at 0 in the first and 1 in the second. Such a
 transfer writes nothing, and a read gets 0. A data phase that ends before
 ``fab_hreadyout`` falls completes normally, and the reset then restores the
-register's reset value. The outcomes are listed in the following table.
+register's reset value. A reset that is asserted during the first cycle of
+an ERROR response cuts it, and the held data phase gets a new two-cycle
+ERROR response after that reset. The data-phase flag is loaded in every
+cycle in which ``fab_hready`` is 1, and its power-up value is unknown until
+then. The outcomes are listed in the following table.
 
 .. table:: Register transfers and the fabric reset
 
