@@ -6,7 +6,7 @@ VERIFY       := $(BUILD)/verify
 CELL_DIR     := $(PLATFORM_DIR)/verilog/stdcell
 MACRO_MODELS := tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v tb/models/fakeregfile_128x64.v
 
-.PHONY: xcheck scan-shift
+.PHONY: xcheck scan-shift unit
 
 # ------------------------------------------------------------------------------
 # Kit cell models
@@ -66,3 +66,15 @@ scan-shift: $(VERIFY)/cells/cells.f $(SCAN_NETLIST) $(VERIFY)/scan/lengths.hex $
 	grep -qx 'SCAN PASS' $(VERIFY)/scan/shift.log || { tail -n 30 $(VERIFY)/scan/shift.log; exit 1; }
 	@grep '^chain' $(VERIFY)/scan/shift.log
 	@echo "PASS scan shift through 16 chains of $(SCAN_NETLIST)"
+
+# ------------------------------------------------------------------------------
+# Unit benches
+# ------------------------------------------------------------------------------
+# Each bench builds and runs itself and fails unless its run prints PASS.
+UNIT_BENCHES := $(sort $(wildcard tests/unit/*/run.sh))
+
+unit:
+	@test -n "$(UNIT_BENCHES)" || { echo "FAIL no unit benches in tests/unit"; exit 1; }
+	@status=0; for bench in $(UNIT_BENCHES); do \
+	    if bash $$bench > /dev/null 2>&1; then echo "PASS $$bench"; else echo "FAIL $$bench"; status=1; fi; \
+	done; exit $$status
