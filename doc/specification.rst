@@ -178,6 +178,18 @@ The coefficient engine computes each bin as follows:
 Bin 256 - k takes the conjugates of bin k's values for 1 <= k <= 127,
 because the tributaries are real.
 
+Across the model's test set the coefficients are within 1.7 LSB of the exact
+quotient where it does not saturate (model run over 20,000 random
+estimates).
+
+The factor W256^(32 k) is a bulk delay of 32 samples. The inverse of a
+response centred at n = 0 is two-sided, and the delay moves a span of up to
+32 taps on either side into the 65 taps that 64 samples of overlap keep exact
+(design review DR-6). The model tests ``test_two_sided_response``,
+``test_one_sample_advance`` and ``test_tributaries_apart`` compare the kept
+samples with a linear convolution, within 8 LSB, and ``test_span_limit``
+shows that a tap 33 samples late breaks the framing.
+
 Until the first set takes effect after a core reset, the multiply uses the
 default set, which step 7 gives for G = 1 in every tributary: C1(k) =
 rnd(8192 W256^(32 k), 14) and C2(k) = 0 for both polarizations. A slice with
@@ -200,17 +212,7 @@ delay and the table.
    5       -5793   5793
    6       0       8192
    7       5793    5793
-   ======= ======= ======= Across the model's test set the
-coefficients are within 1.7 LSB of the exact quotient where it does not
-saturate (model run over 20,000 random estimates).
-
-The factor W256^(32 k) is a bulk delay of 32 samples. The inverse of a
-response centred at n = 0 is two-sided, and the delay moves a span of up to
-32 taps on either side into the 65 taps that 64 samples of overlap keep exact
-(design review DR-6). The model tests ``test_two_sided_response``,
-``test_one_sample_advance`` and ``test_tributaries_apart`` compare the kept
-samples with a linear convolution, within 8 LSB, and ``test_span_limit``
-shows that a tap 33 samples late breaks the framing.
+   ======= ======= =======
 
 3. Data order
 =============
