@@ -232,7 +232,7 @@ class Case:
 
     def coefficient_words(self, slot):
         if slot == 0:
-            return model.identity_set()
+            return model.default_set()
         entry = self.sets[slot - 1]
         return model.coefficient_set(entry["reports"], entry["lambda"] & 0x7FFFFFFF,
                                      entry["band_edge"] & 0xFF)
