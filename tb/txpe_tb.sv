@@ -9,15 +9,24 @@ module txpe_tb;
   // ---------------------------------------------------------------------------
   // Sizes and register map
   // ---------------------------------------------------------------------------
-  localparam int BEATS_IN      = 64;
-  localparam int BEATS_OUT     = 48;
-  localparam int REPORT_WORDS  = 516;
-  localparam int BLOCK_SPACING = 256;
-  localparam int LATENCY_LIMIT = 1072;
-  localparam int MAX_BLOCKS    = 32;
-  localparam int MAX_SLOTS     = 8;
-  localparam int MAX_SETS      = MAX_SLOTS - 1;
-  localparam int INFO_WORDS    = 2 + MAX_BLOCKS + 2 * MAX_SETS;
+  localparam int BEATS_IN       = 64;
+  localparam int BEATS_OUT      = 48;
+  localparam int REPORT_WORDS   = 516;
+  localparam int BLOCK_SPACING  = 256;
+  localparam int LATENCY_CYCLES = 884;
+  localparam int LATENCY_LIMIT  = 1072;
+  localparam int MAX_BLOCKS     = 32;
+  localparam int MAX_SLOTS      = 8;
+  localparam int MAX_SETS       = MAX_SLOTS - 1;
+  localparam int MAX_LOADS      = 64;
+  localparam int MAX_CANDIDATES = 8;
+  localparam int INFO_WORDS     = 2 + MAX_BLOCKS + 2 * MAX_SETS;
+  localparam int DELAY_SAMPLES  = 32;
+  localparam int DELAY_LSB      = 8;
+  localparam int MAX_ERRORS     = 200;
+
+  localparam real RESET_LOW_NS  = 16.0;
+  localparam longint EDGE_GAP_PS = 20;
 
   localparam logic [11:0] REG_ID         = 12'h000;
   localparam logic [11:0] REG_LAMBDA     = 12'h004;
@@ -69,7 +78,7 @@ module txpe_tb;
   logic [2:0]   fab_hburst    = 3'd0;
   logic [3:0]   fab_hprot     = 4'b0011;
   logic [31:0]  fab_hwdata    = '0;
-  logic         fab_hready    = 1'b1;
+  logic         fab_hready;
   logic         fab_hreadyout;
   logic         fab_hresp;
   logic [31:0]  fab_hrdata;
@@ -123,22 +132,53 @@ module txpe_tb;
   int     seed          = 1;
   bit     random_stalls = 1'b0;
   bit     verbose       = 1'b0;
+  bit     checks_on     = 1'b0;
   int     errors        = 0;
 
-  longint cycle     = 0;
-  longint fab_cycle = 0;
+  // After edge n of a clock its counter reads n until the next edge.
+  longint cycle       = 0;
+  longint fab_cycle   = 0;
+  longint clk_edge_ps = 0;
+  longint fab_edge_ps = 0;
 
-  always @(posedge clk) cycle <= cycle + 1;
-  always @(posedge fab_clk) fab_cycle <= fab_cycle + 1;
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    clk_edge_ps = now_ps();
+  end
 
+  always @(posedge fab_clk) begin
+    fab_cycle <= fab_cycle + 1;
+    fab_edge_ps = now_ps();
+  end
+
+  // $realtime is copied to a real first, because the simulator rounds it to
+  // whole ns when it is scaled within one expression.
   function automatic longint now_ps();
-    return longint'($realtime * 1000.0);
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  function automatic real now_ns();
+    real now;
+    now = $realtime;
+    return now;
+  endfunction
+
+  // Literal strings of two widths are padded when a condition picks one, so
+  // the choice is made between strings.
+  function automatic string pick(bit condition, string yes, string no);
+    return condition ? yes : no;
   endfunction
 
   function automatic void fail(string message);
     errors++;
-    $display("BENCH FAIL %s (at %0.3f ns, clk cycle %0d)", message, $realtime, cycle);
+    $display("BENCH FAIL %s (at %0.3f ns, clk cycle %0d, fab_clk cycle %0d)", message, $realtime, cycle, fab_cycle);
     $error("%s", message);
+    if (errors >= MAX_ERRORS) begin
+      $display("BENCH FAIL stopped after %0d errors", errors);
+      $finish;
+    end
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -183,34 +223,116 @@ module txpe_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Reset state
+  // Reset synchronizers of the specification
   // ---------------------------------------------------------------------------
-  bit     resets_applied    = 1'b0;
-  bit     core_reset_active = 1'b1;
-  bit     fab_reset_active  = 1'b1;
-  int     core_reset_count  = 0;
-  longint core_reset_cycle  = -1;
+  // Bit 2 is the synchronized reset (0 from the second edge after the port
+  // falls to the second edge after it rises). Bit 3 is 0 in every cycle that
+  // follows an edge at which the logic was held in reset. The bench never
+  // moves a port within EDGE_GAP_PS of an edge of either clock, so these
+  // flops see each port edge where the slice does.
+  logic [3:1] core_sync     = '0;
+  logic [3:1] core_fab_sync = '0;
+  logic [3:1] fab_sync      = '0;
+
+  always @(posedge clk) core_sync <= {core_sync[2:1], rst_n};
+
+  always @(posedge fab_clk) begin
+    core_fab_sync <= {core_fab_sync[2:1], rst_n};
+    fab_sync      <= {fab_sync[2:1], fab_rst_n};
+  end
+
+  function automatic bit core_asserted();
+    return !core_sync[2];
+  endfunction
+
+  function automatic bit fab_asserted();
+    return !fab_sync[2];
+  endfunction
+
+  function automatic bit link_asserted();
+    return !fab_sync[2] || !core_fab_sync[2];
+  endfunction
+
+  function automatic bit near_edge(longint edge_ps, real period_ns);
+    longint since;
+    since = now_ps() - edge_ps;
+    return since < EDGE_GAP_PS || longint'(period_ns * 1000.0) - since < EDGE_GAP_PS;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Reset length
+  // ---------------------------------------------------------------------------
+  real     core_fell_ns = 0.0;
+  real     fab_fell_ns  = 0.0;
+
+  always @(negedge rst_n) core_fell_ns = now_ns();
+  always @(negedge fab_rst_n) fab_fell_ns = now_ns();
+
+  always @(posedge rst_n)
+    if (now_ns() - core_fell_ns < RESET_LOW_NS)
+      fail($sformatf("rst_n was held low for %0.3f ns, below the %0.1f ns minimum", now_ns() - core_fell_ns, RESET_LOW_NS));
+
+  always @(posedge fab_rst_n)
+    if (now_ns() - fab_fell_ns < RESET_LOW_NS)
+      fail($sformatf("fab_rst_n was held low for %0.3f ns, below the %0.1f ns minimum", now_ns() - fab_fell_ns, RESET_LOW_NS));
+
+  // ---------------------------------------------------------------------------
+  // Ready outputs change only at an edge of their own clock
+  // ---------------------------------------------------------------------------
+  function automatic void check_edge(string name, longint edge_ps);
+    if (checks_on && now_ps() != edge_ps)
+      fail($sformatf("%s changed %0d ps after the last rising edge of its clock, between edges", name, now_ps() - edge_ps));
+  endfunction
+
+  always @(blk_in_ready)  check_edge("blk_in_ready", clk_edge_ps);
+  always @(fab_rpt_ready) check_edge("fab_rpt_ready", fab_edge_ps);
+  always @(fab_hreadyout) check_edge("fab_hreadyout", fab_edge_ps);
+  always @(fab_hresp)     check_edge("fab_hresp", fab_edge_ps);
 
   // ---------------------------------------------------------------------------
   // Coefficient set tracking
   // ---------------------------------------------------------------------------
-  // Slot 0 is unit gain, slot s the case's report set s. A set becomes a
-  // candidate for an X block once its last word was taken before the block
+  // Each set that the sender completes is a load of one slot of the case:
+  // slot 0 is the default set, slot s the case's report set s. A load becomes
+  // a candidate for an X block once its last word was taken before the block
   // started, and is required once SET_ARMED was seen before the block started.
-  longint          sent_ps   [0:MAX_SLOTS-1];
-  longint          armed_ps  [0:MAX_SLOTS-1];
-  int              active_slot = 0;
-  int              pair_slot   = 0;
+  // Load -1 is the default set, and a core reset leaves only later loads live.
+  int     load_count = 0;
+  int     load_slot     [0:MAX_LOADS-1];
+  longint load_sent_ps  [0:MAX_LOADS-1];
+  longint load_armed_ps [0:MAX_LOADS-1];
+  int     last_load   = -1;
+  int     active_load = -1;
+  int     pair_load   = -1;
+  int     live_from   = 0;
   logic [MAX_SLOTS-1:0] slots_used = '0;
-  bit              set_waiting = 1'b0;
+  int     loads_used  = 0;
+  bit     set_waiting = 1'b0;
+
+  function automatic int slot_of_load(int load);
+    return (load < 0) ? 0 : load_slot[load];
+  endfunction
+
+  function automatic int active_slot();
+    return slot_of_load(active_load);
+  endfunction
 
   function automatic void forget_sets();
-    foreach (sent_ps[s]) begin
-      sent_ps[s]  = NEVER;
-      armed_ps[s] = NEVER;
+    active_load = -1;
+    pair_load   = -1;
+    live_from   = load_count;
+  endfunction
+
+  function automatic void add_load(int slot);
+    if (load_count == MAX_LOADS) begin
+      fail("more report sets than the bench tracks");
+      return;
     end
-    active_slot = 0;
-    pair_slot   = 0;
+    load_slot[load_count]     = slot;
+    load_sent_ps[load_count]  = now_ps() + longint'(fab_period_ns * 500.0);
+    load_armed_ps[load_count] = NEVER;
+    last_load = load_count;
+    load_count++;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -245,20 +367,27 @@ module txpe_tb;
   order_t orders [$];
   start_t pending [$];
 
-  bit     sending         = 1'b0;
+  bit     sending           = 1'b0;
   order_t current;
-  int     beat            = 0;
-  int     order_epoch     = 0;
-  int     stall_beat      = -1;
-  bit     skip_spacing    = 1'b0;
-  longint earliest        = 0;
-  longint last_start      = -100000;
-  longint last_taken      = -100000;
-  longint hold_low_until  = 0;
-  longint offered_since   = 0;
-  int     blocks_started  = 0;
-  int     started_block   = -1;
-  int     started_beats   = 0;
+  int     beat              = 0;
+  int     order_epoch       = 0;
+  int     stall_beat        = -1;
+  bit     skip_spacing      = 1'b0;
+  bit     no_pause          = 1'b0;
+  bit     resync            = 1'b0;
+  int     resynced_reset    = 0;
+  longint earliest          = 0;
+  longint last_start        = -100000;
+  longint last_taken        = -100000;
+  longint hold_low_until    = 0;
+  longint offered_since     = 0;
+  longint first_cycle_after = -1;
+  int     blocks_started    = 0;
+  int     started_block     = -1;
+  int     started_beats     = 0;
+
+  bit     core_reset_active = 1'b1;
+  int     core_reset_count  = 0;
 
   function automatic void queue_block(int block, int kind = KIND_NORMAL, int param = 0,
                                       bit expect_out = 1'b1, bit check = 1'b1,
@@ -286,7 +415,7 @@ module txpe_tb;
     order_epoch = core_reset_count;
     stall_beat  = (random_stalls && current.kind == KIND_NORMAL && $urandom_range(1, 0) == 1)
                   ? int'($urandom_range(BEATS_IN - 1, 1)) : -1;
-    if (skip_spacing || current.kind == KIND_STRAY || current.kind == KIND_EARLY) begin
+    if (skip_spacing || no_pause || current.kind == KIND_STRAY || current.kind == KIND_EARLY) begin
       skip_spacing = 1'b0;
     end else begin
       spacing = last_start + BLOCK_SPACING + (random_stalls ? $urandom_range(24, 0) : 0);
@@ -296,26 +425,61 @@ module txpe_tb;
     offered_since = -1;
   endfunction
 
+  // After a core reset the distributor drops the block it was sending and
+  // any Y block, and offers the next X block in the first cycle.
+  function automatic void resync_orders();
+    if (sending && (beat > 0 || pol_of(current.block))) begin
+      sending      = 1'b0;
+      skip_spacing = 1'b1;
+    end else if (!sending) begin
+      skip_spacing = 1'b1;
+    end
+    while (orders.size() != 0 && pol_of(orders[0].block))
+      void'(orders.pop_front());
+    earliest = cycle;
+  endfunction
+
   always @(negedge clk) begin : sender
     bit   offer;
     bit   ready;
+    bit   predicted;
     logic [127:0] noise;
 
     ready = blk_in_ready;
 
     // Port rules, checked every cycle
-    if (resets_applied && !rst_n && ready)
-      fail("blk_in_ready is 1 while rst_n is asserted");
-    if (!core_reset_active && ready && cycle == last_taken + 1)
-      fail("blk_in_ready is 1 in the cycle after a beat was taken");
-    if (!core_reset_active && ready && cycle < hold_low_until)
-      fail($sformatf("blk_in_ready is 1 %0d cycles after a block start, before 256", cycle - last_start));
+    if (checks_on) begin
+      if (core_asserted()) begin
+        if (ready !== 1'b0)
+          fail("blk_in_ready is 1 while the core reset is asserted");
+      end else begin
+        if (!core_sync[3] && ready !== 1'b1)
+          fail("blk_in_ready is 0 in the first cycle after the core reset ends");
+        if (ready && cycle == last_taken + 1)
+          fail("blk_in_ready is 1 in the cycle after a beat was taken");
+        if (ready && cycle < hold_low_until)
+          fail($sformatf("blk_in_ready is 1 %0d cycles after a block start, before 256", cycle - last_start));
+        if (!rst_n || !core_sync[1] || !fab_rst_n || !fab_sync[2]) begin
+          predicted = cycle != last_taken + 1 && cycle >= hold_low_until;
+          if (ready !== predicted)
+            fail($sformatf("blk_in_ready is %b %s, expected %b", ready,
+                           pick(!rst_n || !core_sync[1], "after rst_n fell and before the edge that asserts the reset",
+                                "in a fabric reset"), predicted));
+        end
+      end
+    end
+    if (core_sync[2] && !core_sync[3])
+      first_cycle_after = cycle;
 
     // An order cut by a core reset gives way at the first cycle after it
     if (sending && current.abandon && order_epoch != core_reset_count && !core_reset_active) begin
       sending      = 1'b0;
       skip_spacing = 1'b1;
       earliest     = cycle;
+    end
+    if (resync && resynced_reset != core_reset_count && !core_reset_active) begin
+      resynced_reset = core_reset_count;
+      resync_orders();
     end
 
     if (!sending && orders.size() != 0)
@@ -403,12 +567,16 @@ module txpe_tb;
   longint first_latency   = -1;
   bit     latency_failed  = 1'b0;
   int     blocks_checked  = 0;
+  int     delay_checked   = 0;
   longint group_cycles [$];
-  logic [MAX_SLOTS-1:0] candidates;
-  logic [MAX_SLOTS-1:0] still_equal;
-  int     mismatch_sample [0:MAX_SLOTS-1];
-  logic [31:0] mismatch_want [0:MAX_SLOTS-1];
-  logic [31:0] mismatch_got  [0:MAX_SLOTS-1];
+  logic [127:0] group_out [0:BEATS_OUT-1];
+
+  int          candidate_count = 0;
+  int          candidate_load   [0:MAX_CANDIDATES-1];
+  bit          candidate_equal  [0:MAX_CANDIDATES-1];
+  int          mismatch_sample  [0:MAX_CANDIDATES-1];
+  logic [31:0] mismatch_want    [0:MAX_CANDIDATES-1];
+  logic [31:0] mismatch_got     [0:MAX_CANDIDATES-1];
 
   function automatic string sample_text(logic [31:0] word);
     return $sformatf("(%0d, %0d)", $signed(word[15:0]), $signed(word[31:16]));
@@ -422,16 +590,28 @@ module txpe_tb;
     return (text == "") ? "none" : text;
   endfunction
 
-  function automatic int lowest(logic [MAX_SLOTS-1:0] mask);
-    for (int s = 0; s < MAX_SLOTS; s++)
-      if (mask[s])
-        return s;
-    return -1;
+  function automatic string candidate_list();
+    string text = "";
+    for (int i = 0; i < candidate_count; i++)
+      text = {text, (i == 0) ? "" : ", ",
+              (candidate_load[i] < 0) ? "default" : $sformatf("load %0d (slot %0d)", candidate_load[i],
+                                                              slot_of_load(candidate_load[i]))};
+    return text;
+  endfunction
+
+  function automatic void add_candidate(int load);
+    if (candidate_count == MAX_CANDIDATES || !slots_of(group.block)[slot_of_load(load)])
+      return;
+    candidate_load[candidate_count]  = load;
+    candidate_equal[candidate_count] = 1'b1;
+    mismatch_sample[candidate_count] = -1;
+    candidate_count++;
   endfunction
 
   function automatic void open_group();
     longint latency;
     int     required;
+    int     first;
 
     group = pending.pop_front();
     in_group = 1'b1;
@@ -439,86 +619,149 @@ module txpe_tb;
     group_cycles.push_back(cycle);
 
     latency = cycle - group.start_cycle;
-    if (first_latency < 0) begin
+    if (first_latency < 0)
       first_latency = latency;
-      if (latency > LATENCY_LIMIT)
-        fail($sformatf("latency %0d cycles is above the limit of %0d", latency, LATENCY_LIMIT));
-    end else if (latency != first_latency && !latency_failed) begin
+    if (latency != LATENCY_CYCLES && !latency_failed) begin
       latency_failed = 1'b1;
-      fail($sformatf("block %0d latency %0d cycles differs from the first block's %0d",
-                     group.block, latency, first_latency));
+      fail($sformatf("block %0d latency %0d cycles, not %0d", group.block, latency, LATENCY_CYCLES));
     end
+    if (latency > LATENCY_LIMIT)
+      fail($sformatf("latency %0d cycles is above the limit of %0d", latency, LATENCY_LIMIT));
 
-    candidates = '0;
-    if (group.check) begin
-      if (pol_of(group.block) == 1'b0) begin
-        required = active_slot;
-        for (int s = 1; s <= set_count; s++)
-          if (armed_ps[s] < group.start_ps && s > required)
-            required = s;
-        for (int s = 0; s <= set_count; s++)
-          if (s >= required && (s == active_slot || (s > active_slot && sent_ps[s] < group.start_ps)))
-            candidates[s] = 1'b1;
-      end else begin
-        candidates[pair_slot] = 1'b1;
-      end
-      candidates = candidates & slots_of(group.block);
-      if (candidates == '0)
-        fail($sformatf("block %0d has no expected output for the sets it may use", group.block));
+    candidate_count = 0;
+    if (!group.check)
+      return;
+    if (pol_of(group.block) == 1'b0) begin
+      required = active_load;
+      for (int n = live_from; n < load_count; n++)
+        if (load_armed_ps[n] < group.start_ps && n > required)
+          required = n;
+      if (active_load >= required)
+        add_candidate(active_load);
+      first = (live_from > active_load + 1) ? live_from : active_load + 1;
+      for (int n = first; n < load_count; n++)
+        if (n >= required && load_sent_ps[n] < group.start_ps)
+          add_candidate(n);
+    end else begin
+      add_candidate(pair_load);
     end
-    still_equal = candidates;
-    foreach (mismatch_sample[s]) mismatch_sample[s] = -1;
+    if (candidate_count == 0)
+      fail($sformatf("block %0d has no expected output for the sets it may use (case slots %s, active load %0d)",
+                     group.block, slot_list(slots_of(group.block)), active_load));
   endfunction
 
   function automatic void compare_beat();
     logic [127:0] want;
-    for (int s = 0; s < MAX_SLOTS; s++) begin
-      if (still_equal[s]) begin
-        want = expect_mem[(s * block_count + group.block) * BEATS_OUT + out_beat];
+    group_out[out_beat] = smp_out_data;
+    for (int i = 0; i < candidate_count; i++) begin
+      if (candidate_equal[i]) begin
+        want = expect_mem[(slot_of_load(candidate_load[i]) * block_count + group.block) * BEATS_OUT + out_beat];
         if (want !== smp_out_data) begin
-          still_equal[s] = 1'b0;
+          candidate_equal[i] = 1'b0;
           for (int lane = 3; lane >= 0; lane--)
             if (want[32*lane +: 32] !== smp_out_data[32*lane +: 32]) begin
-              mismatch_sample[s] = 64 + 4 * out_beat + lane;
-              mismatch_want[s]   = want[32*lane +: 32];
-              mismatch_got[s]    = smp_out_data[32*lane +: 32];
+              mismatch_sample[i] = 64 + 4 * out_beat + lane;
+              mismatch_want[i]   = want[32*lane +: 32];
+              mismatch_got[i]    = smp_out_data[32*lane +: 32];
             end
         end
       end
     end
   endfunction
 
-  function automatic void close_group();
-    int chosen;
-    int shown;
-    in_group = 1'b0;
-    if (!group.check || candidates == '0)
-      return;
-    blocks_checked++;
-    if (still_equal == '0) begin
-      shown = candidates[active_slot] ? active_slot : lowest(candidates);
-      fail($sformatf("block %0d (%s, started at cycle %0d) differs from the model under set %0d: sample %0d is %s, expected %s (allowed sets: %s)",
-                     group.block, pol_of(group.block) ? "Y" : "X", group.start_cycle, shown,
-                     mismatch_sample[shown], sample_text(mismatch_got[shown]),
-                     sample_text(mismatch_want[shown]), slot_list(candidates)));
-      return;
-    end
-    chosen = still_equal[active_slot] ? active_slot : lowest(still_equal);
-    if (verbose)
-      $display("block %0d output matches set %0d", group.block, chosen);
-    if (pol_of(group.block) == 1'b0) begin
-      active_slot = chosen;
-      pair_slot   = chosen;
-    end
-    slots_used[chosen] = 1'b1;
+  function automatic int signed_part(logic [31:0] word, int part);
+    return part ? int'($signed(word[31:16])) : int'($signed(word[15:0]));
   endfunction
 
+  // The default set delays the block by 32 samples, so output beat j holds
+  // input samples 32+4j to 32+4j+3 within the rounding of the transforms.
+  function automatic void check_delay();
+    logic [31:0] got;
+    logic [31:0] sent;
+    int          sample;
+    int          difference;
+    int          worst = 0;
+    int          worst_sample = 0;
+    for (int j = 0; j < BEATS_OUT; j++)
+      for (int lane = 0; lane < 4; lane++) begin
+        sample = DELAY_SAMPLES + 4 * j + lane;
+        got  = group_out[j][32*lane +: 32];
+        sent = block_mem[group.block * BEATS_IN + sample / 4][32*(sample % 4) +: 32];
+        for (int part = 0; part < 2; part++) begin
+          difference = signed_part(got, part) - signed_part(sent, part);
+          if (difference < 0)
+            difference = -difference;
+          if (difference > worst) begin
+            worst        = difference;
+            worst_sample = sample;
+          end
+        end
+      end
+    delay_checked++;
+    if (worst > DELAY_LSB)
+      fail($sformatf("block %0d under the default set: output is %0d LSB from input sample %0d, more than %0d",
+                     group.block, worst, worst_sample, DELAY_LSB));
+    else if (verbose)
+      $display("block %0d under the default set is within %0d LSB of its input delayed by 32", group.block, worst);
+  endfunction
+
+  function automatic void close_group();
+    int chosen = -1;
+    bit default_candidate = 1'b0;
+    in_group = 1'b0;
+    if (!group.check || candidate_count == 0)
+      return;
+    blocks_checked++;
+    for (int i = candidate_count - 1; i >= 0; i--)
+      if (candidate_equal[i])
+        chosen = i;
+    for (int i = 0; i < candidate_count; i++) begin
+      if (candidate_equal[i] && candidate_load[i] == active_load)
+        chosen = i;
+      if (candidate_load[i] < 0)
+        default_candidate = 1'b1;
+    end
+    if (default_candidate && (chosen < 0 || candidate_load[chosen] < 0))
+      check_delay();
+    if (chosen < 0) begin
+      fail($sformatf("block %0d (%s, started at cycle %0d) differs from the model under %s: sample %0d is %s, expected %s (allowed: %s)",
+                     group.block, pol_of(group.block) ? "Y" : "X", group.start_cycle,
+                     (candidate_load[0] < 0) ? "the default set" : $sformatf("load %0d (slot %0d)", candidate_load[0],
+                                                                             slot_of_load(candidate_load[0])),
+                     mismatch_sample[0], sample_text(mismatch_got[0]), sample_text(mismatch_want[0]),
+                     candidate_list()));
+      return;
+    end
+    if (verbose)
+      $display("block %0d output matches load %0d, slot %0d", group.block, candidate_load[chosen],
+               slot_of_load(candidate_load[chosen]));
+    if (pol_of(group.block) == 1'b0) begin
+      if (candidate_load[chosen] != active_load)
+        loads_used++;
+      active_load = candidate_load[chosen];
+      pair_load   = candidate_load[chosen];
+    end
+    slots_used[slot_of_load(candidate_load[chosen])] = 1'b1;
+  endfunction
+
+  function automatic void flush_core();
+    pending.delete();
+    in_group       = 1'b0;
+    hold_low_until = 0;
+    last_taken     = -100000;
+    forget_sets();
+  endfunction
+
+  // Output beats up to the edge before the logic's first reset edge belong
+  // to blocks in flight and are left unjudged.
   always @(negedge clk) begin : monitor
-    if (resets_applied && !core_reset_active) begin
+    if (checks_on && !core_sync[3] && smp_out_valid !== 1'b0)
+      fail("smp_out_valid while the core logic is held in reset");
+    if (core_asserted()) begin
+      flush_core();
+    end else if (checks_on && core_sync[3]) begin
       if (smp_out_valid) begin
-        if (cycle == core_reset_cycle) begin
-          // beat of a block cut by the reset asserted in this cycle
-        end else if (!in_group) begin
+        if (!in_group) begin
           if (pending.size() == 0)
             fail("smp_out_valid with no block in flight");
           else
@@ -538,200 +781,138 @@ module txpe_tb;
         fail($sformatf("block %0d gave %0d output beats, not 48", group.block, out_beat));
         in_group = 1'b0;
       end
-    end else if (resets_applied && smp_out_valid && cycle != core_reset_cycle) begin
-      fail("smp_out_valid during a core reset");
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // AHB-Lite interconnect
+  // ---------------------------------------------------------------------------
+  // fab_hready comes from the slave that owns the data phase, as a decoder's
+  // ready multiplexer gives it: fab_hreadyout after an address phase with
+  // fab_hsel at 1, else a default slave that answers after default_waits
+  // wait states. Only the default slave lets an address phase to the slice
+  // be taken while the slice holds fab_hreadyout at 0.
+  bit slice_owns_data = 1'b0;
+  int default_waits      = 0;
+  int default_waits_left = 0;
+
+  assign fab_hready = slice_owns_data ? fab_hreadyout : (default_waits_left == 0);
+
+  always @(posedge fab_clk) begin : ready_mux
+    if (fab_hready) begin
+      slice_owns_data    <= fab_hsel;
+      default_waits_left <= (!fab_hsel && fab_htrans[1]) ? default_waits : 0;
+    end else if (!slice_owns_data && default_waits_left > 0) begin
+      default_waits_left <= default_waits_left - 1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Register slave response in and after a fabric reset
+  // ---------------------------------------------------------------------------
+  // A slice data phase still open at an edge at which the slave is held in
+  // reset is held, and the last such edge starts the two-cycle ERROR.
+  bit slice_phase = 1'b0;
+  int error_step  = 0;
+
+  always @(posedge fab_clk) begin : slave_response
+    bit phase_next;
+    phase_next = fab_hready ? (fab_hsel && fab_htrans[1]) : slice_phase;
+    slice_phase <= phase_next;
+    if (fab_asserted())
+      error_step <= phase_next ? 1 : 0;
+    else
+      error_step <= (error_step == 1) ? 2 : 0;
   end
 
   // ---------------------------------------------------------------------------
   // Fabric-side port rules
   // ---------------------------------------------------------------------------
+  int rpt_taken = 0;
+
   always @(negedge fab_clk) begin : fabric_rules
-    if (resets_applied && (!rst_n || !fab_rst_n) && fab_rpt_ready)
-      fail("fab_rpt_ready is 1 while a reset is asserted");
-    if (resets_applied && !fab_reset_active && (fab_hreadyout !== 1'b1 || fab_hresp !== 1'b0))
-      fail($sformatf("fab_hreadyout %b and fab_hresp %b, expected 1 and 0", fab_hreadyout, fab_hresp));
-  end
+    bit    want_ready;
+    bit    want_resp;
+    string what;
+    if (checks_on) begin
+      if (link_asserted() && fab_rpt_ready !== 1'b0)
+        fail("fab_rpt_ready is 1 while a reset is asserted in the fabric domain");
+      if (!link_asserted() && (!fab_rst_n || !fab_sync[1] || !rst_n || !core_fab_sync[1]) &&
+          rpt_taken != 0 && fab_rpt_ready !== 1'b1)
+        fail("fab_rpt_ready fell in a set after a reset port fell and before the edge that asserts the reset");
 
-  // ---------------------------------------------------------------------------
-  // Read data
-  // ---------------------------------------------------------------------------
-  // A data phase is taken to last while fab_hready is 0, so fab_hrdata is
-  // only judged where no read can be in its data phase.
-  bit          read_phase   = 1'b0;
-  logic [11:0] read_address = '0;
-
-  function automatic logic [31:0] readable_bits(logic [11:0] address);
-    case (address)
-      REG_ID:         return 32'hFFFF_FFFF;
-      REG_LAMBDA:     return 32'h7FFF_FFFF;
-      REG_BAND_EDGE:  return 32'h0000_00FF;
-      REG_STATUS:     return 32'h0000_003F;
-      REG_IRQ_ENABLE: return 32'h0000_0007;
-      default:        return 32'h0;
-    endcase
-  endfunction
-
-  always @(posedge fab_clk) begin : read_phases
-    if (fab_hready || !read_phase) begin
-      read_phase   = fab_hsel && fab_htrans[1] && fab_hready && !fab_hwrite;
-      read_address = fab_haddr;
-    end
-  end
-
-  always @(negedge fab_clk) begin : read_data_rules
-    if (resets_applied && !read_phase && fab_hrdata !== 32'h0)
-      fail($sformatf("fab_hrdata is 0x%08h outside the data phase of a read", fab_hrdata));
-    if (resets_applied && read_phase && !fab_reset_active && read_address[1:0] == 2'b00 &&
-        (fab_hrdata & ~readable_bits(read_address)) !== 32'h0)
-      fail($sformatf("read of 0x%03h gives 0x%08h, with reserved or unmapped bits 0x%08h set",
-                     read_address, fab_hrdata, fab_hrdata & ~readable_bits(read_address)));
-  end
-
-  // ---------------------------------------------------------------------------
-  // Word 0 readiness
-  // ---------------------------------------------------------------------------
-  // The words taken are counted as the slice counts them. After the last word
-  // of a set, word 0 of the next one waits for that set to take effect, which
-  // needs an X block start. After a LAMBDA or BAND_EDGE write, word 0 waits
-  // for the value to reach the core. The value leaves on the edge after the
-  // write at the earliest and then passes two clk flops, so word 0 can't be
-  // ready in either of the two fab_clk cycles after the write.
-  int rpt_taken      = 0;
-  bit config_address = 1'b0;
-  int config_guard   = 0;
-
-  always @(posedge fab_clk) begin : report_count
-    if (!rst_n || !fab_rst_n) begin
-      rpt_taken      = 0;
-      set_waiting    = 1'b0;
-      config_address = 1'b0;
-    end else begin
-      if (fab_rpt_valid && fab_rpt_ready) begin
-        if (rpt_taken == REPORT_WORDS - 1) begin
-          rpt_taken   = 0;
-          set_waiting = 1'b1;
-        end else begin
-          rpt_taken++;
-        end
+      want_ready = 1'b1;
+      want_resp  = 1'b0;
+      what       = "outside a fabric reset";
+      if (fab_asserted()) begin
+        want_ready = 1'b0;
+        what       = "while the fabric reset is asserted";
+      end else if (error_step == 1) begin
+        want_ready = 1'b0;
+        want_resp  = 1'b1;
+        what       = "in the first cycle of an ERROR";
+      end else if (error_step == 2) begin
+        want_resp = 1'b1;
+        what      = "in the second cycle of an ERROR";
+      end else if (!fab_sync[3]) begin
+        what = "in the first cycle after the fabric reset ends, with no transfer held";
       end
-      if (config_address)
-        config_guard = 2;
-      config_address = fab_hsel && fab_htrans[1] && fab_hready && fab_hwrite && fab_hsize == 3'd2 &&
-                       (fab_haddr == REG_LAMBDA || fab_haddr == REG_BAND_EDGE);
+      if (fab_hreadyout !== want_ready || fab_hresp !== want_resp)
+        fail($sformatf("fab_hreadyout %b and fab_hresp %b %s, expected %b and %b",
+                       fab_hreadyout, fab_hresp, what, want_ready, want_resp));
     end
   end
-
-  always @(negedge fab_clk) begin : word_zero_rules
-    if (resets_applied && rpt_taken == 0 && fab_rpt_ready) begin
-      if (set_waiting)
-        fail("fab_rpt_ready is 1 at word 0 before the previous set could take effect");
-      if (config_guard > 0)
-        fail($sformatf("fab_rpt_ready is 1 at word 0 %0d fab_clk cycles after a configuration write",
-                       3 - config_guard));
-    end
-    if (config_guard > 0)
-      config_guard--;
-  end
-
-  // ---------------------------------------------------------------------------
-  // Resets
-  // ---------------------------------------------------------------------------
-  int report_words = 0;
-  bit report_abort = 1'b0;
-  bit report_hold  = 1'b0;
-
-  function automatic void flush_core();
-    pending.delete();
-    in_group       = 1'b0;
-    hold_low_until = 0;
-    last_taken     = -100000;
-    forget_sets();
-  endfunction
-
-  task automatic assert_core_reset();
-    @(posedge clk);
-    #(clk_period_ns / 4.0);
-    rst_n = 1'b0;
-    core_reset_active = 1'b1;
-    core_reset_count++;
-    core_reset_cycle = cycle;
-    report_abort = 1'b1;
-    flush_core();
-    #0.001;
-    if (blk_in_ready)
-      fail("blk_in_ready did not fall at once when rst_n was asserted");
-    if (fab_rpt_ready)
-      fail("fab_rpt_ready did not fall at once when rst_n was asserted");
-  endtask
-
-  task automatic release_core_reset();
-    @(posedge clk);
-    #(clk_period_ns / 4.0);
-    rst_n = 1'b1;
-    // the reset ends at the second edge, so the caller acts in the cycle after it
-    repeat (2) @(posedge clk);
-    core_reset_active = 1'b0;
-  endtask
-
-  task automatic core_reset(int hold_cycles);
-    assert_core_reset();
-    repeat (hold_cycles) @(posedge clk);
-    release_core_reset();
-  endtask
-
-  task automatic assert_fabric_reset();
-    @(posedge fab_clk);
-    #(fab_period_ns / 4.0);
-    fab_rst_n = 1'b0;
-    fab_reset_active = 1'b1;
-    report_abort = 1'b1;
-    #0.001;
-    if (fab_rpt_ready)
-      fail("fab_rpt_ready did not fall at once when fab_rst_n was asserted");
-  endtask
-
-  task automatic release_fabric_reset();
-    @(posedge fab_clk);
-    #(fab_period_ns / 4.0);
-    fab_rst_n = 1'b1;
-    repeat (2) @(posedge fab_clk);
-    fab_reset_active = 1'b0;
-  endtask
-
-  task automatic fabric_reset(int hold_cycles);
-    assert_fabric_reset();
-    repeat (hold_cycles) @(posedge fab_clk);
-    release_fabric_reset();
-  endtask
 
   // ---------------------------------------------------------------------------
   // AHB-Lite master
   // ---------------------------------------------------------------------------
+  // A transfer's address phase is offered from edge edge_at on and held until
+  // fab_hready takes it; its data phase lasts until fab_hready is 1. Every
+  // slice transfer must end with the response in error. Recorded transfers
+  // give their results in the order queued, the others are judged alone.
   typedef struct packed {
     logic [11:0] address;
     logic        write;
     logic [2:0]  size;
     logic [1:0]  trans;
     logic        select;
-    logic        ready;
     logic [31:0] wdata;
+    int          waits;
+    longint      edge_at;
+    bit          error;
+    bit          record;
   } ahb_op_t;
 
   ahb_op_t     ahb_ops   [$];
   logic [31:0] ahb_rdata [$];
+  bit          ahb_error [$];
+  longint      ahb_start [$];
+  longint      ahb_end   [$];
+
+  ahb_op_t address_op;
+  ahb_op_t data_op;
+  bit      address_busy    = 1'b0;
+  bit      address_taken   = 1'b0;
+  bit      data_busy       = 1'b0;
+  longint  address_edge    = 0;
+  longint  data_start      = 0;
+  longint  config_end_edge = -100;
 
   function automatic void ahb_queue(logic [11:0] address, logic write, logic [31:0] wdata = '0,
                                     logic [2:0] size = 3'd2, logic [1:0] trans = 2'b10,
-                                    logic select = 1'b1, logic ready = 1'b1);
+                                    logic select = 1'b1, int waits = 0, longint edge_at = 0,
+                                    bit error = 1'b0, bit record = 1'b1);
     ahb_op_t op;
     op.address = address;
     op.write   = write;
     op.size    = size;
     op.trans   = trans;
     op.select  = select;
-    op.ready   = ready;
     op.wdata   = wdata;
+    op.waits   = waits;
+    op.edge_at = edge_at;
+    op.error   = error;
+    op.record  = record;
     ahb_ops.push_back(op);
   endfunction
 
@@ -741,42 +922,80 @@ module txpe_tb;
     fab_haddr  = 12'($urandom);
     fab_hwrite = 1'($urandom);
     fab_hsize  = 3'd2;
-    fab_hready = 1'b1;
   endfunction
 
-  // Runs the queued transfers back to back, one address phase a cycle. Read
-  // data is taken in the middle of the data phase, before the next inputs
-  // change, which equals taking it at the edge that ends the phase.
-  task automatic ahb_run();
-    ahb_op_t previous;
-    bit      has_previous = 1'b0;
-    ahb_rdata.delete();
-    while (ahb_ops.size() != 0 || has_previous) begin
-      @(negedge fab_clk);
-      if (has_previous) begin
-        ahb_rdata.push_back(fab_hrdata);
-        fab_hwdata   = previous.write ? previous.wdata : $urandom;
-        has_previous = 1'b0;
-      end else begin
-        fab_hwdata = $urandom;
-      end
-      if (ahb_ops.size() != 0) begin
-        previous     = ahb_ops.pop_front();
-        has_previous = 1'b1;
-        fab_hsel     = previous.select;
-        fab_haddr    = previous.address;
-        fab_htrans   = previous.trans;
-        fab_hwrite   = previous.write;
-        fab_hsize    = previous.size;
-        fab_hready   = previous.ready;
-        fab_hburst   = 3'($urandom);
-        fab_hprot    = 4'($urandom);
-      end else begin
-        ahb_bus_idle();
-      end
+  function automatic void end_transfer();
+    logic [31:0] data;
+    bit          error;
+    data  = fab_hrdata;
+    error = fab_hresp;
+    if (data_op.select && data_op.trans[1]) begin
+      if (fab_hresp !== data_op.error)
+        fail($sformatf("%s of 0x%03h taken at fab_clk edge %0d ended with fab_hresp %b, expected %s",
+                       pick(data_op.write, "write", "read"), data_op.address, data_start, fab_hresp,
+                       pick(data_op.error, "ERROR", "OKAY")));
+      if (error && !data_op.write && data !== 32'h0)
+        fail($sformatf("read of 0x%03h answered with ERROR gives 0x%08h, not 0", data_op.address, data));
+      if (!error && data_op.write && data_op.size == 3'd2 &&
+          (data_op.address == REG_LAMBDA || data_op.address == REG_BAND_EDGE))
+        config_end_edge = fab_cycle + 1;
     end
-    @(negedge fab_clk);
-    fab_hwdata = $urandom;
+    if (data_op.record) begin
+      ahb_rdata.push_back(data);
+      ahb_error.push_back(error);
+      ahb_start.push_back(data_start);
+      ahb_end.push_back(fab_cycle + 1);
+    end
+  endfunction
+
+  always @(negedge fab_clk) begin : ahb_master
+    bit ready;
+    ready = fab_hready;
+
+    // data phase of the transfer taken at the last edge
+    if (address_taken) begin
+      data_op       = address_op;
+      data_start    = address_edge;
+      data_busy     = 1'b1;
+      address_taken = 1'b0;
+      fab_hwdata    = data_op.write ? data_op.wdata : $urandom;
+    end else if (!data_busy) begin
+      fab_hwdata = $urandom;
+    end
+    if (data_busy && ready) begin
+      end_transfer();
+      data_busy = 1'b0;
+    end
+
+    // address phase, held until taken
+    if (!address_busy && ahb_ops.size() != 0 && ahb_ops[0].edge_at <= fab_cycle + 1) begin
+      address_op    = ahb_ops.pop_front();
+      address_busy  = 1'b1;
+      fab_hsel      = address_op.select;
+      fab_haddr     = address_op.address;
+      fab_htrans    = address_op.trans;
+      fab_hwrite    = address_op.write;
+      fab_hsize     = address_op.size;
+      fab_hburst    = 3'($urandom);
+      fab_hprot     = 4'($urandom);
+      default_waits = address_op.waits;
+    end else if (!address_busy) begin
+      ahb_bus_idle();
+    end
+    if (address_busy && ready) begin
+      address_taken = 1'b1;
+      address_busy  = 1'b0;
+      address_edge  = fab_cycle + 1;
+    end
+  end
+
+  // Returns in the cycle in which the last data phase ends.
+  task automatic ahb_run();
+    ahb_rdata.delete();
+    ahb_error.delete();
+    ahb_start.delete();
+    ahb_end.delete();
+    wait (ahb_ops.size() == 0 && !address_busy && !address_taken && !data_busy);
   endtask
 
   task automatic ahb_write(logic [11:0] address, logic [31:0] data, logic [2:0] size = 3'd2);
@@ -801,9 +1020,19 @@ module txpe_tb;
 
   function automatic void check_rdata(int index, logic [31:0] want, string what,
                                       logic [31:0] mask = 32'hFFFF_FFFF);
-    if ((ahb_rdata[index] & mask) !== (want & mask))
+    if (index >= ahb_rdata.size())
+      fail($sformatf("%s: read %0d has no result", what, index));
+    else if ((ahb_rdata[index] & mask) !== (want & mask))
       fail($sformatf("%s: read %0d gave 0x%08h, expected 0x%08h (mask 0x%08h)",
                      what, index, ahb_rdata[index], want, mask));
+  endfunction
+
+  function automatic void check_edges(int index, longint start, longint finish, string what);
+    if (index >= ahb_start.size())
+      fail($sformatf("%s: transfer %0d has no result", what, index));
+    else if (ahb_start[index] != start || ahb_end[index] != finish)
+      fail($sformatf("%s: transfer taken at fab_clk edge %0d and ended at %0d, expected %0d and %0d",
+                     what, ahb_start[index], ahb_end[index], start, finish));
   endfunction
 
   // Reads every register and two unmapped words back to back, STATUS first.
@@ -865,67 +1094,254 @@ module txpe_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Read data
+  // ---------------------------------------------------------------------------
+  bit          read_phase   = 1'b0;
+  logic [11:0] read_address = '0;
+
+  function automatic logic [31:0] readable_bits(logic [11:0] address);
+    case (address)
+      REG_ID:         return 32'hFFFF_FFFF;
+      REG_LAMBDA:     return 32'h7FFF_FFFF;
+      REG_BAND_EDGE:  return 32'h0000_00FF;
+      REG_STATUS:     return 32'h0000_003F;
+      REG_IRQ_ENABLE: return 32'h0000_0007;
+      default:        return 32'h0;
+    endcase
+  endfunction
+
+  always @(posedge fab_clk) begin : read_phases
+    if (fab_hready) begin
+      read_phase   = fab_hsel && fab_htrans[1] && !fab_hwrite;
+      read_address = fab_haddr;
+    end
+  end
+
+  always @(negedge fab_clk) begin : read_data_rules
+    if (checks_on && !read_phase && fab_hrdata !== 32'h0)
+      fail($sformatf("fab_hrdata is 0x%08h outside the data phase of a read", fab_hrdata));
+    if (checks_on && fab_asserted() && fab_hrdata !== 32'h0)
+      fail($sformatf("fab_hrdata is 0x%08h while the fabric reset is asserted", fab_hrdata));
+    if (checks_on && read_phase && !fab_asserted() && read_address[1:0] == 2'b00 &&
+        (fab_hrdata & ~readable_bits(read_address)) !== 32'h0)
+      fail($sformatf("read of 0x%03h gives 0x%08h, with reserved or unmapped bits 0x%08h set",
+                     read_address, fab_hrdata, fab_hrdata & ~readable_bits(read_address)));
+  end
+
+  // ---------------------------------------------------------------------------
+  // Word 0 readiness
+  // ---------------------------------------------------------------------------
+  // The words taken are counted as the slice counts them, and the count
+  // restarts at the edges at which the fabric logic is held in reset. After
+  // the last word of a set, word 0 of the next one waits for that set to
+  // take effect, which needs an X block start. After a LAMBDA or BAND_EDGE
+  // write, word 0 waits for the value to reach the core. The value leaves on
+  // the edge after the write at the earliest and then passes two clk flops,
+  // so word 0 can't be ready in either of the two fab_clk cycles after the
+  // write.
+  longint rpt_port_words = 0;
+  longint rpt_refused    = 0;
+
+  always @(posedge fab_clk) begin : report_count
+    if (fab_rpt_valid && fab_rpt_ready)
+      rpt_port_words++;
+    if (fab_rpt_valid && !fab_rpt_ready)
+      rpt_refused++;
+    if (link_asserted()) begin
+      rpt_taken   = 0;
+      set_waiting = 1'b0;
+    end else if (fab_rpt_valid && fab_rpt_ready) begin
+      if (rpt_taken == REPORT_WORDS - 1) begin
+        rpt_taken   = 0;
+        set_waiting = 1'b1;
+      end else begin
+        rpt_taken++;
+      end
+    end
+  end
+
+  always @(negedge fab_clk) begin : word_zero_rules
+    if (checks_on && rpt_taken == 0 && fab_rpt_ready) begin
+      if (set_waiting)
+        fail("fab_rpt_ready is 1 at word 0 before the previous set could take effect");
+      if (fab_cycle - config_end_edge == 0 || fab_cycle - config_end_edge == 1)
+        fail($sformatf("fab_rpt_ready is 1 at word 0 %0d fab_clk cycles after a configuration write",
+                       fab_cycle - config_end_edge + 1));
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------------
+  bit report_abort = 1'b0;
+
+  // A port moves `phase` of its own period after an edge of its clock, a
+  // cycle later where that lands within EDGE_GAP_PS of an edge of the other
+  // clock.
+  task automatic core_port(bit value, real phase);
+    do begin
+      @(posedge clk);
+      #(clk_period_ns * phase);
+    end while (near_edge(fab_edge_ps, fab_period_ns));
+    rst_n = value;
+  endtask
+
+  task automatic fabric_port(bit value, real phase);
+    do begin
+      @(posedge fab_clk);
+      #(fab_period_ns * phase);
+    end while (near_edge(clk_edge_ps, clk_period_ns));
+    fab_rst_n = value;
+  endtask
+
+  task automatic assert_core_reset(real phase = 0.25);
+    core_port(1'b0, phase);
+    core_reset_active = 1'b1;
+    core_reset_count++;
+    report_abort = 1'b1;
+  endtask
+
+  task automatic release_core_reset(real phase = 0.25);
+    core_port(1'b1, phase);
+    // the reset ends at the second edge, so the caller acts in the cycle after it
+    repeat (2) @(posedge clk);
+    core_reset_active = 1'b0;
+  endtask
+
+  task automatic core_reset(int hold_cycles);
+    assert_core_reset();
+    repeat (hold_cycles) @(posedge clk);
+    release_core_reset();
+  endtask
+
+  task automatic assert_fabric_reset(real phase = 0.25);
+    fabric_port(1'b0, phase);
+    report_abort = 1'b1;
+  endtask
+
+  task automatic release_fabric_reset(real phase = 0.25);
+    fabric_port(1'b1, phase);
+    repeat (2) @(posedge fab_clk);
+  endtask
+
+  task automatic fabric_reset(int hold_cycles);
+    assert_fabric_reset();
+    repeat (hold_cycles) @(posedge fab_clk);
+    release_fabric_reset();
+  endtask
+
+  // Returns at fab_clk edge `number`, which must lie ahead.
+  task automatic wait_fab_edge(longint number);
+    while (fab_cycle < number - 1)
+      @(negedge fab_clk);
+    @(posedge fab_clk);
+  endtask
+
+  // fab_rst_n falls after edge `fall` and rises after edge `rise`, so the
+  // reset is asserted at edge fall + 2 and released at edge rise + 2.
+  task automatic fabric_reset_at(longint fall, longint rise);
+    wait_fab_edge(fall);
+    #(fab_period_ns * 0.25);
+    if (near_edge(clk_edge_ps, clk_period_ns))
+      #(fab_period_ns * 0.1);
+    fab_rst_n    = 1'b0;
+    report_abort = 1'b1;
+    wait_fab_edge(rise);
+    #(fab_period_ns * 0.25);
+    if (near_edge(clk_edge_ps, clk_period_ns))
+      #(fab_period_ns * 0.1);
+    fab_rst_n = 1'b1;
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Report sender
   // ---------------------------------------------------------------------------
+  // Sets are sent one after another with no pause. Word 0 of a set is offered
+  // from edge first_edge on. A set sent with restart starts again at word 0
+  // whenever a reset is asserted in the fabric domain and goes on offering;
+  // any other set ends, cut, at the fall of either reset port.
+  typedef struct packed {
+    int     slot;
+    bit     restart;
+    longint first_edge;
+  } send_t;
+
+  send_t  sends [$];
+  send_t  sent_now;
+  bit     send_complete [$];
+  int     sends_queued   = 0;
+  int     sends_done     = 0;
+  bit     report_busy    = 1'b0;
+  int     report_words   = 0;
+  int     report_gap     = 0;
+  bit     report_hold    = 1'b0;
+  longint report_base    = 0;
+  longint word_zero_edge = -1;
+
+  function automatic void finish_send(bit complete);
+    report_busy = 1'b0;
+    send_complete.push_back(complete);
+    sends_done++;
+    if (complete)
+      add_load(sent_now.slot);
+  endfunction
+
+  always @(negedge fab_clk) begin : report_sender
+    bit offer;
+    if (!report_busy && sends.size() != 0) begin
+      sent_now     = sends.pop_front();
+      report_busy  = 1'b1;
+      report_words = 0;
+      report_gap   = 0;
+      report_abort = 1'b0;
+      report_base  = rpt_port_words;
+    end
+    if (report_busy && !sent_now.restart && report_abort)
+      finish_send(1'b0);
+    if (report_busy && sent_now.restart && link_asserted())
+      report_words = 0;
+
+    offer = report_busy && fab_cycle + 1 >= sent_now.first_edge && report_gap == 0 && !report_hold;
+    if (report_busy && !offer && report_gap > 0)
+      report_gap--;
+    if (offer) begin
+      fab_rpt_valid = 1'b1;
+      fab_rpt_data  = report_mem[(sent_now.slot - 1) * REPORT_WORDS + report_words];
+      if (fab_rpt_ready) begin
+        if (report_words == 0)
+          word_zero_edge = fab_cycle + 1;
+        report_words++;
+        if (report_words == REPORT_WORDS)
+          finish_send(1'b1);
+        else if (random_stalls && $urandom_range(3, 0) == 0)
+          report_gap = $urandom_range(3, 1);
+      end
+    end else begin
+      fab_rpt_valid = 1'b0;
+      fab_rpt_data  = $urandom;
+    end
+  end
+
+  task automatic send_set(int slot, output bit complete, input bit restart = 1'b0,
+                          input longint first_edge = 0);
+    send_t entry;
+    int    index;
+    entry.slot       = slot;
+    entry.restart    = restart;
+    entry.first_edge = first_edge;
+    if (!report_busy && sends.size() == 0) begin
+      report_words = 0;
+      report_abort = 1'b0;
+    end
+    index = sends_queued++;
+    sends.push_back(entry);
+    wait (sends_done > index);
+    complete = send_complete[index];
+  endtask
+
   task automatic program_set(int slot);
     ahb_write(REG_LAMBDA, lambda_of(slot));
     ahb_write(REG_BAND_EDGE, band_edge_of(slot));
-  endtask
-
-  // Sends the 516 words of a set. With collide set, a register write is
-  // placed so that its data phase is the cycle in which word 0 is taken.
-  task automatic send_set(int slot, output bit complete, input bit collide = 1'b0,
-                          input logic [11:0] address = '0, input logic [31:0] data = '0);
-    int gap = 0;
-    report_abort = 1'b0;
-    report_words = 0;
-    complete     = 1'b0;
-
-    if (collide) begin
-      do @(negedge fab_clk); while (!fab_rpt_ready && !report_abort);
-      fab_hsel   = 1'b1;
-      fab_haddr  = address;
-      fab_htrans = 2'b10;
-      fab_hwrite = 1'b1;
-      fab_hsize  = 3'd2;
-      fab_hready = 1'b1;
-      @(negedge fab_clk);
-      fab_hwdata = data;
-      ahb_bus_idle();
-      if (!fab_rpt_ready)
-        fail("fab_rpt_ready fell in the data phase of a register write, so word 0 could not meet it");
-      fab_rpt_valid = 1'b1;
-      fab_rpt_data  = report_mem[(slot - 1) * REPORT_WORDS];
-      if (fab_rpt_ready)
-        report_words = 1;
-    end
-
-    while (report_words < REPORT_WORDS && !report_abort) begin
-      @(negedge fab_clk);
-      if (report_abort)
-        break;
-      if (gap > 0 || report_hold) begin
-        if (gap > 0)
-          gap--;
-        fab_rpt_valid = 1'b0;
-        fab_rpt_data  = $urandom;
-        continue;
-      end
-      fab_rpt_valid = 1'b1;
-      fab_rpt_data  = report_mem[(slot - 1) * REPORT_WORDS + report_words];
-      if (fab_rpt_ready) begin
-        report_words++;
-        if (random_stalls && $urandom_range(3, 0) == 0)
-          gap = $urandom_range(3, 1);
-      end
-    end
-    @(negedge fab_clk);
-    fab_rpt_valid = 1'b0;
-    fab_rpt_data  = $urandom;
-    if (report_words == REPORT_WORDS && !report_abort) begin
-      complete      = 1'b1;
-      sent_ps[slot] = now_ps();
-    end
   endtask
 
   task automatic wait_armed(int slot, bit clear = 1'b1);
@@ -939,9 +1355,9 @@ module txpe_tb;
     if (!status[2]) begin
       fail($sformatf("SET_ARMED not set for set %0d", slot));
     end else begin
-      armed_ps[slot] = now_ps();
+      load_armed_ps[last_load] = now_ps();
       if (verbose)
-        $display("set %0d armed, seen at %0.1f ns", slot, $realtime);
+        $display("set %0d (load %0d) armed, seen at %0.1f ns", slot, last_load, $realtime);
       if (clear)
         ahb_write(REG_STATUS, SET_ARMED);
     end
@@ -955,6 +1371,32 @@ module txpe_tb;
     if (!complete)
       fail($sformatf("set %0d was cut", slot));
     wait_armed(slot);
+  endtask
+
+  // Waits until the slice would take word 0 at once, then offers word 0 for
+  // edge P and has a register write end at edge P + offset. Word 0 is then
+  // taken at edge P unless the write holds it back.
+  task automatic send_with_write(int slot, int offset, logic [11:0] address, logic [31:0] data,
+                                 output bit complete, output longint write_end, output longint word_zero);
+    longint planned;
+    int     steady = 0;
+    while (steady < 4) begin
+      @(negedge fab_clk);
+      steady = (fab_rpt_ready && rpt_taken == 0 && !report_busy) ? steady + 1 : 0;
+    end
+    planned = fab_cycle + 8;
+    ahb_queue(address, 1'b1, data, 3'd2, 2'b10, 1'b1, 0, planned + offset - 1);
+    fork
+      ahb_run();
+      send_set(slot, complete, 1'b0, planned);
+    join
+    write_end = ahb_end[0];
+    word_zero = word_zero_edge;
+    if (write_end != planned + offset)
+      fail($sformatf("the register write ended at fab_clk edge %0d, not %0d", write_end, planned + offset));
+    if (offset >= 0 && word_zero != planned)
+      fail($sformatf("word 0 was taken at fab_clk edge %0d, not at edge %0d where the write was placed around it",
+                     word_zero, planned));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -974,6 +1416,14 @@ module txpe_tb;
 
   task automatic wait_fab(int cycles);
     repeat (cycles) @(negedge fab_clk);
+  endtask
+
+  task automatic wait_active(int load);
+    longint limit;
+    limit = cycle + 30000;
+    wait (active_load == load || cycle > limit);
+    if (active_load != load)
+      fail($sformatf("load %0d (slot %0d) did not take effect", load, slot_of_load(load)));
   endtask
 
   task automatic drain();
@@ -1002,15 +1452,17 @@ module txpe_tb;
   // ---------------------------------------------------------------------------
   // Start-up
   // ---------------------------------------------------------------------------
+  // Checks start once both ports have been low for a few edges, when the
+  // slice's synchronizers hold the reset like the bench's.
   task automatic start_up();
     forget_sets();
     load_vectors();
     #0.3;
     rst_n            = 1'b0;
     fab_rst_n        = 1'b0;
-    resets_applied   = 1'b1;
     core_reset_count = 1;
     repeat (12) @(posedge fab_clk);
+    checks_on = 1'b1;
     release_core_reset();
     release_fabric_reset();
     wait_fab(4);
@@ -1064,8 +1516,8 @@ module txpe_tb;
       end
     join
     drain();
-    if (slots_used[3:1] != 3'b111 || active_slot != 3)
-      fail($sformatf("sets used: %s, last %0d; expected 1, 2 and 3 in turn", slot_list(slots_used), active_slot));
+    if (slots_used[3:1] != 3'b111 || active_slot() != 3)
+      fail($sformatf("sets used: %s, last %0d; expected 1, 2 and 3 in turn", slot_list(slots_used), active_slot()));
   endtask
 
   task automatic run_band_edge();
@@ -1211,7 +1663,7 @@ module txpe_tb;
     queue_pair(9);
     queue_pair(11);
     wait_beat(10, 30);
-    core_reset(8);
+    core_reset(20);
     drain();
 
     // reset in mid-set, then a whole set built with the programmed values
@@ -1219,7 +1671,7 @@ module txpe_tb;
       send_set(2, complete);
       begin
         wait (report_words >= 200);
-        core_reset(8);
+        core_reset(20);
       end
     join
     if (complete)
@@ -1275,12 +1727,14 @@ module txpe_tb;
       end
     join
     drain();
-    if (slots_used[3:1] != 3'b101 || active_slot != 3)
-      fail($sformatf("sets used: %s, last %0d; expected 1 then 3", slot_list(slots_used), active_slot));
+    if (slots_used[3:1] != 3'b101 || active_slot() != 3)
+      fail($sformatf("sets used: %s, last %0d; expected 1 then 3", slot_list(slots_used), active_slot()));
   endtask
 
   task automatic run_registers();
     bit complete;
+    longint write_end;
+    longint word_zero;
     logic [31:0] status;
     logic [11:0] unmapped [$];
     random_stalls = 1'b1;
@@ -1330,12 +1784,24 @@ module txpe_tb;
     ahb_queue(REG_LAMBDA, 1'b1, 32'h0000_6666, 3'd2, 2'b01);
     ahb_queue(REG_LAMBDA, 1'b1, 32'h0000_7777, 3'd2, 2'b10, 1'b0);
     ahb_queue(12'h000, 1'b0, 32'h0, 3'd2, 2'b00);
-    ahb_queue(REG_LAMBDA, 1'b1, 32'h0000_8888, 3'd2, 2'b10, 1'b1, 1'b0);
     ahb_queue(12'h014, 1'b1, 32'hFFFF_FFFF);
     ahb_queue(12'h800, 1'b1, 32'hFFFF_FFFF);
     ahb_run();
     check_read(REG_LAMBDA, 32'h0000_1111, "after ignored transfers");
     read_all(32'h0000_1111, 32'h40, 32'h0, 32'h7, 32'h0, "after unmapped writes");
+
+    // another slave's wait states hold the slice's next address phase, so a
+    // read of ID offered during them must show no data until it is taken
+    ahb_queue(12'h040, 1'b1, 32'h0000_DEAD, 3'd2, 2'b10, 1'b0, 2);
+    ahb_queue(REG_ID, 1'b0);
+    ahb_queue(12'h044, 1'b0, 32'h0, 3'd2, 2'b10, 1'b0, 1);
+    ahb_queue(REG_LAMBDA, 1'b1, 32'h0000_9999);
+    ahb_queue(REG_LAMBDA, 1'b0);
+    ahb_run();
+    check_edges(0, ahb_start[0], ahb_start[0] + 3, "write to another slave with two wait states");
+    check_edges(1, ahb_start[0] + 3, ahb_start[0] + 4, "read of ID offered during the wait states");
+    check_rdata(1, ID_VALUE, "ID read offered during wait states");
+    check_rdata(4, 32'h0000_9999, "LAMBDA written after a wait state");
 
     // unmapped words, each register's offset with one address bit inverted
     // and a random spread, read while every register holds ones
@@ -1438,8 +1904,8 @@ module txpe_tb;
     ahb_write(REG_LAMBDA, lambda_of(3));
     check_config_sent("LAMBDA written back between sets");
 
-    // a LAMBDA write whose data phase ends as word 0 is taken
-    send_set(3, complete, 1'b1, REG_LAMBDA, lambda_of(4));
+    // a LAMBDA write whose data phase ends in the cycle in which word 0 is taken
+    send_with_write(3, 0, REG_LAMBDA, lambda_of(4), complete, write_end, word_zero);
     if (!complete)
       fail("set 3 was cut");
     wait_armed(3);
@@ -1475,18 +1941,10 @@ module txpe_tb;
         release_fabric_reset();
       end
       begin
-        // a write in the last cycle of the reset must be ignored
+        // a write taken in the last cycle of the reset is held, writes
+        // nothing and ends in ERROR
         wait (fab_rst_n == 1'b0);
-        repeat (8) @(posedge fab_clk);
-        @(negedge fab_clk);
-        fab_hsel   = 1'b1;
-        fab_haddr  = REG_LAMBDA;
-        fab_htrans = 2'b10;
-        fab_hwrite = 1'b1;
-        fab_hsize  = 3'd2;
-        @(negedge fab_clk);
-        fab_hwdata = 32'h0000_ABCD;
-        ahb_bus_idle();
+        ahb_queue(REG_LAMBDA, 1'b1, 32'h0000_ABCD, 3'd2, 2'b10, 1'b1, 0, fab_cycle + 9, 1'b1, 1'b0);
       end
     join
     read_all(LAMBDA_RESET, BAND_EDGE_RESET, SWAP_PENDING, STICKY_BITS | CORE_STATE, 32'h0,
@@ -1522,7 +1980,6 @@ module txpe_tb;
     if (slots_used[2:1] != 2'b11)
       fail($sformatf("sets used: %s", slot_list(slots_used)));
   endtask
-
   // ---------------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------------
@@ -1548,17 +2005,17 @@ module txpe_tb;
 
   task automatic run_test();
     case (test_name)
-      "workload":     run_workload();
-      "set_update":   run_set_update();
-      "band_edge":    run_band_edge();
-      "lambda_zero":  run_lambda_zero();
-      "saturation":   run_saturation();
-      "framing":      run_framing();
-      "core_reset":   run_core_reset();
-      "fabric_reset": run_fabric_reset();
-      "registers":    run_registers();
-      "idle_reset":   run_idle_reset();
-      default:        fail({"unknown test ", test_name});
+      "workload":       run_workload();
+      "set_update":     run_set_update();
+      "band_edge":      run_band_edge();
+      "lambda_zero":    run_lambda_zero();
+      "saturation":     run_saturation();
+      "framing":        run_framing();
+      "core_reset":     run_core_reset();
+      "fabric_reset":   run_fabric_reset();
+      "registers":      run_registers();
+      "idle_reset":     run_idle_reset();
+      default:          fail({"unknown test ", test_name});
     endcase
 
     if (first_latency >= 0)
