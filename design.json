@@ -77,7 +77,8 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=registers",
-      "+test=idle_reset"
+      "+test=idle_reset",
+      "+test=report_restart"
     ]
   },
   "spec": "doc/specification.rst",

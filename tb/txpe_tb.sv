@@ -1980,6 +1980,57 @@ module txpe_tb;
     if (slots_used[2:1] != 2'b11)
       fail($sformatf("sets used: %s", slot_list(slots_used)));
   endtask
+
+  task automatic run_report_restart();
+    bit     complete;
+    longint at_fall;
+    longint at_assert;
+    longint refused;
+    start_up();
+    resync = 1'b1;
+    program_set(1);
+    fork
+      feed_pairs();
+      begin
+        wait_started(2);
+        fork
+          send_set(1, complete, 1'b1);
+          begin
+            // rst_n falls after the edge that takes word 199, and the
+            // sender goes on offering words until the reset stops them
+            wait (report_busy);
+            wait (rpt_port_words - report_base == 200);
+            assert_core_reset();
+            at_fall = rpt_port_words - report_base;
+            wait (!fab_sync[2] || !core_fab_sync[2]);
+            at_assert = rpt_port_words - report_base;
+            refused   = rpt_refused;
+            $display("report_restart: %0d words taken when rst_n fell, %0d when the reset was asserted on fab_clk",
+                     at_fall, at_assert);
+            if (at_fall != 200)
+              fail($sformatf("%0d words of the set taken when rst_n fell, not 200", at_fall));
+            repeat (24) @(posedge clk);
+            release_core_reset();
+            wait (report_words != 0);
+            $display("report_restart: word 0 offered and not taken in %0d fab_clk cycles after the reset",
+                     rpt_refused - refused);
+            if (rpt_refused - refused < 2)
+              fail("word 0 was not offered while fab_rpt_ready was 0 after the reset");
+          end
+        join
+        if (!complete)
+          fail("set 1 did not load after the core reset");
+        wait_armed(1);
+        wait_active(last_load);
+        wait_started(blocks_started + 4 + blocks_started % 2);
+        stop_feed = 1'b1;
+      end
+    join
+    drain();
+    if (slots_used[1:0] != 2'b11 || active_slot() != 1)
+      fail($sformatf("sets used: %s, last %0d; expected the default set, then set 1", slot_list(slots_used),
+                     active_slot()));
+  endtask
   // ---------------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------------
@@ -2015,6 +2066,7 @@ module txpe_tb;
       "fabric_reset":   run_fabric_reset();
       "registers":      run_registers();
       "idle_reset":     run_idle_reset();
+      "report_restart": run_report_restart();
       default:          fail({"unknown test ", test_name});
     endcase
 

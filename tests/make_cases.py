@@ -420,8 +420,15 @@ def idle_reset():
     return case
 
 
+def report_restart():
+    case = Case("report_restart", 11)
+    case.add_sets(report_set(CHANNEL_C, 0x00040000, 110))
+    case.add_pairs(6, [0, 1])
+    return case
+
+
 CASES = (workload, set_update, band_edge, lambda_zero, saturation, framing,
-         core_reset, fabric_reset, registers, idle_reset)
+         core_reset, fabric_reset, registers, idle_reset, report_restart)
 
 
 def main():
