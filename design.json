@@ -78,7 +78,8 @@
       "+test=fabric_reset",
       "+test=registers",
       "+test=idle_reset",
-      "+test=report_restart"
+      "+test=report_restart",
+      "+test=default_delay"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2031,6 +2031,36 @@ module txpe_tb;
       fail($sformatf("sets used: %s, last %0d; expected the default set, then set 1", slot_list(slots_used),
                      active_slot()));
   endtask
+
+  task automatic run_default_delay();
+    start_up();
+
+    // blocks before any set
+    queue_pair(0);
+    queue_pair(2);
+    drain();
+
+    load_set(1);
+    queue_pair(4);
+    queue_pair(6);
+    drain();
+    check_read(REG_STATUS, SET_ACTIVE, "set 1 in use", SET_ACTIVE);
+
+    // blocks after a core reset that cleared the set
+    core_reset(24);
+    wait_fab(30);
+    check_read(REG_STATUS, 32'h0, "no set after the core reset", SET_ACTIVE | SWAP_PENDING);
+    queue_pair(8);
+    queue_pair(10);
+    drain();
+
+    if (blocks_checked != block_count)
+      fail($sformatf("%0d of %0d blocks checked", blocks_checked, block_count));
+    if (delay_checked != 8)
+      fail($sformatf("%0d blocks compared with their input under the default set, expected 8", delay_checked));
+    if (slots_used[1:0] != 2'b11)
+      fail($sformatf("sets used: %s", slot_list(slots_used)));
+  endtask
   // ---------------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------------
@@ -2067,6 +2097,7 @@ module txpe_tb;
       "registers":      run_registers();
       "idle_reset":     run_idle_reset();
       "report_restart": run_report_restart();
+      "default_delay":  run_default_delay();
       default:          fail({"unknown test ", test_name});
     endcase
 

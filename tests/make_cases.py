@@ -427,8 +427,20 @@ def report_restart():
     return case
 
 
+def default_delay():
+    case = Case("default_delay", 12)
+    case.add_sets(report_set(CHANNEL_B))
+    case.add_pairs(1, [0])
+    case.add_pairs(1, [0], amplitude=2047)
+    case.add_pairs(2, [1])
+    case.add_pairs(1, [0], amplitude=2047)
+    case.add_pairs(1, [0])
+    return case
+
+
 CASES = (workload, set_update, band_edge, lambda_zero, saturation, framing,
-         core_reset, fabric_reset, registers, idle_reset, report_restart)
+         core_reset, fabric_reset, registers, idle_reset, report_restart,
+         default_delay)
 
 
 def main():
