@@ -79,7 +79,8 @@
       "+test=registers",
       "+test=idle_reset",
       "+test=report_restart",
-      "+test=default_delay"
+      "+test=default_delay",
+      "+test=reset_phase"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2061,6 +2061,88 @@ module txpe_tb;
     if (slots_used[1:0] != 2'b11)
       fail($sformatf("sets used: %s", slot_list(slots_used)));
   endtask
+
+  // A reset port falls `phase` of its period after an edge, in a set and
+  // with beats offered, and rises after 20 ns. In the first cycle after the
+  // reset ends a beat and word 0 are offered and LAMBDA is read.
+  task automatic phase_reset(bit fabric, real phase);
+    longint rise;
+    longint refused;
+    logic [31:0] word;
+
+    if (fabric) begin
+      fabric_port(1'b0, phase);
+      report_abort = 1'b1;
+      repeat (9) @(posedge fab_clk);
+      fabric_port(1'b1, phase);
+    end else begin
+      assert_core_reset(phase);
+      repeat (22) @(posedge clk);
+      core_port(1'b1, phase);
+    end
+    rise = fab_cycle;
+    ahb_queue(REG_LAMBDA, 1'b0, 32'h0, 3'd2, 2'b10, 1'b1, 0, rise + 3);
+
+    fork
+      if (!fabric) begin
+        repeat (2) @(posedge clk);
+        core_reset_active = 1'b0;
+        wait_clk(2);
+        if (last_start != first_cycle_after)
+          fail($sformatf("no X block started in the first cycle after the core reset (phase %0.1f)", phase));
+      end
+      begin
+        wait (fab_sync[2] && core_fab_sync[2]);
+        @(posedge fab_clk);
+        word = report_mem[(sent_now.slot - 1) * REPORT_WORDS];
+        if (fab_rpt_valid !== 1'b1 || fab_rpt_data !== word)
+          fail("word 0 was not offered in the first cycle after the reset ends");
+      end
+      begin
+        ahb_run();
+        check_edges(0, rise + 3, rise + 4, $sformatf("LAMBDA read in the first cycle after the reset (phase %0.1f)", phase));
+        check_rdata(0, LAMBDA_RESET, "LAMBDA read in the first cycle after the reset");
+      end
+    join
+  endtask
+
+  task automatic run_reset_phase();
+    real phases [5] = '{0.1, 0.3, 0.5, 0.7, 0.9};
+    bit  complete;
+    int  slot = 1;
+    start_up();
+    no_pause = 1'b1;
+    resync   = 1'b1;
+    fork
+      feed_pairs();
+      begin
+        send_set(slot, complete, 1'b1);
+        wait_armed(slot);
+        wait_active(last_load);
+        for (int index = 0; index < 10; index++) begin
+          slot = 3 - slot;
+          fork
+            send_set(slot, complete, 1'b1);
+            begin
+              wait (report_busy && report_words >= 50 + 41 * index);
+              if (verbose)
+                $display("%s reset at phase %0.1f", pick(index % 2, "fabric", "core"), phases[index / 2]);
+              phase_reset(index % 2, phases[index / 2]);
+            end
+          join
+          if (!complete)
+            fail($sformatf("set %0d did not load after reset %0d", slot, index));
+          wait_armed(slot);
+          wait_active(last_load);
+        end
+        wait_started(blocks_started + 2 + blocks_started % 2);
+        stop_feed = 1'b1;
+      end
+    join
+    drain();
+    if (loads_used < 11)
+      fail($sformatf("%0d sets took effect, expected 11", loads_used));
+  endtask
   // ---------------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------------
@@ -2098,6 +2180,7 @@ module txpe_tb;
       "idle_reset":     run_idle_reset();
       "report_restart": run_report_restart();
       "default_delay":  run_default_delay();
+      "reset_phase":    run_reset_phase();
       default:          fail({"unknown test ", test_name});
     endcase
 

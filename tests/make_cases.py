@@ -438,9 +438,16 @@ def default_delay():
     return case
 
 
+def reset_phase():
+    case = Case("reset_phase", 13)
+    case.add_sets(report_set(CHANNEL_D), report_set(CHANNEL_E))
+    case.add_pairs(8, [0, 1, 2])
+    return case
+
+
 CASES = (workload, set_update, band_edge, lambda_zero, saturation, framing,
          core_reset, fabric_reset, registers, idle_reset, report_restart,
-         default_delay)
+         default_delay, reset_phase)
 
 
 def main():
