@@ -80,7 +80,8 @@
       "+test=idle_reset",
       "+test=report_restart",
       "+test=default_delay",
-      "+test=reset_phase"
+      "+test=reset_phase",
+      "+test=ahb_reset"
     ]
   },
   "spec": "doc/specification.rst",

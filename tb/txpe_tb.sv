@@ -2143,6 +2143,109 @@ module txpe_tb;
     if (loads_used < 11)
       fail($sformatf("%0d sets took effect, expected 11", loads_used));
   endtask
+
+  // One fabric reset for each row of the register rules around a reset; the
+  // port falls after edge `fall` and rises ten cycles later.
+  task automatic run_ahb_reset();
+    longint fall;
+    longint rise;
+    start_up();
+
+    // data phase ending at the asserting edge, read in the first cycle after
+    ahb_write(REG_LAMBDA, 32'h0300_0000);
+    ahb_write(REG_BAND_EDGE, 32'd50);
+    fall = fab_cycle + 6;
+    rise = fall + 10;
+    ahb_queue(REG_LAMBDA, 1'b1, 32'h0123_4567, 3'd2, 2'b10, 1'b1, 0, fall + 1);
+    ahb_queue(REG_LAMBDA, 1'b0, 32'h0, 3'd2, 2'b10, 1'b1, 0, rise + 3);
+    ahb_queue(REG_BAND_EDGE, 1'b0);
+    ahb_queue(REG_LAMBDA, 1'b1, lambda_of(1));
+    fork
+      fabric_reset_at(fall, rise);
+      ahb_run();
+    join
+    check_edges(0, fall + 1, fall + 2, "write whose data phase ends at the asserting edge");
+    check_edges(1, rise + 3, rise + 4, "read in the first cycle after the reset");
+    check_rdata(1, LAMBDA_RESET, "LAMBDA after a write that met the reset");
+    check_rdata(2, BAND_EDGE_RESET, "BAND_EDGE after the reset");
+    load_set(1, 1'b0);
+    queue_pair(0);
+    drain();
+
+    // data phase open after the asserting edge, then a read that follows the ERROR
+    ahb_write(REG_LAMBDA, 32'h0300_0000);
+    ahb_write(REG_BAND_EDGE, 32'd50);
+    fall = fab_cycle + 6;
+    rise = fall + 10;
+    ahb_queue(REG_BAND_EDGE, 1'b1, 32'd17, 3'd2, 2'b10, 1'b1, 0, fall + 2, 1'b1);
+    ahb_queue(REG_BAND_EDGE, 1'b0);
+    ahb_queue(REG_LAMBDA, 1'b0);
+    fork
+      fabric_reset_at(fall, rise);
+      ahb_run();
+    join
+    check_edges(0, fall + 2, rise + 4, "write taken at the asserting edge");
+    check_edges(1, rise + 4, rise + 5, "read directly after the ERROR");
+    check_rdata(1, BAND_EDGE_RESET, "BAND_EDGE after a held write");
+    check_rdata(2, LAMBDA_RESET, "LAMBDA after a held write");
+    load_set(2, 1'b0);
+    queue_pair(2);
+    drain();
+
+    // address phase taken while the reset is asserted
+    ahb_write(REG_LAMBDA, 32'h0300_0000);
+    ahb_write(REG_BAND_EDGE, 32'd50);
+    fall = fab_cycle + 6;
+    rise = fall + 10;
+    ahb_queue(REG_LAMBDA, 1'b1, 32'h0777_0000, 3'd2, 2'b10, 1'b1, 0, fall + 5, 1'b1);
+    ahb_queue(REG_LAMBDA, 1'b0);
+    ahb_queue(REG_BAND_EDGE, 1'b1, band_edge_of(3));
+    ahb_queue(REG_BAND_EDGE, 1'b0);
+    fork
+      fabric_reset_at(fall, rise);
+      ahb_run();
+    join
+    check_edges(0, fall + 5, rise + 4, "write taken while the reset is asserted");
+    check_edges(1, rise + 4, rise + 5, "read directly after the ERROR");
+    check_rdata(1, LAMBDA_RESET, "LAMBDA after a write taken in reset");
+    check_rdata(3, band_edge_of(3), "BAND_EDGE written after the ERROR");
+    load_set(3, 1'b0);
+    queue_pair(4);
+    drain();
+
+    // read held by the reset gets 0 with its ERROR
+    fall = fab_cycle + 6;
+    rise = fall + 10;
+    ahb_queue(REG_ID, 1'b0, 32'h0, 3'd2, 2'b10, 1'b1, 0, fall + 2, 1'b1);
+    ahb_queue(REG_ID, 1'b0);
+    fork
+      fabric_reset_at(fall, rise);
+      ahb_run();
+    join
+    check_edges(0, fall + 2, rise + 4, "read taken at the asserting edge");
+    check_rdata(0, 32'h0, "read answered with ERROR");
+    check_rdata(1, ID_VALUE, "ID read directly after the ERROR");
+
+    // a second reset asserted in the first cycle of the ERROR cuts it, and
+    // the held write gets a new ERROR after that reset
+    fall = fab_cycle + 6;
+    rise = fall + 10;
+    ahb_queue(REG_LAMBDA, 1'b1, 32'h0555_0000, 3'd2, 2'b10, 1'b1, 0, fall + 2, 1'b1);
+    ahb_queue(REG_LAMBDA, 1'b0);
+    fork
+      begin
+        fabric_reset_at(fall, rise);
+        fabric_reset_at(rise + 1, rise + 11);
+      end
+      ahb_run();
+    join
+    check_edges(0, fall + 2, rise + 15, "write held through two resets");
+    check_edges(1, rise + 15, rise + 16, "read directly after the second ERROR");
+    check_rdata(1, LAMBDA_RESET, "LAMBDA after a write held through two resets");
+
+    if (slots_used[3:1] != 3'b111)
+      fail($sformatf("sets used: %s", slot_list(slots_used)));
+  endtask
   // ---------------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------------
@@ -2181,6 +2284,7 @@ module txpe_tb;
       "report_restart": run_report_restart();
       "default_delay":  run_default_delay();
       "reset_phase":    run_reset_phase();
+      "ahb_reset":      run_ahb_reset();
       default:          fail({"unknown test ", test_name});
     endcase
 

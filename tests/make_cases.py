@@ -445,9 +445,20 @@ def reset_phase():
     return case
 
 
+def ahb_reset():
+    # the values that the register rules leave after each fabric reset
+    case = Case("ahb_reset", 14)
+    case.add_sets(report_set(CHANNEL_B, 0x00600000, BAND_EDGE_DEFAULT),
+                  report_set(CHANNEL_C),
+                  report_set(CHANNEL_D, LAMBDA_DEFAULT, 70))
+    for slot in range(1, 4):
+        case.add_pairs(1, [slot])
+    return case
+
+
 CASES = (workload, set_update, band_edge, lambda_zero, saturation, framing,
          core_reset, fabric_reset, registers, idle_reset, report_restart,
-         default_delay, reset_phase)
+         default_delay, reset_phase, ahb_reset)
 
 
 def main():
