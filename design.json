@@ -81,7 +81,8 @@
       "+test=report_restart",
       "+test=default_delay",
       "+test=reset_phase",
-      "+test=ahb_reset"
+      "+test=ahb_reset",
+      "+test=config_timing"
     ]
   },
   "spec": "doc/specification.rst",

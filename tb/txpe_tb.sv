@@ -2246,6 +2246,50 @@ module txpe_tb;
     if (slots_used[3:1] != 3'b111)
       fail($sformatf("sets used: %s", slot_list(slots_used)));
   endtask
+
+  // Slots 1 and 2 hold the first set of each pair under the two LAMBDA
+  // values, slots 3 and 4 the second set.
+  task automatic run_config_timing();
+    bit          complete;
+    longint      write_end;
+    longint      word_zero;
+    logic [31:0] lambda_old;
+    logic [31:0] lambda_new;
+    bit          applies;
+    int          pair = 0;
+    start_up();
+    ahb_write(REG_LAMBDA, lambda_of(1));
+    lambda_old = lambda_of(1);
+    for (int offset = -3; offset <= 2; offset++) begin
+      lambda_new = (lambda_old == lambda_of(1)) ? lambda_of(2) : lambda_of(1);
+      send_with_write(1, offset, REG_LAMBDA, lambda_new, complete, write_end, word_zero);
+      if (!complete)
+        fail($sformatf("first set at offset %0d was cut", offset));
+
+      // a write that ends before the cycle of word 0 applies to its set
+      applies = write_end < word_zero;
+      load_slot[last_load] = ((applies ? lambda_new : lambda_old) == lambda_of(1)) ? 1 : 2;
+      $display("config_timing: offset %0d, write ended at fab_clk edge %0d, word 0 taken at edge %0d, %s",
+               offset, write_end, word_zero, pick(applies, "the set uses the new LAMBDA", "the next set uses it"));
+      if (applies != (offset < 0))
+        fail($sformatf("offset %0d: the write %s the set of that word 0, not as placed", offset,
+                       pick(applies, "applies to", "misses")));
+      wait_armed(slot_of_load(last_load));
+      queue_pair(2 * (pair++ % (block_count / 2)));
+
+      send_set(3, complete);
+      if (!complete)
+        fail($sformatf("second set at offset %0d was cut", offset));
+      load_slot[last_load] = (lambda_new == lambda_of(1)) ? 3 : 4;
+      wait_armed(slot_of_load(last_load));
+      queue_pair(2 * (pair++ % (block_count / 2)));
+      lambda_old = lambda_new;
+    end
+    drain();
+    if (loads_used != 12)
+      fail($sformatf("%0d sets took effect, expected 12", loads_used));
+  endtask
+
   // ---------------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------------
@@ -2285,6 +2329,7 @@ module txpe_tb;
       "default_delay":  run_default_delay();
       "reset_phase":    run_reset_phase();
       "ahb_reset":      run_ahb_reset();
+      "config_timing":  run_config_timing();
       default:          fail({"unknown test ", test_name});
     endcase
 

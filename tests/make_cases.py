@@ -456,9 +456,23 @@ def ahb_reset():
     return case
 
 
+CONFIG_LAMBDAS = (0x00100000, 0x02000000)
+
+
+def config_timing():
+    # slots 1 and 2 are the first set of each pair under either LAMBDA, slots
+    # 3 and 4 the second set
+    case = Case("config_timing", 15)
+    for reports in (CHANNEL_C, CHANNEL_D):
+        for lam in CONFIG_LAMBDAS:
+            case.add_sets(report_set(reports, lam))
+    case.add_pairs(4, [1, 2, 3, 4])
+    return case
+
+
 CASES = (workload, set_update, band_edge, lambda_zero, saturation, framing,
          core_reset, fabric_reset, registers, idle_reset, report_restart,
-         default_delay, reset_phase, ahb_reset)
+         default_delay, reset_phase, ahb_reset, config_timing)
 
 
 def main():
