@@ -65,7 +65,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 4,
+    "seconds": 5,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
