@@ -148,7 +148,9 @@ module txpe_coef (
       .read_data  (bank_data[b])
     );
 
-    a_single_port : assert property (@(posedge clk) disable iff (rst)
+    // The reset is unknown until its synchronizer has taken two edges, so the
+    // checks wait until it is 0.
+    a_single_port : assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !(bank_write && bank_read));
   end
 

@@ -442,13 +442,15 @@ module txpe_coef_engine (
   // Checks
   // ---------------------------------------------------------------------------
 
-  a_input_spacing : assert property (@(posedge clk) disable iff (rst)
+  // The reset is unknown until its synchronizer has taken two edges, so the
+  // checks wait until it is 0.
+  a_input_spacing : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     in_valid |-> !input_valid);
-  a_gain_entry : assert property (@(posedge clk) disable iff (rst)
+  a_gain_entry : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(step_exit && hold_valid));
-  a_rotate_entry : assert property (@(posedge clk) disable iff (rst)
+  a_rotate_entry : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(pair_valid && pair_second));
-  a_word_free : assert property (@(posedge clk) disable iff (rst)
+  a_word_free : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(turn_valid && mirror_pending));
 
 endmodule

@@ -189,11 +189,13 @@ module txpe_coef_reciprocal (
   // Checks
   // ---------------------------------------------------------------------------
 
-  a_entry : assert property (@(posedge clk) disable iff (rst)
+  // The reset is unknown until its synchronizer has taken two edges, so the
+  // checks wait until it is 0.
+  a_entry : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(loop_back && seed_valid));
-  a_input_spacing : assert property (@(posedge clk) disable iff (rst)
+  a_input_spacing : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     in_valid |-> !exponent_valid);
-  a_error_width : assert property (@(posedge clk) disable iff (rst)
+  a_error_width : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     step_valid[1] |-> error_full[33:32] == 2'd0);
 
 endmodule

@@ -459,28 +459,31 @@ module txpe_mirror (
   // Checks
   // ---------------------------------------------------------------------------
 
+  // The reset is unknown until its synchronizer has taken two edges, so the
+  // checks wait until it is 0.
+
   // Input blocks are 256 consecutive samples, so blocks start at least 256
   // cycles apart.
-  a_first_on_boundary : assert property (@(posedge clk) disable iff (rst)
+  a_first_on_boundary : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     in_valid && in_first |-> input_count == 8'd0);
-  a_block_contiguous : assert property (@(posedge clk) disable iff (rst)
+  a_block_contiguous : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     input_count != 8'd0 |-> in_valid && !in_first);
-  a_block_starts_first : assert property (@(posedge clk) disable iff (rst)
+  a_block_starts_first : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     in_valid && input_count == 8'd0 |-> in_first);
 
   // Reads trail writes by exactly 128 positions of the same block
-  a_read_offset : assert property (@(posedge clk) disable iff (rst)
+  a_read_offset : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     read_active && read_count < 8'd128 |-> write_valid && write_position == read_count + 8'd128);
-  a_write_offset : assert property (@(posedge clk) disable iff (rst)
+  a_write_offset : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     write_valid && write_position >= 8'd128 |-> read_active && read_count == write_position - 8'd128);
 
   // A read comes after the writes of both of its bins
-  a_pair_written : assert property (@(posedge clk) disable iff (rst)
+  a_pair_written : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     read_active |-> 9'(last_position(read_address)) < 9'(read_count) + 9'd128);
 
   // Before position 128 the read side can only hold the previous block, and
   // it must have read the word twice before the new block writes it.
-  a_reads_before_write : assert property (@(posedge clk) disable iff (rst)
+  a_reads_before_write : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     write_valid && write_position < 8'd128 && read_active |-> last_position(write_address) < read_count);
 
 endmodule
