@@ -230,6 +230,8 @@ resource.
                                                           word 0; no set is active
    either reset while a set is armed                      fabric reset: the set stays armed; core reset: it
                                                           is lost
+   either reset after word 515 is taken, before the set   the set is discarded like a set in progress
+   is armed
    set armed in the same cycle as an X block's beat 0     the set takes effect at the next X block
    ====================================================== ====================================================
 
@@ -346,8 +348,11 @@ arrives through its own synchronizer. Words taken before ``fab_rpt_ready``
 falls belong to the set that the reset cuts and are discarded with it. The
 sender restarts at word 0 once the reset has ended.
 
-The register slave follows the fabric reset. ``fab_hreadyout`` is 0 while
-the reset is asserted, and no register is written or read in that time. A
+The register slave follows the fabric reset. ``fab_hreadyout`` and
+``fab_hresp`` are 0 while the reset is asserted, and no register is written
+or read in that time. Note that ``fab_rst_n`` is the slice's own fabric
+reset and not the bus reset: the slave holds ``fab_hreadyout`` at 0 so that
+no transfer completes while its registers are in reset. A
 data phase that is still open when ``fab_hreadyout`` falls, or that begins
 while the reset is asserted (an address phase taken because ``fab_hready``
 is 1), is held and ends with a two-cycle ERROR response. The response starts
