@@ -69,14 +69,14 @@ reason = "registers are word aligned, a transfer starts on htrans[1] alone, burs
 scheme = "reset"
 modes  = ["func"]
 from   = ["rst_n"]
-to     = ["u_rst_sync.stage1", "u_rst_sync.stage2", "u_rst_sync_fab.stage1", "u_rst_sync_fab.stage2"]
+to     = ["u_rst_sync.stage1", "u_rst_sync_fab.stage1"]
 reason = "both edges of the core reset pass a two-flop synchronizer in each domain"
 
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
 from   = ["fab_rst_n"]
-to     = ["u_fab_rst_sync.stage1", "u_fab_rst_sync.stage2", "u_fab_rst_sync_core.stage1", "u_fab_rst_sync_core.stage2"]
+to     = ["u_fab_rst_sync.stage1", "u_fab_rst_sync_core.stage1"]
 reason = "both edges of the fabric reset pass a two-flop synchronizer in each domain"
 
 [[crossing]]
