@@ -129,6 +129,7 @@ module txpe_tb;
   real    clk_period_ns = 0.889;
   real    fab_period_ns = 2.0;
   string  test_name     = "workload";
+  string  case_name     = "workload";
   int     seed          = 1;
   bit     random_stalls = 1'b0;
   bit     verbose       = 1'b0;
@@ -210,7 +211,10 @@ module txpe_tb;
 
   task automatic load_vectors();
     string folder;
-    folder = {"tests/cases/", test_name};
+    folder = {"tests/cases/", case_name};
+    foreach (block_mem[i]) block_mem[i] = '0;
+    foreach (expect_mem[i]) expect_mem[i] = '0;
+    foreach (report_mem[i]) report_mem[i] = '0;
     foreach (info_mem[i]) info_mem[i] = '0;
     $readmemh({folder, "/info.hex"}, info_mem);
     $readmemh({folder, "/blocks.hex"}, block_mem);
@@ -1452,15 +1456,77 @@ module txpe_tb;
   // ---------------------------------------------------------------------------
   // Start-up
   // ---------------------------------------------------------------------------
+  bit started_once   = 1'b0;
+  int blocks_earlier = 0;
+
+  // The clocks come back to their phase at time 0 after this many ps.
+  function automatic longint clock_repeat_ps();
+    longint clk_ps;
+    longint fab_ps;
+    longint a;
+    longint b;
+    longint rest;
+    clk_ps = longint'(clk_period_ns * 1000.0);
+    fab_ps = longint'(fab_period_ns * 1000.0);
+    a = clk_ps;
+    b = fab_ps;
+    while (b != 0) begin
+      rest = a % b;
+      a    = b;
+      b    = rest;
+    end
+    return clk_ps / a * fab_ps;
+  endfunction
+
+  // A section after the first of a run forgets the blocks and sets before
+  // it, and waits for the phase of the clocks at time 0.
+  task automatic restart_bench();
+    longint repeat_ps;
+    blocks_earlier += blocks_checked;
+    load_count     = 0;
+    last_load      = -1;
+    slots_used     = '0;
+    loads_used     = 0;
+    blocks_started = 0;
+    started_block  = -1;
+    started_beats  = 0;
+    blocks_checked = 0;
+    delay_checked  = 0;
+    group_cycles.delete();
+    stop_feed      = 1'b0;
+    skip_spacing   = 1'b0;
+    no_pause       = 1'b0;
+    resync         = 1'b0;
+    earliest       = 0;
+    last_start     = -100000;
+    repeat_ps      = clock_repeat_ps();
+    #(real'(repeat_ps - now_ps() % repeat_ps) / 1000.0);
+  endtask
+
   // Checks start once both ports have been low for a few edges, when the
   // slice's synchronizers hold the reset like the bench's.
   task automatic start_up();
+    bit restarted;
+    restarted = started_once;
+    if (restarted)
+      restart_bench();
+    started_once = 1'b1;
     forget_sets();
     load_vectors();
     #0.3;
-    rst_n            = 1'b0;
-    fab_rst_n        = 1'b0;
-    core_reset_count = 1;
+    rst_n             = 1'b0;
+    fab_rst_n         = 1'b0;
+    core_reset_active = 1'b1;
+    core_reset_count++;
+
+    // A later section sets the seed again after the falling fab_clk edge at
+    // 0.37 ns of the phase, which has no match at time 0, and draws the idle
+    // bus again. It then gets the random stalls and noise of its own run.
+    if (restarted) begin
+      #0.1;
+      void'($urandom(seed));
+      ahb_bus_idle();
+    end
     repeat (12) @(posedge fab_clk);
     checks_on = 1'b1;
     release_core_reset();
@@ -2313,9 +2379,27 @@ module txpe_tb;
     join
   endtask
 
+  // The coefficient-set runs follow each other as sections of one run, each
+  // from both resets and with its own case.
+  task automatic run_coefficients();
+    string sections [4] = '{"set_update", "band_edge", "lambda_zero", "saturation"};
+    foreach (sections[i]) begin
+      case_name     = sections[i];
+      random_stalls = 1'b0;
+      case (case_name)
+        "set_update":  run_set_update();
+        "band_edge":   run_band_edge();
+        "lambda_zero": run_lambda_zero();
+        "saturation":  run_saturation();
+      endcase
+      $display("section %s: blocks checked %0d, errors so far %0d", case_name, blocks_checked, errors);
+    end
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload":       run_workload();
+      "coefficients":   run_coefficients();
       "set_update":     run_set_update();
       "band_edge":      run_band_edge();
       "lambda_zero":    run_lambda_zero();
@@ -2337,7 +2421,7 @@ module txpe_tb;
       $display("FIGURE latency_cycles %0d", first_latency);
     else
       fail("no output block was seen");
-    $display("blocks checked %0d, errors %0d", blocks_checked, errors);
+    $display("blocks checked %0d, errors %0d", blocks_earlier + blocks_checked, errors);
     if (errors == 0)
       $display("BENCH PASS");
     $finish;
@@ -2345,6 +2429,7 @@ module txpe_tb;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    case_name = test_name;
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
     if (!$value$plusargs("period_ns=%f", clk_period_ns))
