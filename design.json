@@ -69,10 +69,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=set_update",
-      "+test=band_edge",
-      "+test=lambda_zero",
-      "+test=saturation",
+      "+test=coefficients",
       "+test=framing",
       "+test=core_reset",
       "+test=fabric_reset",
