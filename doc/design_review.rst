@@ -27,23 +27,26 @@ Bench runs are named by their ``+test`` argument.
                   engine stopped at bin 50 resumes                                      reset simulation ``make xcheck``  
                   mid-set after ``rst_n``).
    DR-2  high     A reset of one domain leaves the   Either reset clears both FIFO      bench ``core_reset`` and
-                  other side's FIFO pointer, so      pointers, ``fab_rpt_ready`` falls  ``fabric_reset`` (each reset alone
-                  stale words are read and every     at once in reset, word 0 of a set  in mid-report-set, then a full set,
-                  later set is offset.               is marked in a 33-bit FIFO word,   bit-exact, no word taken in reset)
-                                                     and a cut set is discarded.
+                  other side's FIFO pointer, so      pointers, ``fab_rpt_ready`` is 0   ``fabric_reset`` (each reset alone
+                  stale words are read and every     while either reset is asserted,    in mid-report-set, then a full set,
+                  later set is offset.               word 0 of a set is marked in a     bit-exact, no word taken in reset)
+                                                     33-bit FIFO word, and a cut set is
+                                                     discarded.
    DR-3  high     A core reset in mid-Y-block with   Sideband ``blk_in_first`` and      bench ``core_reset`` (reset in
                   the sender running makes a later   ``blk_in_pol``, the slice hunts    mid-X and mid-Y block, output
                   beat the first of an X block, so   for an X block after a core reset, bit-exact after resynchronization,
                   X and Y swap for good.             ``FRAMING_ERROR`` status, and      latency unchanged) and ``framing``
-                                                     ``blk_in_ready`` falls at once.
+                                                     ``blk_in_ready`` is 0 before the
+                                                     input logic's first reset edge
+                                                     (DR-11).
    DR-4  high     With two pipes taking X then Y     With ``PIPES`` = 2 the sender      open: only ``PIPES`` = 1 is built,
          if       blocks, X and Y get latencies of   interleaves X and Y beats and both and the short run at ``PIPES`` = 2
          chosen   about 1,050 and 923 cycles.        pipes start together.              is not written
    DR-5  medium   The core's copy of lambda and the  The engine takes the configuration bench ``core_reset`` (reset, then a
                   band edge returns to its default   at word 0 of each set, and the     set compared with the model),
                   after a core reset while the       fabric side sends it again after   ``registers`` (``LAMBDA`` written
-                  registers keep theirs. ``LAMBDA``  either reset. ``LAMBDA`` = 0 is    mid-set) and ``lambda_zero``
-                  = 0 with H = 0 divides by zero.    stored and used as 1.
+                  registers keep theirs. ``LAMBDA``  either reset. ``LAMBDA`` = 0 is    mid-set) and ``coefficients``
+                  = 0 with H = 0 divides by zero.    stored and used as 1.              (its ``lambda_zero`` section)
    DR-6  medium   Without a bulk delay, sample 255   Coefficients are multiplied by     model tests
                   of a two-sided response wraps to   W256^(32k), a delay of 32 samples. ``test_two_sided_response``,
                   x(0), about 670 LSB of error.                                         ``test_one_sample_advance``,
@@ -63,3 +66,50 @@ The review also recomputed, and found sound, the one-pipe latency sum, the
 input ping-pong and corner-turn reuse, CT1 holding both delay lines in 96 of
 128 words, one access per port per cycle on every memory, the macro areas,
 the pin pitch on each edge and the port budgets.
+
+2. Second review
+================
+
+A second review of the plan against the requirements worked the cases in the
+following table through it. Each row gives the case as it applies to the
+plan, the outcome for this design and the run that covers it. DR-9 and DR-13
+were already closed by the specification. DR-10 to DR-12 held for the design
+as it stood and were fixed.
+
+.. table:: Second review findings
+
+   ===== ======== ================================== ================================== ===================================
+   ID    Severity Failing case                       Fix                                Covered by
+   ===== ======== ================================== ================================== ===================================
+   DR-9  high     The core alone is reset after 200  None needed. The word count        bench ``report_restart`` (core
+                  of a set's 516 words. If only the  restarts after either reset, so    reset at word 200, the sender
+                  fabric reset cleared the word      the restarted word 0 is marked as  restarts, the set loads bin 0 as
+                  count, the restarted word 0 would  word 0 (interface description,     bin 0 and is bit-exact)
+                  count as word 200, and every later section 5.1).
+                  set would load 79 bins off.
+   DR-10 high     A slice without a set used C1 = 1, The default set is C1 =            model ``test_default_set_delay``,
+                  while every computed set carries   rnd(8192 W256^(32k), 14), C2 = 0   bench ``default_delay`` (before the
+                  the 32-sample bulk delay. After a  (specification section 2.8).       first set and after a core reset,
+                  core reset, or at start-up, the                                       bit-exact and 32 samples late), the
+                  merged stream skipped and                                             mirror unit test
+                  repeated 32 samples around that
+                  slice's blocks.
+   DR-11 high     The reset synchronizers cleared    Both edges of each reset pass a    sign-off ``crossings`` (each reset
+                  at once, so the assertion edge     two-flop synchronizer, and each    port reaches only synchronizer
+                  reached ``blk_in_ready``,          ready output is the AND of its     first stages), bench
+                  ``fab_rpt_ready`` and every        register and the synchronized      ``reset_phase`` (resets at five
+                  synchronous reset with no launch   reset, so it falls one edge before phases, ready outputs change only
+                  clock, possibly inside the         the logic's first reset edge.      at their clock's edges, no transfer
+                  neighbours' setup window, and      Each reset lasts at least eight    after the assertion edge), the
+                  untimed.                           ``fab_clk`` cycles.                four-state check ``make xcheck``
+   DR-12 medium   ``fab_hreadyout`` was 1 in a       ``fab_hreadyout`` is 0 in reset,   bench ``ahb_reset`` (each row of
+                  fabric reset, so a write whose     and a data-phase flag outside the  the interface description's table
+                  data phase met the reset, or       reset ends a transfer held by it   in section 7.3), the register unit
+                  began during it, completed with    with a two-cycle ERROR response.   test
+                  OKAY and was lost.
+   DR-13 medium   A ``LAMBDA`` write just after or   None needed. The configuration is  bench ``config_timing`` (writes
+                  just before word 0 could reach the sent only between sets, word 0     ending three cycles before to two
+                  engine for the wrong set through   waits while a written value is on  cycles after word 0, each set
+                  the crossing delay.                its way, and the engine copies it  bit-exact with the rule)
+                                                     when it takes word 0.
+   ===== ======== ================================== ================================== ===================================
