@@ -53,18 +53,21 @@ edge, and the fabric, scan and test pins on the south edge.
 ===========
 
 VDD and VSS come in on the M9 straps of the M8 and M9 mesh, which are the
-supply pins of the abstract and which the top must strap from above. The block's own static drop was estimated at 2.25% on VDD and 2.30%
-on VSS at TT with the specified SRAM powers (run R06), so the top's grid
-has about 0.7% of the supply left within the 3% of the specification.
+supply pins of the abstract and which the top must strap from above. The
+block's own static drop is 1.95% on VDD and 2.04% on VSS at the workload's
+power, with the specified SRAM powers (sign-off check ir, run R14), so the
+top's grid has about 0.96% of the supply left within the 3% of the
+specification. Both figures are estimates, because the SRAMs' power is
+specified, not modelled.
 
 4. Clocks and resets
 ====================
 
-``clk`` and ``fab_clk`` are asynchronous. The mean insertion delay of
-``clk`` is 249, 178 and 139 ps at SS, TT and FF, and that of ``fab_clk`` is
-116 ps at SS (run R08). The port budgets of the specification count from
-the mean clock arrival at the registers, so a top that delays ``clk`` by a
-tree of its own must shift its port delays by the same amount.
+``clk`` and ``fab_clk`` are asynchronous. The mean insertion delay at SS is
+299.6 ps for ``clk`` and 128.3 ps for ``fab_clk`` over all their registers
+(``make port-clocks``, run R14). The port budgets of the specification count
+from the mean clock arrival at the registers, so a top that delays ``clk``
+by a tree of its own must shift its port delays by the same amount.
 
 Each reset is asynchronous at the port, and both of its edges pass a
 two-flop synchronizer in every domain that it reaches. Both clocks must
@@ -85,7 +88,7 @@ was made.
 =======
 
 There are 16 scan chains: chains 0 to 14 shift on ``clk`` (566 or 567
-flops) and chain 15 on ``fab_clk`` (669 flops). Each chain passes
+flops) and chain 15 on ``fab_clk`` (676 flops), run R14. Each chain passes
 ``scan_in`` to ``scan_out`` without inversion after its length in shift
 cycles. ``scan_en`` and ``test_mode`` are 1 in shift mode, where both clocks
 run at 100 MHz, the reset synchronizers are bypassed by the reset ports and
