@@ -33,6 +33,7 @@ the standard-cell area without macros (5,056 um2 of macros in every run).
    R12    81b2bc9   make signoff   61,895   +24.7  0      +10.2    0        0     8,522     ``r12_first_release_run.rst``
    R13    50c3c93   make signoff   61,895   +24.7  0      +10.2    0        0     8,522     ``r13_release_run.rst``
    R14    f491e18   sign-off       61,645   +42.5  0      +11.7    0        0     8,539     ``r14_second_review_fixes.rst``
+   R15    19d848b   make signoff   61,645   +42.5  0      +11.7    0        0     8,539     ``r15_release_run.rst``
    ====== ========= ============== ======== ====== ====== ======== ======== ===== ========= ======================================
 
 In R05 and R06 the DRC column is the router's own marker count, and in R07
