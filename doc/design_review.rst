@@ -22,9 +22,9 @@ Bench runs are named by their ``+test`` argument.
    ===== ======== ================================== ================================== ===================================
    DR-1  high     A clock gate shut during a reset   Every clock gate is enabled while  bench ``idle_reset`` (program,
                   keeps gated registers at their old its domain is in reset, and a      reset each domain alone while
-                  values (``LAMBDA`` reads back the  reset lasts at least four cycles.  idle, read every register in the
-                  old value after ``fab_rst_n``, an                                     first cycle after), the four-state
-                  engine stopped at bin 50 resumes                                      reset simulation ``make xcheck``  
+                  values (``LAMBDA`` reads back the  reset lasts at least four cycles   idle, read every register in the
+                  old value after ``fab_rst_n``, an  (eight of ``fab_clk`` since        first cycle after), the four-state
+                  engine stopped at bin 50 resumes   DR-11).                            reset simulation ``make xcheck``
                   mid-set after ``rst_n``).
    DR-2  high     A reset of one domain leaves the   Either reset clears both FIFO      bench ``core_reset`` and
                   other side's FIFO pointer, so      pointers, ``fab_rpt_ready`` is 0   ``fabric_reset`` (each reset alone
