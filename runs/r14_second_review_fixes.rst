@@ -129,3 +129,9 @@ transfer happened to beat the FIFO; only its guard on ``fab_rpt_ready``
 caught that change. The branch of the reset synchronizers' test bypass is
 the one of the two uncovered branches that is new, since no bench run sets
 ``test_mode``.
+
+The run ``coefficients`` holds the former runs set_update, band_edge,
+lambda_zero and saturation as sections, each after both resets as at
+start-up. Gate-level simulation starts each run from a random state, so the
+later sections now start from the state that the section before left, and a
+random start is tried once for the four of them rather than four times.

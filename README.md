@@ -91,8 +91,10 @@ Open:
   after power-up can end with a two-cycle ERROR response although no
   transfer was made (integration notes, section 4);
 - a reset port edge that the synchronizer sees one clock edge later is not
-  simulated, since the bench keeps reset edges away from the clock edges
-  (R14).
+  simulated, since the bench keeps reset edges away from the clock edges,
+  and two weaker spots of the bench are listed in R14 (the word-0 hold that
+  only a guard catches, and one random start for the four sections of the
+  run `coefficients`).
 
 ## Use
 
