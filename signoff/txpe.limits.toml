@@ -97,3 +97,9 @@ max = 1072
 figure = "latency_spread_cycles"    # one fixed latency over every run
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# Outline, fixed at RTL freeze
+
+[[goal]]
+figure = "die_area_um2"             # the L's 3:2 box, 221.94 x 147.96 um, at 54% of the L's core
+max = 32839
