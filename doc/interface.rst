@@ -306,7 +306,8 @@ it reaches, and both of its edges are synchronized. In a domain, a reset is
 asserted just after the second rising clock edge after the port falls, and
 released just after the second rising edge after the port rises. A port edge
 that lands within a setup or hold time of the first of these clock edges can
-be seen one edge later. The logic of the domain is held in reset from the
+be seen one edge later, and every later step of that reset in the domain,
+at the ports too, then comes one cycle later. The logic of the domain is held in reset from the
 next edge on, so its first cycle in reset is the cycle after the reset is
 asserted, and its first cycle out of reset is the cycle after the reset is
 released. The latter is called the first cycle after the reset ends.
@@ -362,9 +363,8 @@ transfer writes nothing, and a read gets 0. A data phase that ends before
 ``fab_hreadyout`` falls completes normally, and the reset then restores the
 register's reset value. A reset that is asserted during the first cycle of
 an ERROR response cuts it, and the held data phase gets a new two-cycle
-ERROR response after that reset. The data-phase flag is loaded in every
-cycle in which ``fab_hready`` is 1, and its power-up value is unknown until
-then. The outcomes are listed in the following table.
+ERROR response after that reset. The outcomes are listed in the following
+table.
 
 .. table:: Register transfers and the fabric reset
 
@@ -379,3 +379,40 @@ then. The outcomes are listed in the following table.
    address phase taken in the first cycle after    OKAY with no wait state, unless an ERROR response is
    the reset ends                                  under way, whose second cycle it then follows
    =============================================== =====================================================
+
+The slave knows that a data phase is held from a data-phase flag, which has
+no reset of its own. The flag is loaded in every cycle in which
+``fab_hready`` is 1, and it is cleared in every cycle in which both resets
+are asserted in the fabric domain. A reset of both domains together
+therefore ends no held transfer with an ERROR. The bus master must be idle
+or in reset while both resets are asserted. A data phase that it leaves open
+then ends with OKAY in the first cycle after the fabric reset ends, writes
+nothing, and a read gets 0.
+
+7.4 Power-up
+------------
+
+Both reset ports must be low from power-up, with both clocks running, for at
+least eight cycles of ``fab_clk``. The outputs of the register slave from
+power-up through the end of that first reset are given in the following
+table. Edges are rising edges of ``fab_clk`` counted from power-up.
+
+.. table:: Register slave outputs from power-up
+
+   =============================== ================== ============= ============= ==============
+   Interval                        ``fab_hreadyout``  ``fab_hresp`` ``fab_irq``   ``fab_hrdata``
+   =============================== ================== ============= ============= ==============
+   up to the 2nd edge              unknown            unknown       unknown       unknown
+   2nd edge to the 3rd edge        0                  0             unknown       0
+   3rd edge to the release         0                  0             0             0
+   first cycle after the reset     1                  0             0             0
+   =============================== ================== ============= ============= ==============
+
+The table holds for a bus on which ``fab_hready`` is this slave's own
+``fab_hreadyout`` and for a bus with other HREADY sources alike. On the
+first kind the data-phase flag keeps its power-up value until both resets
+are asserted, because ``fab_hready`` stays 0. On the second kind it is
+loaded from the idle bus before that. In both the flag is 0 from the 3rd
+edge on, so the first transfer after the reset completes with OKAY and no
+wait state. A fabric reset alone at power-up, with ``rst_n`` high, leaves
+the flag unknown on the first kind of bus, and is not allowed.

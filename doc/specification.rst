@@ -295,7 +295,18 @@ CT1 holds the 128-sample and 64-sample delay lines of S4, two samples a
 word, each line with one write and one read every two cycles. The 32-sample
 and 16-sample lines are flip-flops.
 
-4.4 Coefficient banks
+4.4 Pipeline flags
+------------------
+
+Two internal rules of the pipe hold in every cycle, and the RTL asserts both
+in every testbench run. No register stage of the mirror multiply holds a
+valid product or sum in the cycle after a cycle in which the core is in
+reset. Each twiddle multiply of the inverse transform marks the first sample
+of a block exactly five cycles after the lookup of that block's first
+twiddle (two cycles of lookup and three of multiply), and at no other time,
+so no marker appears between a reset and the first block.
+
+4.5 Coefficient banks
 ---------------------
 
 Word k of a bank holds C1_X, C2_X, C1_Y and C2_Y of bin k, 32 bits each from
@@ -380,6 +391,30 @@ DR-11). Each reset is also synchronized into the other domain for the report
 FIFO pointers, the report word count and the configuration transfer. Every
 clock gate is enabled while its domain is in reset, so that a reset reaches
 gated flip-flops (design review DR-1).
+
+Seven units run on gated clocks. Outside reset, each gate is enabled only
+while its unit has work, as the following table gives, so each of these
+clocks stops after a reset until its unit gets work. The test enable of every gate is ``scan_en`` OR ``test_mode``, so
+it is 0 in ``func`` and the gates follow the table exactly. The RTL asserts
+this at the top level in every testbench run.
+
+.. table:: Clock gates
+
+   ======================== =========================== ============================================
+   Unit                     Gate                        Clock runs while
+   ======================== =========================== ============================================
+   input buffer, read side  ``u_inbuf.u_read_gate``     a column read starts or is under way, or a
+                                                        read sample is still in its output stages
+   forward transform        ``u_fwd.u_clock_gate``      a block starts or any sample of one is in
+                                                        the transform
+   mirror multiply          ``u_mirror.u_gate``         a bin is taken or the multiply holds one
+   inverse transform        ``u_inv.u_gate``            a sample is taken or a block is in flight
+   output stage             ``u_outbuf.u_gate``         a sample is taken, staged or offered
+   coefficient engine       ``u_coef.u_gate``           word 0 of a set is taken or a set is in
+                                                        progress, so it stops while the engine
+                                                        waits for a set
+   register bank            ``u_regs.u_bank_gate``      a register write is in its data phase
+   ======================== =========================== ============================================
 
 Every ready output is the AND of its own register and the synchronized
 reset, so it falls just after the edge at which the synchronizer asserts the
