@@ -46,14 +46,18 @@ module txpe_regs (
   // ---------------------------------------------------------------------------
   // Response
   // ---------------------------------------------------------------------------
-  // phase has no reset, so a data phase that meets a fabric reset is still
-  // known when the reset ends and gets an ERROR instead of a lost OKAY.
+  // The fabric reset alone leaves phase alone, so a data phase that meets it
+  // is still known when the reset ends and gets an ERROR instead of a lost
+  // OKAY. A reset of both domains clears it, which also defines it after
+  // power-up on a bus whose only HREADY source is this slave.
   logic phase;
   logic phase_next;
+  logic phase_clear;
   logic ready_q;
   logic resp_q;
 
-  assign phase_next = hready ? (hsel & htrans[1]) : phase;
+  assign phase_clear = fab_rst & core_rst;
+  assign phase_next = phase_clear ? 1'b0 : hready ? (hsel & htrans[1]) : phase;
 
   always_ff @(posedge fab_clk) begin
     phase <= phase_next;
