@@ -56,6 +56,9 @@ module txpe #(
 
   assign test_enable = scan_en | test_mode;
 
+  // In func every clock gate follows its own enable
+  a_gates_in_func : assert property (@(posedge clk) !scan_en && !test_mode |-> !test_enable);
+
   // ---------------------------------------------------------------------------
   // Resets
   // ---------------------------------------------------------------------------

@@ -127,4 +127,12 @@ module txpe_inv_rotate #(
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+
+  // A marker comes exactly one lookup and multiply after a first lookup
+  a_marker_after_first : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    out_first |-> $past(lookup_first, TWIDDLE_LATENCY + MULTIPLY_LATENCY));
+
 endmodule

@@ -486,4 +486,8 @@ module txpe_mirror (
   a_reads_before_write : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     write_valid && write_position < 8'd128 && read_active |-> last_position(write_address) < read_count);
 
+  // No stage holds a valid bin in the cycle after a cycle in reset
+  a_empty_after_reset : assert property (@(posedge clk) disable iff (rst === 1'bx)
+    rst |=> !(pick_valid || operand_valid || product_valid || sum_valid || out_valid));
+
 endmodule
