@@ -78,3 +78,11 @@ unit:
 	@status=0; for bench in $(UNIT_BENCHES); do \
 	    if bash $$bench > /dev/null 2>&1; then echo "PASS $$bench"; else echo "FAIL $$bench"; status=1; fi; \
 	done; exit $$status
+
+# ------------------------------------------------------------------------------
+# Internal-rule assertions against known mutants
+# ------------------------------------------------------------------------------
+.PHONY: mutant-asserts
+
+mutant-asserts:
+	bash tests/mutants/run.sh
