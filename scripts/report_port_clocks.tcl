@@ -130,7 +130,7 @@ if {$tree_built && [llength $rows] && [tcl::mathfunc::max {*}[lmap row $rows { l
 # Report
 # ------------------------------------------------------------------------------
 set report [open $env(CHECK_REPORT) w]
-puts $report "Clock arrival at the port registers, mode func, SS corner, in ps"
+puts $report "Clock arrival at the port registers, mode func, [dict get $corner_tags [lindex $corners 0]] corner, in ps"
 puts $report "Layout:     $env(FLOW_INPUT) ($env(CHECK_STAGE))"
 puts $report "Parasitics: $parasitics, clocks $clocks_kind"
 puts $report ""
