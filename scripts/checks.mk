@@ -11,7 +11,7 @@ REPORT_DB    ?= $(BUILD)/$(REPORT_STAGE)/$(REPORT_STAGE).odb
 CI_SIGNOFF   := lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-model ci-signoff placed-checks equivalence early \
-        reports slvt utilization port-clocks port-clocks-ff pins stage-slack control-fanout signoff
+        reports slvt utilization port-clocks port-clocks-ff pins notch-pins stage-slack control-fanout signoff
 
 # ------------------------------------------------------------------------------
 # CI
@@ -57,7 +57,7 @@ early: $(PLACED)
 # ------------------------------------------------------------------------------
 # Own reports, on the routed database unless REPORT_STAGE names another
 # ------------------------------------------------------------------------------
-reports: slvt utilization port-clocks port-clocks-ff pins stage-slack control-fanout
+reports: slvt utilization port-clocks port-clocks-ff pins notch-pins stage-slack control-fanout
 
 slvt: $(REPORT_DB)
 	$(call run_report,scripts/report_slvt.tcl,$<,$(SDC_FUNC),$(REPORT_STAGE),$(REPORTS)/slvt.txt)
@@ -79,6 +79,10 @@ port-clocks: $(REPORT_DB)
 port-clocks-ff: export FLOW_CORNERS := fast
 port-clocks-ff: $(REPORT_DB)
 	$(call run_report,scripts/report_port_clocks.tcl,$<,$(SDC_FUNC),$(REPORT_STAGE),$(REPORTS)/port_clocks_ff.txt)
+
+# The router's own markers at the smp_* pins, against the reserved notch obstruction
+notch-pins: $(BUILD)/route/route.odb
+	$(call run_report,scripts/report_notch_pins.tcl,$<,$(SDC_FUNC),route,$(REPORTS)/notch_pins.txt)
 
 pins: $(REPORT_DB)
 	$(call run_report,scripts/report_pins.tcl,$<,$(SDC_FUNC),$(REPORT_STAGE),$(REPORTS)/pins.txt)
