@@ -34,9 +34,12 @@ the standard-cell area without macros (5,056 um2 of macros in every run).
    R13    50c3c93   make signoff   61,895   +24.7  0      +10.2    0        0     8,522     ``r13_release_run.rst``
    R14    f491e18   sign-off       61,645   +42.5  0      +11.7    0        0     8,539     ``r14_second_review_fixes.rst``
    R15    19d848b   make signoff   61,645   +42.5  0      +11.7    0        0     8,539     ``r15_release_run.rst``
+   R16    f5896b5   report         61,645   n/a    n/a    n/a      n/a      258   n/a       ``r16_notch_pin_markers.rst``
    ====== ========= ============== ======== ====== ====== ======== ======== ===== ========= ======================================
 
 In R05 and R06 the DRC column is the router's own marker count, and in R07
 and R08 the sign-off routing check's (``router_violations``). The 258
 markers that the router still counts lie between the ``smp_*`` pins and the
 notch of the die, and the sign-off routing check finds none of them (R05).
+They stand against the router's reserved obstruction over the notch, not
+against any shape of the layout (R16).
