@@ -164,9 +164,9 @@ OPENROAD ?= openroad
 
 picture: doc/layout.png
 
-doc/layout.png: $(BUILD)/final/final.def flow/picture.tcl
-	PICTURE_DEF=$< PICTURE_OUT=$@ PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
-	    $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
+doc/layout.png: $(BUILD)/final/final.def flow/picture.py
+	$(PYTHON_EXE) flow/picture.py --platform $(PLATFORM_DIR) --def $< --out $@ \
+	    > $(BUILD)/final/picture.log 2>&1 || { tail -n 20 $(BUILD)/final/picture.log; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Floorplan and scan targets on the placed design
