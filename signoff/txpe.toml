@@ -5,10 +5,14 @@
 include = "signoff/txpe.limits.toml"
 design  = "design.json"
 
+# A side build is judged with -D build=build/NAME
+[vars]
+build = "build/txpe"
+
 [files]
-synth = "build/txpe/synth/synth.v"
-def   = "build/txpe/final/final.def"
-gds   = "build/txpe/final/final.gds"
+synth = "$build/synth/synth.v"
+def   = "$build/final/final.def"
+gds   = "$build/final/final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
