@@ -118,10 +118,12 @@ module txpe_regs_tb;
   // hold + 2, and cycle hold + 3 is the first cycle after the reset ends.
   // Expected per cycle: 0 and OKAY in reset, a two-cycle ERROR after it when
   // a data phase is held, read data only in the data phase of an OKAY read.
+  // With both set, the core reset is asserted in the same cycles as the
+  // fabric reset, as a reset of both domains gives it.
   logic [31:0] lambda_seen [$];
 
   task automatic reset_case(input string name, input int hold, input bit held, input int read_cycle,
-                            input logic [31:0] read_value);
+                            input logic [31:0] read_value, input bit both = 1'b0);
     int          last;
     bit          taken;
     bit          ended;
@@ -141,6 +143,9 @@ module txpe_regs_tb;
       end
       if (cycle == hold + 1) begin
         fab_rst_n = 1'b1;
+      end
+      if (both) begin
+        core_rst = cycle >= 3 && cycle <= hold + 2;
       end
       if (queue.size() > 0 && queue[0].present <= cycle) begin
         hsel = 1'b1;
@@ -303,6 +308,21 @@ module txpe_regs_tb;
     ahb_write(LAMBDA_ADDRESS, 32'h0000_0DDD);
     queue.push_back(transfer(2, 1'b0, LAMBDA_ADDRESS));
     reset_case("read taken at the asserting edge", 10, 1, 0, 0);
+
+    // A reset of both domains clears the held data phase, which then ends
+    // with OKAY in the first cycle after the reset, writes nothing and reads 0.
+    queue.push_back(transfer(2, 1'b1, LAMBDA_ADDRESS, 32'h0000_0C0C));
+    reset_case("write held by a reset of both domains", 8, 0, 0, 0, 1'b1);
+    check(!lambda_held(32'h0000_0C0C), "write held by a reset of both domains took effect");
+    expect_read(LAMBDA_ADDRESS, LAMBDA_RESET, "LAMBDA after a write held by a reset of both domains");
+
+    ahb_write(LAMBDA_ADDRESS, 32'h0000_0D0D);
+    queue.push_back(transfer(2, 1'b0, LAMBDA_ADDRESS));
+    reset_case("read held by a reset of both domains", 10, 0, 0, 0, 1'b1);
+
+    queue.push_back(transfer(6, 1'b1, IRQ_ENABLE_ADDRESS, 32'h0000_0005));
+    reset_case("write taken in a reset of both domains", 8, 0, 0, 0, 1'b1);
+    check(u_regs.irq_enable == 3'd0, "write taken in a reset of both domains took effect");
 
     // ---------------------------------------------------------------------------
     // Row 3: address phase taken while the reset is asserted
