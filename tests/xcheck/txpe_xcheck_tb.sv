@@ -44,7 +44,7 @@ module txpe_xcheck_tb;
   logic [2:0]   fab_hburst    = 'x;
   logic [3:0]   fab_hprot     = 'x;
   logic [31:0]  fab_hwdata    = 'x;
-  logic         fab_hready    = 1'b1;
+  logic         fab_hready;
   logic         fab_hreadyout;
   logic         fab_hresp;
   logic [31:0]  fab_hrdata;
@@ -88,6 +88,13 @@ module txpe_xcheck_tb;
     .scan_in       (scan_in),
     .scan_out      (scan_out)
   );
+
+  // From power-up through the first reset and its reads, fab_hready is the
+  // slave's own fab_hreadyout, as on a bus with no other HREADY source. A
+  // default slave's 1 takes over after that.
+  bit loop_bus = 1'b1;
+
+  assign fab_hready = loop_bus ? fab_hreadyout : 1'b1;
 
   always #(CLK_LOW_NS) begin
     clk = 1'b1;
@@ -159,6 +166,9 @@ module txpe_xcheck_tb;
         fail("fab_rpt_ready is not 0 while a reset is asserted in the fabric domain");
       if (!fab_seen[1] && (fab_hreadyout !== 1'b0 || fab_hresp !== 1'b0))
         fail("fab_hreadyout or fab_hresp is not 0 while the fabric reset is asserted");
+      if (loop_bus && fab_seen[1] && (fab_hreadyout !== 1'b1 || fab_hresp !== 1'b0))
+        fail($sformatf("fab_hreadyout %b and fab_hresp %b after the power-up reset on the loop bus, expected 1 and 0",
+                       fab_hreadyout, fab_hresp));
     end
   end
 
@@ -294,6 +304,7 @@ module txpe_xcheck_tb;
     // idle, every clock gate shut
     repeat (200) @(posedge clk);
     read_registers();
+    loop_bus = 1'b0;
 
     // core reset alone, then fabric reset alone
     core_reset();
