@@ -2,6 +2,8 @@
 # fanout.tcl : register loads through buffers and inverters
 # ==============================================================================
 
+source $env(FLOW_DIR)/scan.tcl
+
 # A register is a datapath control register unless its name ends in a data
 # word (samples, twiddles, coefficients, the reciprocal estimate). Synchronizer
 # stages are never copied, since two copies could resolve a late edge apart.
@@ -110,15 +112,12 @@ proc centre {loads} {
 # The buffers and inverters behind the register are taken out, each group of
 # loads gets its own copy (the register itself keeps the group nearest to it),
 # and loads behind an odd number of inverters get one inverter at their copy.
-# A copy shares the clock, data, scan enable and scan input of the register,
-# so it holds the same value in every mode; the chain goes on from the
-# register alone.
-#
-# Copies therefore stay outside the 16 chains. Shift loads each copy as it
-# loads its register, so the logic that a copy drives is set from the chains,
-# but no pattern unloads a copy. A fault on its data pin or scan mux, or its
-# scan enable stuck at 1, shows only when a second capture cycle carries the
-# copy's value into a chain flop.
+# A copy shares the clock, data and scan enable of the register, so it holds
+# the same value in functional operation. Its scan input is left open for the
+# chains to take it in, next to the nearest chain flop of its clock, and each
+# copy keeps one load free for the flop that follows it there. The register
+# keeps its own place in the chain, with the scan input or scan_out that
+# follows it.
 proc clone_register {inst} {
     global control_limit
     set block [ord::get_db_block]
@@ -135,12 +134,13 @@ proc clone_register {inst} {
     }
     foreach net $tree_nets { odb::dbNet_destroy $net }
 
-    # Scan inputs stay on the register, so that the chain keeps its order.
+    # Scan links stay on the register, so that the chain keeps its order.
     set chain {}
     set functional {}
     foreach load $loads {
         set object [lindex $load 0]
-        if {[string match *dbITerm $object] && [[$object getMTerm] getName] eq "SI"} {
+        if {[string match *dbITerm $object] && [[$object getMTerm] getName] eq "SI"
+            || [string match *dbBTerm $object] && [string match scan_out* [$object getName]]} {
             lappend chain $load
         } else {
             lappend functional $load
@@ -161,7 +161,11 @@ proc clone_register {inst} {
             }
         }
         lset parts $nearest [concat $chain [lindex $parts $nearest]]
-        if {[tcl::mathfunc::max {*}[lmap part $parts { llength $part }]] <= $control_limit} break
+        set largest 0
+        for {set i 0} {$i < [llength $parts]} {incr i} {
+            set largest [expr {max($largest, [llength [lindex $parts $i]] + ($i != $nearest))}]
+        }
+        if {$largest <= $control_limit} break
         incr groups
     }
 
@@ -179,7 +183,7 @@ proc clone_register {inst} {
             while {[$block findInst "${name}_clone[incr index]"] ne "NULL"} {}
             set driver [odb::dbInst_create $block [$inst getMaster] "${name}_clone$index"]
             incr copies
-            foreach pin {CLK D SE SI} {
+            foreach pin {CLK D SE} {
                 [$driver findITerm $pin] connect [[$inst findITerm $pin] getNet]
             }
             set net [odb::dbNet_create $block "[$driver getName]_q"]
@@ -213,7 +217,9 @@ proc clone_register {inst} {
 # Every register over the limit
 # ------------------------------------------------------------------------------
 # Repairs can move loads between a register and its copies, which carry the
-# same signal, so each stage that repairs calls this again.
+# same signal in functional operation, so each stage that repairs calls this
+# again. New copies then join the chains, whose lengths go to scan_chains.txt
+# beside the report. Returns the number of copies and scan links made.
 proc limit_control_fanout {report_file} {
     global control_limit
     set report [open $report_file a]
@@ -226,5 +232,6 @@ proc limit_control_fanout {report_file} {
         puts $report [format "%-70s %6d %7d" [register_name $inst] $loads $copies]
     }
     close $report
+    incr added [scan_insert_flops [file join [file dirname $report_file] scan_chains.txt]]
     return $added
 }
