@@ -291,6 +291,7 @@ foreach inst [$block getInsts] {
 }
 
 set chain_errors {}
+set chain_of [dict create]
 set lengths [dict create]
 set ends_on_first_stage {}
 dict for {clock chains} $chains_by_clock {
@@ -316,6 +317,7 @@ dict for {clock chains} $chains_by_clock {
                     break
                 }
                 dict set scan_flops $inst 1
+                dict set chain_of $inst $chain
                 lappend clocks [clock_of $inst]
                 set last $inst
                 incr length
@@ -363,6 +365,31 @@ dict for {clock chains} $chains_by_clock {
 result scan_balance [expr {![info exists unbalanced]}] "lengths by clock: [join $spread {, }]"
 result scan_chain_ends [expr {![llength $ends_on_first_stage]}] \
     [expr {[llength $ends_on_first_stage] ? "chains ending on a synchronizer's first stage: $ends_on_first_stage" : "no chain ends on a synchronizer's first stage"}]
+
+# A copy of a control register carries its original's name with _clone and a
+# number after it.
+set chain_clock [dict create]
+dict for {clock chains} $chains_by_clock {
+    foreach chain $chains { dict set chain_clock $chain $clock }
+}
+set copies_by_chain [dict create]
+set stray {}
+dict for {inst used} $scan_flops {
+    if {![regexp {^(.*)_clone[0-9]+$} [$inst getName] -> original_name]} continue
+    set original [$block findInst $original_name]
+    if {![dict exists $chain_of $inst]} {
+        lappend stray "[plain_name $inst] outside the chains"
+    } elseif {$original eq "NULL" || [clock_of $original] ne [dict get $chain_clock [dict get $chain_of $inst]]} {
+        lappend stray "[plain_name $inst] in chain [dict get $chain_of $inst], not of its original's clock"
+    } else {
+        dict incr copies_by_chain [dict get $chain_of $inst]
+    }
+}
+set placed_copies [tcl::mathop::+ 0 {*}[dict values $copies_by_chain]]
+set by_chain [lmap chain [lsort -integer [dict keys $copies_by_chain]] { format "%d:%d" $chain [dict get $copies_by_chain $chain] }]
+result scan_copies [expr {![llength $stray]}] \
+    [expr {[llength $stray] ? "[llength $stray] register copies astray: [join [lrange $stray 0 2] {; }]"
+           : "$placed_copies register copies, each in a chain of its original's clock[expr {$placed_copies ? " (chain:copies [join $by_chain { }])" : ""}]"}]
 
 puts [expr {$failed ? "FLOORPLAN CHECK FAILED ($failed)" : "FLOORPLAN CHECK PASSED"}]
 exit [expr {$failed ? 1 : 0}]
