@@ -43,28 +43,31 @@ xcheck: $(VERIFY)/cells/cells.f $(XCHECK_NETLIST) $(XCHECK_BENCH)
 	@echo "PASS four-state reset check on $(XCHECK_NETLIST)"
 
 # ------------------------------------------------------------------------------
-# Scan shift through every chain of the placed design
+# Scan shift through every chain of the routed design
 # ------------------------------------------------------------------------------
-SCAN_DB      ?= $(BUILD)/place/place.odb
-SCAN_ORDER   ?= $(dir $(SCAN_DB))scan_chains.order
-SCAN_NETLIST ?= $(VERIFY)/scan/layout.v
-SCAN_BENCH   := tests/scan/txpe_scan_tb.sv
+SCAN_DB       ?= $(BUILD)/final/final.odb
+SCAN_NETLIST  ?= $(VERIFY)/scan/layout.v
+SCAN_BENCH    := tests/scan/txpe_scan_tb.sv
+SCAN_PLUSARGS := +lengths=$(VERIFY)/scan/lengths.hex +inversions=$(VERIFY)/scan/inversions.hex
 
 $(VERIFY)/scan/layout.v: $(SCAN_DB) scripts/layout_netlist.tcl
 	mkdir -p $(dir $@)
 	rm -f $@
 	$(call run_layout_script,scripts/layout_netlist.tcl,$<,$@)
 
-# One line a chain, its number of flops in hex
-$(VERIFY)/scan/lengths.hex: $(SCAN_ORDER)
+# Lengths and inversions as the database wires the chains, in hex, one line a
+# chain; the walk fails on a broken chain or a scan flop left out.
+$(VERIFY)/scan/chains.txt: $(SCAN_DB) tests/scan/scan_chains.tcl flow/scan.tcl
 	mkdir -p $(dir $@)
-	awk '{count[$$1]++} END {for (chain = 0; chain < 16; chain++) printf "%x\n", count[chain] + 0}' $< > $@
+	rm -f $@ $(dir $@)lengths.hex $(dir $@)inversions.hex
+	$(call run_layout_script,tests/scan/scan_chains.tcl,$<,$@)
 
-scan-shift: $(VERIFY)/cells/cells.f $(SCAN_NETLIST) $(VERIFY)/scan/lengths.hex $(SCAN_BENCH)
+scan-shift: $(VERIFY)/cells/cells.f $(SCAN_NETLIST) $(VERIFY)/scan/chains.txt $(SCAN_BENCH)
 	printf '%s\n' $(SCAN_NETLIST) $(MACRO_MODELS) $(SCAN_BENCH) | cat - $< > $(VERIFY)/scan/files.f
-	$(call run_simulation,$(VERIFY)/scan/files.f,txpe_scan_tb,$(VERIFY)/scan/shift.log,+lengths=$(VERIFY)/scan/lengths.hex)
+	$(call run_simulation,$(VERIFY)/scan/files.f,txpe_scan_tb,$(VERIFY)/scan/shift.log,$(SCAN_PLUSARGS))
 	grep -qx 'SCAN PASS' $(VERIFY)/scan/shift.log || { tail -n 30 $(VERIFY)/scan/shift.log; exit 1; }
 	@grep '^chain' $(VERIFY)/scan/shift.log
+	@tail -n 2 $(VERIFY)/scan/chains.txt
 	@echo "PASS scan shift through 16 chains of $(SCAN_NETLIST)"
 
 # ------------------------------------------------------------------------------

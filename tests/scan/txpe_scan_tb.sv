@@ -73,23 +73,34 @@ module txpe_scan_tb;
   end
 
   // ---------------------------------------------------------------------------
-  // Chain lengths
+  // Chain lengths and inversions
   // ---------------------------------------------------------------------------
-  logic [31:0] length [CHAINS];
+  // Both files come from the layout database, one hex line a chain.
+  logic [31:0] length    [CHAINS];
+  logic [31:0] inversion [CHAINS];
   int          longest = 0;
   string       length_file;
+  string       inversion_file;
 
   initial begin
-    if (!$value$plusargs("lengths=%s", length_file)) begin
-      $display("SCAN FAIL no +lengths= file given");
+    if (!$value$plusargs("lengths=%s", length_file) || !$value$plusargs("inversions=%s", inversion_file)) begin
+      $display("SCAN FAIL no +lengths= or +inversions= file given");
       $fatal(1, "no chain lengths");
     end
-    foreach (length[c]) length[c] = 'x;
+    foreach (length[c]) begin
+      length[c]    = 'x;
+      inversion[c] = 'x;
+    end
     $readmemh(length_file, length);
+    $readmemh(inversion_file, inversion);
     foreach (length[c]) begin
       if ($isunknown(length[c]) || length[c] == 0) begin
         $display("SCAN FAIL chain %0d has no length in %s", c, length_file);
         $fatal(1, "chain lengths unreadable");
+      end
+      if ($isunknown(inversion[c]) || inversion[c] > 1) begin
+        $display("SCAN FAIL chain %0d has no inversion in %s", c, inversion_file);
+        $fatal(1, "chain inversions unreadable");
       end
       if (int'(length[c]) > longest)
         longest = int'(length[c]);
@@ -101,7 +112,7 @@ module txpe_scan_tb;
   // ---------------------------------------------------------------------------
   // A pseudo-random bit stream goes into each chain. The bit driven before
   // edge n must come out after edge n + length - 1, at the chain's own
-  // length and in its own polarity.
+  // length, and inverted where the chain inverts.
   logic [CHAINS-1:0] sent [$];
   logic [31:0]       lfsr [CHAINS];
   int                errors  = 0;
@@ -128,10 +139,12 @@ module txpe_scan_tb;
       @(negedge clk);
       for (int c = 0; c < CHAINS; c++) begin
         if (n >= int'(length[c])) begin
-          if (scan_out[c] !== sent[n - int'(length[c])][c]) begin
+          logic expected;
+          expected = sent[n - int'(length[c])][c] ^ inversion[c][0];
+          if (scan_out[c] !== expected) begin
             wrong[c]++;
             fail($sformatf("chain %0d: bit %0d came out as %b after %0d shifts, expected %b",
-                           c, n - int'(length[c]), scan_out[c], length[c], sent[n - int'(length[c])][c]));
+                           c, n - int'(length[c]), scan_out[c], length[c], expected));
           end
           checked[c]++;
         end
@@ -147,7 +160,8 @@ module txpe_scan_tb;
       if (checked[c] < EXTRA_BITS)
         fail($sformatf("chain %0d: only %0d bits checked", c, checked[c]));
       else
-        $display("chain %2d: %4d flops, %0d bits checked, %0d wrong", c, length[c], checked[c], wrong[c]);
+        $display("chain %2d: %4d flops, %s, %0d bits checked, %0d wrong", c, length[c],
+                 inversion[c][0] ? "inverting" : "not inverting", checked[c], wrong[c]);
     end
     if (errors == 0) begin
       $display("SCAN PASS");
