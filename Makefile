@@ -39,7 +39,7 @@ FLOW_COMMON := flow/setup.tcl $(SDC_FUNC) $(TOOL_FILES) Makefile
 # the last stage adds the typical corner for clock slew and static drop.
 SCENES       := FLOW_CORNERS="slow fast" SDC_SHIFT_FILE=$(SDC_SHIFT)
 SCENES_FINAL := FLOW_CORNERS="slow typical fast" SDC_SHIFT_FILE=$(SDC_SHIFT)
-FLOW_LATE := $(FLOW_COMMON) $(SDC_SHIFT) flow/report.tcl flow/fanout.tcl
+FLOW_LATE := $(FLOW_COMMON) $(SDC_SHIFT) flow/report.tcl flow/fanout.tcl flow/scan.tcl
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -99,7 +99,7 @@ $(BUILD)/place/place.odb: $(BUILD)/place/inputs.sha
 clone: $(BUILD)/clone/clone.odb
 
 $(BUILD)/clone/inputs.sha: $(BUILD)/place/place.odb FORCE
-	$(call stamp,$@,$< flow/clone.tcl flow/fanout.tcl $(FLOW_COMMON),$(TOP) $(THREADS))
+	$(call stamp,$@,$< flow/clone.tcl flow/fanout.tcl flow/scan.tcl $(FLOW_COMMON),$(TOP) $(THREADS))
 
 $(BUILD)/clone/clone.odb: $(BUILD)/clone/inputs.sha
 	rm -f $@
