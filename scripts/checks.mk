@@ -102,5 +102,5 @@ signoff:
 	rm -f build/signoff/report.json
 	signoff run signoff/txpe.toml --out build/signoff; verdict=$$?; \
 	$(MAKE) -k reports xcheck scan-shift unit mutant-asserts handoff REPORT_STAGE=final \
-	    SCAN_DB=$(BUILD)/final/final.odb SCAN_ORDER=$(BUILD)/place/scan_chains.order; own=$$?; \
+	    SCAN_DB=$(BUILD)/final/final.odb; own=$$?; \
 	test $$verdict -eq 0 && test $$own -eq 0
