@@ -53,9 +53,9 @@ module txpe_tb;
   // Ports of the slice
   // ---------------------------------------------------------------------------
   logic         clk           = 1'b0;
-  logic         rst_n         = 1'b1;
+  logic         rst_n         = 1'b0;
   logic         fab_clk       = 1'b0;
-  logic         fab_rst_n     = 1'b1;
+  logic         fab_rst_n     = 1'b0;
 
   logic         blk_in_valid  = 1'b0;
   logic         blk_in_ready;
@@ -795,12 +795,15 @@ module txpe_tb;
   // ready multiplexer gives it: fab_hreadyout after an address phase with
   // fab_hsel at 1, else a default slave that answers after default_waits
   // wait states. Only the default slave lets an address phase to the slice
-  // be taken while the slice holds fab_hreadyout at 0.
+  // be taken while the slice holds fab_hreadyout at 0. With loop_bus set,
+  // fab_hready is fab_hreadyout in every cycle, as on a bus whose only HREADY
+  // source is the slice.
   bit slice_owns_data = 1'b0;
+  bit loop_bus        = 1'b0;
   int default_waits      = 0;
   int default_waits_left = 0;
 
-  assign fab_hready = slice_owns_data ? fab_hreadyout : (default_waits_left == 0);
+  assign fab_hready = (loop_bus || slice_owns_data) ? fab_hreadyout : (default_waits_left == 0);
 
   always @(posedge fab_clk) begin : ready_mux
     if (fab_hready) begin
@@ -1535,6 +1538,66 @@ module txpe_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Power-up on a loop bus
+  // ---------------------------------------------------------------------------
+  // fab_hready is the slave's own fab_hreadyout from time 0, both ports are
+  // low from time 0 and the master stays idle, so the slave's data-phase flag
+  // keeps its power-up value until both resets are asserted. fab_cycle counts
+  // edges from power-up, as the table of power-up outputs does. The outputs
+  // are fixed from edge 2 on, and fab_irq from edge 3.
+  bit power_up_watch = 1'b0;
+
+  always @(negedge fab_clk) begin : power_up_rules
+    if (power_up_watch && fab_cycle >= 2) begin
+      if (fab_asserted()) begin
+        if (fab_hreadyout !== 1'b0 || fab_hresp !== 1'b0 || fab_hrdata !== 32'h0 ||
+            (fab_cycle >= 3 && fab_irq !== 1'b0))
+          fail($sformatf("power-up on the loop bus, after edge %0d in reset: fab_hreadyout %b, fab_hresp %b, fab_irq %b, fab_hrdata 0x%08h",
+                         fab_cycle, fab_hreadyout, fab_hresp, fab_irq, fab_hrdata));
+      end else begin
+        if (fab_hreadyout !== 1'b1 || fab_hresp !== 1'b0)
+          fail($sformatf("power-up on the loop bus, after edge %0d out of reset: fab_hreadyout %b and fab_hresp %b, expected 1 and 0",
+                         fab_cycle, fab_hreadyout, fab_hresp));
+        if (!fab_sync[3] && (fab_irq !== 1'b0 || fab_hrdata !== 32'h0))
+          fail($sformatf("power-up on the loop bus, first cycle after the reset: fab_irq %b and fab_hrdata 0x%08h, expected 0",
+                         fab_irq, fab_hrdata));
+      end
+    end
+  end
+
+  // The first transfers after the reset complete with OKAY and no wait
+  // state, and the bus then goes back to the interconnect's wiring.
+  task automatic power_up_on_loop();
+    longint first;
+    loop_bus       = 1'b1;
+    power_up_watch = 1'b1;
+    started_once   = 1'b1;
+    forget_sets();
+    load_vectors();
+    core_reset_active = 1'b1;
+    core_reset_count++;
+    repeat (12) @(posedge fab_clk);
+    checks_on = 1'b1;
+    release_core_reset();
+    release_fabric_reset();
+    wait_fab(16);
+
+    first = fab_cycle + 2;
+    ahb_queue(REG_ID, 1'b0, 32'h0, 3'd2, 2'b10, 1'b1, 0, first);
+    ahb_queue(REG_LAMBDA, 1'b1, 32'h0300_0000);
+    ahb_queue(REG_LAMBDA, 1'b0);
+    ahb_run();
+    check_edges(0, first, first + 1, "first read after the power-up reset on the loop bus");
+    check_edges(1, first + 1, first + 2, "write after it");
+    check_edges(2, first + 2, first + 3, "read after the write");
+    check_rdata(0, ID_VALUE, "first read after the power-up reset on the loop bus");
+    check_rdata(2, 32'h0300_0000, "LAMBDA after the write on the loop bus");
+    wait_fab(1);
+    power_up_watch = 1'b0;
+    loop_bus       = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Runs
   // ---------------------------------------------------------------------------
   task automatic run_workload();
@@ -2210,12 +2273,13 @@ module txpe_tb;
       fail($sformatf("%0d sets took effect, expected 11", loads_used));
   endtask
 
-  // One fabric reset for each row of the register rules around a reset; the
-  // port falls after edge `fall` and rises ten cycles later.
+  // Power-up on a loop bus, then one fabric reset for each row of the
+  // register rules around a reset; the port falls after edge `fall` and rises
+  // ten cycles later.
   task automatic run_ahb_reset();
     longint fall;
     longint rise;
-    start_up();
+    power_up_on_loop();
 
     // data phase ending at the asserting edge, read in the first cycle after
     ahb_write(REG_LAMBDA, 32'h0300_0000);
