@@ -232,8 +232,9 @@ module txpe_tb;
   // Bit 2 is the synchronized reset (0 from the second edge after the port
   // falls to the second edge after it rises). Bit 3 is 0 in every cycle that
   // follows an edge at which the logic was held in reset. The bench never
-  // moves a port within EDGE_GAP_PS of an edge of either clock, so these
-  // flops see each port edge where the slice does.
+  // moves a port within EDGE_GAP_PS of an edge of the other clock, and next
+  // to an edge of its own clock only by EDGE_STEP_NS, so these flops see each
+  // port edge where the slice does.
   logic [3:1] core_sync     = '0;
   logic [3:1] core_fab_sync = '0;
   logic [3:1] fab_sync      = '0;
@@ -389,6 +390,7 @@ module txpe_tb;
   int     blocks_started    = 0;
   int     started_block     = -1;
   int     started_beats     = 0;
+  longint beats_taken       = 0;
 
   bit     core_reset_active = 1'b1;
   int     core_reset_count  = 0;
@@ -520,6 +522,7 @@ module txpe_tb;
                        current.block, cycle - last_start, current.param));
       last_taken    = cycle;
       offered_since = -1;
+      beats_taken++;
       if (beat == 0 && current.kind != KIND_STRAY) begin
         if (!pol_of(current.block))
           set_waiting = 1'b0;
@@ -1261,6 +1264,94 @@ module txpe_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Reset port edges next to an edge of their own clock
+  // ---------------------------------------------------------------------------
+  // A port moved EDGE_STEP_NS before a rising edge of its own clock is taken
+  // by the synchronizer's first stage at that edge, and one moved EDGE_STEP_NS
+  // after it at the next edge. These are the two outcomes of a port edge
+  // within the setup or hold time of the first stage. The port is still kept
+  // EDGE_GAP_PS or more from every edge of the other clock.
+  localparam real EDGE_STEP_NS = 0.001;
+
+  function automatic longint period_ps(bit fabric);
+    return longint'((fabric ? fab_period_ns : clk_period_ns) * 1000.0);
+  endfunction
+
+  // Time of rising edge `number` of a clock, called between edges
+  function automatic longint edge_time_ps(bit fabric, longint number);
+    return fabric ? fab_edge_ps + (number - fab_cycle) * period_ps(1)
+                  : clk_edge_ps + (number - cycle) * period_ps(0);
+  endfunction
+
+  function automatic bit quiet_edge(bit fabric, longint number, bit early);
+    longint at;
+    longint other;
+    longint since;
+    at    = edge_time_ps(fabric, number) + longint'(EDGE_STEP_NS * 1000.0) * (early ? -1 : 1);
+    other = period_ps(!fabric);
+    since = (at - (fabric ? clk_edge_ps : fab_edge_ps)) % other;
+    if (since < 0)
+      since += other;
+    return since >= EDGE_GAP_PS && other - since >= EDGE_GAP_PS;
+  endfunction
+
+  // The synchronizer's second stage takes the port's new value at the edge
+  // after the first stage, which asserts or releases the reset.
+  function automatic longint second_stage_edge(longint number, bit early);
+    return early ? number + 1 : number + 2;
+  endfunction
+
+  task automatic wait_clk_edge(longint number);
+    while (cycle < number - 1)
+      @(negedge clk);
+    @(posedge clk);
+  endtask
+
+  task automatic port_at_edge(bit fabric, bit value, longint number, bit early);
+    if (fabric) begin
+      wait_fab_edge(early ? number - 1 : number);
+      #(early ? fab_period_ns - EDGE_STEP_NS : EDGE_STEP_NS);
+      fab_rst_n = value;
+    end else begin
+      wait_clk_edge(early ? number - 1 : number);
+      #(early ? clk_period_ns - EDGE_STEP_NS : EDGE_STEP_NS);
+      rst_n = value;
+    end
+  endtask
+
+  // Ready outputs in the cycle after edge `number`. The simulator has two
+  // states, so an output that is not judged is given as -1 rather than x.
+  task automatic expect_core_ready(longint number, bit want, string what);
+    if (cycle >= number)
+      fail($sformatf("%s: the bench reached clk cycle %0d late", what, number));
+    do begin
+      @(negedge clk);
+    end while (cycle < number);
+    if (blk_in_ready !== want)
+      fail($sformatf("%s: blk_in_ready is %b after clk edge %0d, expected %b", what, blk_in_ready, number, want));
+  endtask
+
+  task automatic expect_fabric_ready(longint number, int report_want, int bus_want, int response_want,
+                                     string what);
+    if (fab_cycle >= number)
+      fail($sformatf("%s: the bench reached fab_clk cycle %0d late", what, number));
+    do begin
+      @(negedge fab_clk);
+    end while (fab_cycle < number);
+    if (report_want >= 0 && fab_rpt_ready !== 1'(report_want))
+      fail($sformatf("%s: fab_rpt_ready is %b after fab_clk edge %0d, expected %0d", what, fab_rpt_ready, number,
+                     report_want));
+    if (bus_want >= 0 && (fab_hreadyout !== 1'(bus_want) || fab_hresp !== 1'(response_want)))
+      fail($sformatf("%s: fab_hreadyout %b and fab_hresp %b after fab_clk edge %0d, expected %0d and %0d", what,
+                     fab_hreadyout, fab_hresp, number, bus_want, response_want));
+  endtask
+
+  function automatic string edge_case(string port, bit fall_before, bit rise_before);
+    return $sformatf("%s falling %s and rising %s a clock edge", port, pick(fall_before, "just before", "just after"),
+                     pick(rise_before, "just before", "just after"));
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Report sender
   // ---------------------------------------------------------------------------
   // Sets are sent one after another with no pause. Word 0 of a set is offered
@@ -1769,6 +1860,187 @@ module txpe_tb;
       fail($sformatf("%0d blocks checked, expected 23", blocks_checked));
   endtask
 
+  // rst_n falls next to a clk edge in mid-block, while a set is sent and ID
+  // is read in every fab_clk cycle, and rises next to a later edge. The fall
+  // is placed where blk_in_ready would be 1 in the cycle before the reset is
+  // asserted, so that the cycle in which it falls can be seen.
+  task automatic core_edge_reset(bit fall_before, bit rise_before, int cut_block, int default_pair,
+                                 int set_pair);
+    bit     complete;
+    longint fall;
+    longint rise;
+    longint asserted;
+    longint released;
+    longint fabric_asserted;
+    longint first_read;
+    longint beats_held;
+    longint words_held;
+    string  what;
+    what   = edge_case("rst_n", fall_before, rise_before);
+    resync = 1'b1;
+    fork
+      send_set(2, complete);
+      begin
+        wait (report_words >= 20);
+        queue_block(cut_block, KIND_NORMAL, 0, 1'b1, 1'b0);
+        queue_pair(default_pair);
+        wait_beat(cut_block, 20);
+
+        // a beat taken at the coming edge leaves blk_in_ready at 1 two cycles on
+        do begin
+          @(negedge clk);
+          #(clk_period_ns / 4.0);
+        end while (!(blk_in_valid && blk_in_ready));
+        asserted = cycle + 3;
+        while (!quiet_edge(1'b0, asserted - (fall_before ? 1 : 2), fall_before))
+          asserted += 2;
+        fall = asserted - (fall_before ? 1 : 2);
+
+        first_read = fab_cycle + 2;
+        ahb_queue(REG_ID, 1'b0, 32'h0, 3'd2, 2'b10, 1'b1, 0, first_read);
+        repeat (23)
+          ahb_queue(REG_ID, 1'b0);
+        fork
+          ahb_run();
+          begin
+            port_at_edge(1'b0, 1'b0, fall, fall_before);
+            core_reset_active = 1'b1;
+            core_reset_count++;
+            report_abort = 1'b1;
+            fabric_asserted = fab_cycle + 2;
+            fork
+              begin
+                expect_core_ready(asserted - 1, 1'b1, what);
+                expect_core_ready(asserted, 1'b0, what);
+                #(clk_period_ns / 4.0);
+                beats_held = beats_taken;
+              end
+              begin
+                expect_fabric_ready(fabric_asserted - 1, 1, 1, 0, what);
+                expect_fabric_ready(fabric_asserted, 0, 1, 0, what);
+                words_held = rpt_port_words;
+              end
+            join
+
+            rise = asserted + 24;
+            while (!quiet_edge(1'b0, rise, rise_before))
+              rise++;
+            released = second_stage_edge(rise, rise_before);
+            port_at_edge(1'b0, 1'b1, rise, rise_before);
+            expect_core_ready(released - 1, 1'b0, what);
+            #(clk_period_ns / 4.0);
+            if (beats_taken != beats_held)
+              fail($sformatf("%s: %0d beats taken while the core logic was held in reset", what,
+                             beats_taken - beats_held));
+            if (rpt_port_words != words_held)
+              fail($sformatf("%s: %0d report words taken while the reset was asserted on fab_clk", what,
+                             rpt_port_words - words_held));
+            wait_clk_edge(released);
+            core_reset_active = 1'b0;
+            expect_core_ready(released, 1'b1, what);
+            wait_clk(2);
+            if (last_start != released)
+              fail($sformatf("%s: no X block started in the first cycle after the reset ends", what));
+            if (verbose)
+              $display("%s: port at clk edges %0d and %0d, asserted at %0d, released at %0d, on fab_clk at %0d",
+                       what, fall, rise, asserted, released, fabric_asserted);
+          end
+        join
+        for (int i = 0; i < 24; i++) begin
+          check_edges(i, first_read + i, first_read + i + 1, {what, ", ID read"});
+          check_rdata(i, ID_VALUE, {what, ", ID read"});
+        end
+      end
+    join
+    if (complete)
+      fail($sformatf("%s: set 2 was not cut", what));
+    drain();
+
+    load_set(2, 1'b0);
+    queue_pair(set_pair);
+    drain();
+    if (active_slot() != 2)
+      fail($sformatf("%s: set %0d in use after the reset, expected 2", what, active_slot()));
+  endtask
+
+  // fab_rst_n falls next to a fab_clk edge while blocks flow, a set is sent
+  // and ID reads meet the asserting edge, and rises next to a later edge. The
+  // read whose data phase ends at the asserting edge ends with OKAY, and the
+  // write taken at that edge is held and ends in ERROR. A set sent with
+  // restart goes on offering through the reset and loads after it, any other
+  // set is cut and the set of `slot` is loaded after the reset.
+  task automatic fabric_edge_reset(bit fall_before, bit rise_before, int slot, bit restart);
+    bit     complete;
+    longint fall;
+    longint rise;
+    longint asserted;
+    longint released;
+    longint words_held;
+    string  what;
+    what = edge_case("fab_rst_n", fall_before, rise_before);
+    fork
+      send_set(restart ? slot : 2, complete, restart);
+      begin
+        wait (report_words >= 100);
+        fall = fab_cycle + 6;
+        while (!quiet_edge(1'b1, fall, fall_before))
+          fall++;
+        asserted = second_stage_edge(fall, fall_before);
+        rise = asserted + 8;
+        while (!quiet_edge(1'b1, rise, rise_before))
+          rise++;
+        released = second_stage_edge(rise, rise_before);
+
+        ahb_queue(REG_ID, 1'b0, 32'h0, 3'd2, 2'b10, 1'b1, 0, asserted - 2);
+        ahb_queue(REG_ID, 1'b0, 32'h0, 3'd2, 2'b10, 1'b1, 0, asserted - 1);
+        ahb_queue(REG_LAMBDA, 1'b1, 32'h0ABC_0000, 3'd2, 2'b10, 1'b1, 0, asserted, 1'b1);
+        ahb_queue(REG_LAMBDA, 1'b0);
+        fork
+          ahb_run();
+          begin
+            port_at_edge(1'b1, 1'b0, fall, fall_before);
+            report_abort = 1'b1;
+            expect_fabric_ready(asserted - 1, 1, 1, 0, what);
+            expect_fabric_ready(asserted, 0, 0, 0, what);
+            words_held = rpt_port_words;
+            port_at_edge(1'b1, 1'b1, rise, rise_before);
+            expect_fabric_ready(released - 1, 0, 0, 0, what);
+            expect_fabric_ready(released, 0, 0, 1, what);
+            if (rpt_port_words != words_held)
+              fail($sformatf("%s: %0d report words taken while the fabric logic was held in reset", what,
+                             rpt_port_words - words_held));
+            expect_fabric_ready(released + 1, -1, 1, 1, what);
+            expect_fabric_ready(released + 2, -1, 1, 0, what);
+            if (verbose)
+              $display("%s: port at fab_clk edges %0d and %0d, asserted at %0d, released at %0d", what, fall, rise,
+                       asserted, released);
+          end
+        join
+        check_edges(0, asserted - 2, asserted - 1, {what, ", read ending before the asserting edge"});
+        check_edges(1, asserted - 1, asserted, {what, ", read ending at the asserting edge"});
+        check_edges(2, asserted, released + 2, {what, ", write taken at the asserting edge"});
+        check_edges(3, released + 2, released + 3, {what, ", read after the ERROR"});
+        check_rdata(0, ID_VALUE, {what, ", read ending before the asserting edge"});
+        check_rdata(1, ID_VALUE, {what, ", read ending at the asserting edge"});
+        check_rdata(3, LAMBDA_RESET, {what, ", LAMBDA after the held write"});
+        read_all(LAMBDA_RESET, BAND_EDGE_RESET, SET_ACTIVE, STICKY_BITS | SET_ACTIVE | SWAP_PENDING, 32'h0,
+                 {what, ", first cycles after the reset"});
+      end
+    join
+    if (restart && !complete)
+      fail($sformatf("%s: set %0d did not load after the reset", what, slot));
+    if (!restart && complete)
+      fail($sformatf("%s: set 2 was not cut", what));
+
+    if (restart)
+      wait_armed(slot);
+    else
+      load_set(slot);
+    wait_active(last_load);
+    if (active_slot() != slot)
+      fail($sformatf("%s: set %0d in use after the reset, expected %0d", what, active_slot(), slot));
+  endtask
+
   task automatic run_core_reset();
     bit complete;
     start_up();
@@ -1813,6 +2085,12 @@ module txpe_tb;
     queue_pair(15);
     drain();
 
+    // port edges next to clk edges, both outcomes for each
+    core_edge_reset(1'b1, 1'b0, 6, 7, 13);
+    core_edge_reset(1'b0, 1'b1, 9, 11, 15);
+    core_edge_reset(1'b1, 1'b1, 6, 7, 13);
+    core_edge_reset(1'b0, 1'b0, 9, 11, 15);
+
     if (slots_used[2:0] != 3'b111)
       fail($sformatf("sets used: %s", slot_list(slots_used)));
     if (blocks_checked < 10)
@@ -1851,6 +2129,12 @@ module txpe_tb;
           fail("set 2 was not cut by the fabric reset");
 
         load_set(3, 1'b0);
+
+        // port edges next to fab_clk edges, both outcomes for each
+        fabric_edge_reset(1'b1, 1'b0, 1, 1'b0);
+        fabric_edge_reset(1'b0, 1'b1, 3, 1'b1);
+        fabric_edge_reset(1'b1, 1'b1, 1, 1'b0);
+        fabric_edge_reset(1'b0, 1'b0, 3, 1'b1);
         wait_started(blocks_started + 4 + blocks_started % 2);
         stop_feed = 1'b1;
       end
