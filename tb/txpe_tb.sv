@@ -1473,9 +1473,12 @@ module txpe_tb;
 
   // Waits until the slice would take word 0 at once, then offers word 0 for
   // edge P and has a register write end at edge P + offset. Word 0 is then
-  // taken at edge P unless the write holds it back.
+  // taken at edge P unless the write holds it back. With behind set, a write
+  // of BAND_EDGE with its own value ends one cycle earlier, so that the
+  // write at P + offset finds that configuration transfer still on its way.
   task automatic send_with_write(int slot, int offset, logic [11:0] address, logic [31:0] data,
-                                 output bit complete, output longint write_end, output longint word_zero);
+                                 output bit complete, output longint write_end, output longint word_zero,
+                                 input bit behind = 1'b0);
     longint planned;
     int     steady = 0;
     while (steady < 4) begin
@@ -1483,6 +1486,8 @@ module txpe_tb;
       steady = (fab_rpt_ready && rpt_taken == 0 && !report_busy) ? steady + 1 : 0;
     end
     planned = fab_cycle + 8;
+    if (behind)
+      ahb_queue(REG_BAND_EDGE, 1'b1, band_edge_of(slot), 3'd2, 2'b10, 1'b1, 0, planned + offset - 2, 1'b0, 1'b0);
     ahb_queue(address, 1'b1, data, 3'd2, 2'b10, 1'b1, 0, planned + offset - 1);
     fork
       ahb_run();
@@ -2662,7 +2667,13 @@ module txpe_tb;
   endtask
 
   // Slots 1 and 2 hold the first set of each pair under the two LAMBDA
-  // values, slots 3 and 4 the second set.
+  // values, slots 3 and 4 the second set. The LAMBDA write ends at six
+  // offsets from the planned word 0, then again at the three earlier ones
+  // behind a BAND_EDGE transfer. Without a transfer under way, the
+  // configuration reaches the core before word 0 leaves the report FIFO,
+  // because the request toggle and the write pointer pass synchronizers of
+  // the same length and the core takes the value a cycle before the engine
+  // can take word 0. Only a transfer under way shows that word 0 waits.
   task automatic run_config_timing();
     bit          complete;
     longint      write_end;
@@ -2670,21 +2681,26 @@ module txpe_tb;
     logic [31:0] lambda_old;
     logic [31:0] lambda_new;
     bit          applies;
+    bit          behind;
+    int          offset;
     int          pair = 0;
     start_up();
     ahb_write(REG_LAMBDA, lambda_of(1));
     lambda_old = lambda_of(1);
-    for (int offset = -3; offset <= 2; offset++) begin
+    for (int index = 0; index < 9; index++) begin
+      behind = index >= 6;
+      offset = behind ? index - 9 : index - 3;
       lambda_new = (lambda_old == lambda_of(1)) ? lambda_of(2) : lambda_of(1);
-      send_with_write(1, offset, REG_LAMBDA, lambda_new, complete, write_end, word_zero);
+      send_with_write(1, offset, REG_LAMBDA, lambda_new, complete, write_end, word_zero, behind);
       if (!complete)
         fail($sformatf("first set at offset %0d was cut", offset));
 
       // a write that ends before the cycle of word 0 applies to its set
       applies = write_end < word_zero;
       load_slot[last_load] = ((applies ? lambda_new : lambda_old) == lambda_of(1)) ? 1 : 2;
-      $display("config_timing: offset %0d, write ended at fab_clk edge %0d, word 0 taken at edge %0d, %s",
-               offset, write_end, word_zero, pick(applies, "the set uses the new LAMBDA", "the next set uses it"));
+      $display("config_timing: offset %0d%s, write ended at fab_clk edge %0d, word 0 taken at edge %0d, %s",
+               offset, pick(behind, " behind a BAND_EDGE transfer", ""), write_end, word_zero,
+               pick(applies, "the set uses the new LAMBDA", "the next set uses it"));
       if (applies != (offset < 0))
         fail($sformatf("offset %0d: the write %s the set of that word 0, not as placed", offset,
                        pick(applies, "applies to", "misses")));
@@ -2700,8 +2716,8 @@ module txpe_tb;
       lambda_old = lambda_new;
     end
     drain();
-    if (loads_used != 12)
-      fail($sformatf("%0d sets took effect, expected 12", loads_used));
+    if (loads_used != 18)
+      fail($sformatf("%0d sets took effect, expected 18", loads_used));
   endtask
 
   // ---------------------------------------------------------------------------
