@@ -65,21 +65,21 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 5,
+    "seconds": 7,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=coefficients",
+      "+test=set_update",
+      "+test=band_edge",
+      "+test=lambda_zero",
+      "+test=saturation",
       "+test=framing",
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=registers",
       "+test=idle_reset",
-      "+test=report_restart",
       "+test=default_delay",
-      "+test=reset_phase",
-      "+test=ahb_reset",
-      "+test=config_timing"
+      "+test=ahb_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2743,27 +2743,11 @@ module txpe_tb;
     join
   endtask
 
-  // The coefficient-set runs follow each other as sections of one run, each
-  // from both resets and with its own case.
-  task automatic run_coefficients();
-    string sections [4] = '{"set_update", "band_edge", "lambda_zero", "saturation"};
-    foreach (sections[i]) begin
-      case_name     = sections[i];
-      random_stalls = 1'b0;
-      case (case_name)
-        "set_update":  run_set_update();
-        "band_edge":   run_band_edge();
-        "lambda_zero": run_lambda_zero();
-        "saturation":  run_saturation();
-      endcase
-      $display("section %s: blocks checked %0d, errors so far %0d", case_name, blocks_checked, errors);
-    end
-  endtask
-
-  task automatic run_test();
-    case (test_name)
+  task automatic run_section(string name);
+    case_name     = name;
+    random_stalls = 1'b0;
+    case (name)
       "workload":       run_workload();
-      "coefficients":   run_coefficients();
       "set_update":     run_set_update();
       "band_edge":      run_band_edge();
       "lambda_zero":    run_lambda_zero();
@@ -2778,8 +2762,26 @@ module txpe_tb;
       "reset_phase":    run_reset_phase();
       "ahb_reset":      run_ahb_reset();
       "config_timing":  run_config_timing();
-      default:          fail({"unknown test ", test_name});
+      default:          fail({"unknown test ", name});
     endcase
+  endtask
+
+  // Three runs take a second section, which starts from both resets and with
+  // its own case, but from the state that the first section left.
+  task automatic run_test();
+    string sections [$];
+    sections.push_back(test_name);
+    case (test_name)
+      "core_reset": sections.push_back("report_restart");
+      "registers":  sections.push_back("config_timing");
+      "idle_reset": sections.push_back("reset_phase");
+      default:      ;
+    endcase
+    foreach (sections[i]) begin
+      run_section(sections[i]);
+      if (sections.size() > 1)
+        $display("section %s: blocks checked %0d, errors so far %0d", sections[i], blocks_checked, errors);
+    end
 
     if (first_latency >= 0)
       $display("FIGURE latency_cycles %0d", first_latency);
