@@ -45,8 +45,8 @@ Bench runs are named by their ``+test`` argument.
    DR-5  medium   The core's copy of lambda and the  The engine takes the configuration bench ``core_reset`` (reset, then a
                   band edge returns to its default   at word 0 of each set, and the     set compared with the model),
                   after a core reset while the       fabric side sends it again after   ``registers`` (``LAMBDA`` written
-                  registers keep theirs. ``LAMBDA``  either reset. ``LAMBDA`` = 0 is    mid-set) and ``coefficients``
-                  = 0 with H = 0 divides by zero.    stored and used as 1.              (its ``lambda_zero`` section)
+                  registers keep theirs. ``LAMBDA``  either reset. ``LAMBDA`` = 0 is    mid-set) and ``lambda_zero``
+                  = 0 with H = 0 divides by zero.    stored and used as 1.
    DR-6  medium   Without a bulk delay, sample 255   Coefficients are multiplied by     model tests
                   of a two-sided response wraps to   W256^(32k), a delay of 32 samples. ``test_two_sided_response``,
                   x(0), about 670 LSB of error.                                         ``test_one_sample_advance``,
@@ -81,11 +81,11 @@ as it stood and were fixed.
    ===== ======== ================================== ================================== ===================================
    ID    Severity Failing case                       Fix                                Covered by
    ===== ======== ================================== ================================== ===================================
-   DR-9  high     The core alone is reset after 200  None needed. The word count        bench ``report_restart`` (core
-                  of a set's 516 words. If only the  restarts after either reset, so    reset at word 200, the sender
-                  fabric reset cleared the word      the restarted word 0 is marked as  restarts, the set loads bin 0 as
-                  count, the restarted word 0 would  word 0 (interface description,     bin 0 and is bit-exact)
-                  count as word 200, and every later section 5.1).
+   DR-9  high     The core alone is reset after 200  None needed. The word count        bench ``core_reset``, its section
+                  of a set's 516 words. If only the  restarts after either reset, so    ``report_restart`` (core reset at
+                  fabric reset cleared the word      the restarted word 0 is marked as  word 200, the sender restarts, the
+                  count, the restarted word 0 would  word 0 (interface description,     set loads bin 0 as bin 0 and is
+                  count as word 200, and every later section 5.1).                      bit-exact)
                   set would load 79 bins off.
    DR-10 high     A slice without a set used C1 = 1, The default set is C1 =            model ``test_default_set_delay``,
                   while every computed set carries   rnd(8192 W256^(32k), 14), C2 = 0   bench ``default_delay`` (before the
@@ -97,19 +97,29 @@ as it stood and were fixed.
    DR-11 high     The reset synchronizers cleared    Both edges of each reset pass a    sign-off ``crossings`` (each reset
                   at once, so the assertion edge     two-flop synchronizer, and each    port reaches only synchronizer
                   reached ``blk_in_ready``,          ready output is the AND of its     first stages), bench
-                  ``fab_rpt_ready`` and every        register and the synchronized      ``reset_phase`` (resets at five
-                  synchronous reset with no launch   reset, so it falls one edge before phases, ready outputs change only
-                  clock, possibly inside the         the logic's first reset edge.      at their clock's edges, no transfer
-                  neighbours' setup window, and      Each reset lasts at least eight    after the assertion edge), the
-                  untimed.                           ``fab_clk`` cycles.                four-state check ``make xcheck``
-   DR-12 medium   ``fab_hreadyout`` was 1 in a       ``fab_hreadyout`` is 0 in reset,   bench ``ahb_reset`` (each row of
-                  fabric reset, so a write whose     and a data-phase flag outside the  the interface description's table
-                  data phase met the reset, or       reset ends a transfer held by it   in section 7.3), the register unit
-                  began during it, completed with    with a two-cycle ERROR response.   test
-                  OKAY and was lost.
-   DR-13 medium   A ``LAMBDA`` write just after or   None needed. The configuration is  bench ``config_timing`` (writes
-                  just before word 0 could reach the sent only between sets, word 0     ending three cycles before to two
-                  engine for the wrong set through   waits while a written value is on  cycles after word 0, each set
-                  the crossing delay.                its way, and the engine copies it  bit-exact with the rule)
-                                                     when it takes word 0.
+                  ``fab_rpt_ready`` and every        register and the synchronized      ``idle_reset``, its section
+                  synchronous reset with no launch   reset, so it falls one edge before ``reset_phase`` (resets at five
+                  clock, possibly inside the         the logic's first reset edge.      phases, ready outputs change only
+                  neighbours' setup window, and      Each reset lasts at least eight    at their clock's edges, no transfer
+                  untimed.                           ``fab_clk`` cycles.                after the assertion edge), the
+                                                                                        reset-edge sections of
+                                                                                        ``core_reset`` and ``fabric_reset``
+                                                                                        (port edges 1 ps before and after a
+                                                                                        clock edge, ready outputs in the
+                                                                                        predicted cycles), the four-state
+                                                                                        check ``make xcheck``
+   DR-12 medium   ``fab_hreadyout`` was 1 in a       ``fab_hreadyout`` is 0 in reset,   bench ``ahb_reset`` (power-up on a
+                  fabric reset, so a write whose     and a data-phase flag outside the  bus whose only HREADY source is the
+                  data phase met the reset, or       fabric reset ends a transfer held  slice, then each row of the
+                  began during it, completed with    by it with a two-cycle ERROR       interface description's table in
+                  OKAY and was lost.                 response. A reset of both domains  section 7.3), the register unit
+                                                     clears the flag, so the first      test, the four-state check with the
+                                                     reset after power-up ends with no  same bus at power-up
+                                                     ERROR (bf50a4f).
+   DR-13 medium   A ``LAMBDA`` write just after or   None needed. The configuration is  bench ``registers``, its section
+                  just before word 0 could reach the sent only between sets, word 0     ``config_timing`` (writes ending
+                  engine for the wrong set through   waits while a written value is on  three cycles before to two cycles
+                  the crossing delay.                its way, and the engine copies it  after word 0, and three behind a
+                                                     when it takes word 0.              ``BAND_EDGE`` transfer under way,
+                                                                                        each set bit-exact with the rule)
    ===== ======== ================================== ================================== ===================================
