@@ -22,14 +22,16 @@ estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 10 -format end -digits 1 > $out/ends_before_repair.txt
 
 repair_design
-repair_timing -setup_margin 0 -hold_margin 15
+# Repair stops at 20 ps of setup slack rather than 0, so that the worst
+# paths keep room for detailed routing and the sign-off extraction.
+repair_timing -setup_margin 20 -hold_margin 15
 
 # Register copies whose loads the repair moved back, and their hold buffers
 set report [open $out/clones.txt w]
 puts $report [format "%-70s %6s %7s" register loads copies]
 close $report
 if {[limit_control_fanout $out/clones.txt]} {
-    repair_timing -setup_margin 0 -hold_margin 15
+    repair_timing -setup_margin 20 -hold_margin 15
 }
 
 global_route -start_incremental
