@@ -82,8 +82,23 @@ write_verilog -include_pwr_gnd $out/${top}_pg.v
 # ------------------------------------------------------------------------------
 # Constraints
 # ------------------------------------------------------------------------------
-# One file for each mode, with the port budgets' reference registers as this
-# layout gives them at every corner.
+# One file for each mode, with the port budgets as numbers and their reference
+# registers as this layout gives them at every corner. The library list and
+# the slow library named on set_driving_cell are taken out, so that the top
+# can read the file at any corner.
 foreach {mode file} $modes {
-    write_sdc -mode $mode -no_timestamp $out/${top}_$mode.sdc
+    set sdc $out/${top}_$mode.sdc
+    write_sdc -mode $mode -no_timestamp $sdc
+    set stream [open $sdc]
+    set lines [split [read $stream] \n]
+    close $stream
+    set written {}
+    foreach line $lines {
+        if {[string match "# libraries:*" $line]} continue
+        if {[string match "set_driving_cell *" $line]} { regsub { -library \S+} $line {} line }
+        lappend written $line
+    }
+    set stream [open $sdc w]
+    puts -nonewline $stream [join $written \n]
+    close $stream
 }

@@ -17,16 +17,22 @@ set tag [string tolower [dict get $corner_tags $corners]]
 # ------------------------------------------------------------------------------
 # Parasitics
 # ------------------------------------------------------------------------------
+# The kit has one set of extraction rules, so every corner extracts the same
+# parasitics. SPEF is handed over at the corners in VIEW_SPEF_CORNERS.
 set_propagated_clock [all_clocks]
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/${top}_$tag.spef
+if {$corners in $env(VIEW_SPEF_CORNERS)} {
+    write_spef $out/${top}_$tag.spef
+}
 puts [format "setup WNS %s %.1f ps, hold WNS %.1f ps" $tag [sta::worst_slack -max] [sta::worst_slack -min]]
 
-# Ports with a timed path, against which the read-back holds the model's arcs
+# Ports with a timed path, and whether late and early paths are timed there,
+# against which the read-back holds the model's arcs
 set stream [open $env(VIEW_LOG)/timed_$tag.txt w]
 foreach port [lsort [lmap port [concat [all_inputs] [all_outputs]] { get_name $port }]] {
-    set slacks [list [get_property [get_ports $port] slack_max] [get_property [get_ports $port] slack_min]]
-    if {$slacks ne {INF INF}} { puts $stream $port }
+    set late  [expr {[get_property [get_ports $port] slack_max] ne "INF"}]
+    set early [expr {[get_property [get_ports $port] slack_min] ne "INF"}]
+    if {$late || $early} { puts $stream [list $port $late $early] }
 }
 close $stream
 
