@@ -50,7 +50,8 @@ def main():
         target.copy_tree(source)
         drawn.add(name)
 
-    # The SRAM models have no layout; they keep their LEF pins and outline.
+    # The kit has no SRAM layout, so the SRAMs stay empty cells here. Only the
+    # hand-off GDS draws their outline and pins from the LEF.
     black_box = re.compile(args.black_box) if args.black_box else None
     missing = sorted(name for name in used - drawn if not name.startswith("VIA") and layout.cell(name).is_leaf()
                      and not (black_box and black_box.fullmatch(name)))

@@ -100,7 +100,7 @@ control-fanout: $(REPORT_DB)
 signoff:
 	$(MAKE) gds
 	rm -f build/signoff/report.json
-	signoff run signoff/txpe.toml --out build/signoff; verdict=$$?; \
-	$(MAKE) -k reports xcheck scan-shift unit mutant-asserts handoff REPORT_STAGE=final \
+	signoff run signoff/txpe.toml --release --out build/signoff; verdict=$$?; \
+	$(MAKE) -k reports xcheck scan-shift unit mutant-asserts handoff model-accuracy REPORT_STAGE=final \
 	    SCAN_DB=$(BUILD)/final/final.odb; own=$$?; \
 	test $$verdict -eq 0 && test $$own -eq 0
