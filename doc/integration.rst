@@ -73,56 +73,136 @@ derate, so every figure on a path into or out of a macro is an estimate.
 ===================
 
 The block is an L. Its box is 221.94 by 147.96 um and the northeast notch,
-88.78 by 66.69 um, belongs to the DAC interface block: the layout holds no
-cell, wire or strap there, and every metal carries a blockage over it. The
-``smp_*`` pins lie on M4 along the notch's inner vertical edge, facing the
-DAC interface. The ``blk_*``, ``clk`` and ``rst_n`` pins are on the west
-edge, and the fabric, scan and test pins on the south edge.
+88.78 by 66.69 um, belongs to the DAC interface block. The layout holds no
+cell, wire or strap in the notch, and every metal carries a blockage over
+it. Every signal pin is 0.084 by 0.024 um on M4 or 0.024 by 0.084 um on M5
+and ends on the die edge. The pins are listed by interface in the following
+table (``make pins`` on the routed database of run R17). Positions are the
+pin centres along their edge, from the die's southwest corner.
+
+.. table:: Pin map
+
+   ================== ============ ===== ===== ================ ============= =================================
+   Interface          Edge         Layer Pins  Position (um)    Pitch (um)    Order
+   ================== ============ ===== ===== ================ ============= =================================
+   ``clk``, ``rst_n`` west         M4    2     y 59.05, 59.15   0.096         ``rst_n`` below ``clk``
+   blocks in          west         M4    132   y 84.20 to       0.096 to      ``blk_in_*``, interleaved by
+                                                 107.82           0.576         the placer
+   samples out        notch, east  M4    129   y 83.29 to       0.480         ``smp_out_valid`` lowest, then
+                      x = 133.164              144.73                         ``smp_out_data[0]`` to ``[127]``
+                                                                              upward
+   reports            south        M5    34    x 159.95 to      0.096 to      ``fab_rpt_*``
+                                                 186.44           3.072
+   control            south        M5    94    x 135.18 to      0.096 to      ``fab_h*``, ``fab_irq``
+                                                 219.85           67.584
+   ``fab_clk``,       south        M5    2     x 138.64, 166.28 27.648        ``fab_rst_n`` west of
+   ``fab_rst_n``                                                              ``fab_clk``
+   test               south        M5    34    x 4.04 to 131.15 0.096 to      ``scan_in[*]``, ``scan_out[*]``,
+                                                                61.536        ``scan_en``, ``test_mode``
+   ================== ============ ===== ===== ================ ============= =================================
+
+The top reaches each ``smp_*`` pin from the notch along its M4 track. The
+block's M4 routing blockage over the notch begins 0.072 um east of the notch
+edge. The router counts 258 markers at these pins, a short and an
+end-of-line marker each, against an obstruction that it builds over the
+notch from the die polygon and that no file of the layout holds. The same
+pin shape is clean on a straight edge, and the sign-off routing and DRC
+checks find nothing there (run R16, ``make notch-pins``).
 
 3. Supplies
 ===========
 
-VDD and VSS come in on the M9 straps of the M8 and M9 mesh, which are the
-supply pins of the abstract and which the top must strap from above. The
-block's own static drop is 1.95% on VDD and 2.04% on VSS at the workload's
-power, with the specified SRAM powers (sign-off check ir, run R14), so the
-top's grid has about 0.96% of the supply left within the 3% of the
-specification. Both figures are estimates, because the SRAMs' power is
-specified, not modelled.
+VDD and VSS come in on the M9 straps of the grid, which are the supply pins
+of the abstract and which the top must strap from above. The grid's layers
+are listed in the following table.
+
+.. table:: Power grid
+
+   ===== ============ ========= =========== =============================
+   Layer Direction    Width um  Pitch um    Use
+   ===== ============ ========= =========== =============================
+   M1    horizontal   0.018     row         cell rails
+   M2    horizontal   0.018     row         rails over M1
+   M5    vertical     0.12      5.4         straps
+   M6    horizontal   0.288     5.4         straps
+   M7    vertical     0.544     21.6        straps
+   M8    horizontal   1.6       21.6        mesh
+   M9    vertical     1.6       21.6        mesh, supply pins
+   ===== ============ ========= =========== =============================
+
+The SRAMs connect to the grid through their M4 pins and M5 straps in a
+macro grid. The block's own static drop is 1.97% on VDD and 2.06% on
+VSS at the workload's power of 63.3 mW, with the SRAM powers of the
+specification (sign-off check ``ir``, run R17). The top's grid therefore has
+about 0.94% of the supply left within the 3% of the specification. Both
+figures are estimates, because the SRAMs' power is specified, not modelled.
 
 4. Clocks and resets
 ====================
 
-``clk`` and ``fab_clk`` are asynchronous. The mean insertion delay at SS is
-299.6 ps for ``clk`` and 128.3 ps for ``fab_clk`` over all their registers
-(``make port-clocks``, run R14). The port budgets of the specification count
-from the mean clock arrival at the registers, so a top that delays ``clk``
-by a tree of its own must shift its port delays by the same amount.
+``clk`` and ``fab_clk`` are asynchronous. The insertion delay of each clock
+at its port registers is given in the following table, at SS and FF in
+``func`` (``make port-clocks port-clocks-ff``, run R17). Skew is the spread
+of the late arrivals within an interface.
+
+.. table:: Clock arrival at the port registers
+
+   ============ ======== ========= ========= ======== ========= ========= ========
+   Interface    Clock    SS mean   SS latest SS skew  FF mean   FF latest FF skew
+                         offset    ps        ps       offset    ps        ps
+   ============ ======== ========= ========= ======== ========= ========= ========
+   blocks in    clk      +12.4     287.0     5.1      -2.6      154.9     7.5
+   blocks out   clk      +7.4      285.3     11.8     -0.3      153.4     3.7
+   samples out  clk      -3.2      271.1     4.5      0.0       154.3     4.8
+   reports      fab_clk  0.0       122.4     3.0      -0.4      65.0      3.2
+   control      fab_clk  -0.2      122.4     2.7      +0.9      65.0      2.5
+   ============ ======== ========= ========= ======== ========= ========= ========
+
+The mean late arrival over every register is 272.0 ps for ``clk`` and 120.6
+ps for ``fab_clk`` at SS, and 151.9 ps and 63.0 ps at FF. The offset is an
+interface's mean against that figure. The port budgets of the specification
+count from the mean clock arrival at the registers, so a top that balances
+its own tree to the block's clock pins must give each port its budget from
+that mean, and a top that delays ``clk`` by a tree of its own must shift
+its port delays by the same amount.
 
 Each reset is asynchronous at the port, and both of its edges pass a
 two-flop synchronizer in every domain that it reaches. Both clocks must
-therefore run while a reset is asserted, and a reset must last at least
-eight cycles of ``fab_clk`` (16 ns). The ready outputs of a domain fall two
-clock edges after its reset port falls, one edge before the logic behind
-them is held in reset (interface description, section 7).
+therefore run while a reset is asserted, and each reset must last at least
+eight cycles of ``fab_clk`` (16 ns). The ready outputs of a domain fall
+just after the second clock edge after its reset port falls, one edge before
+the logic behind them is held in reset, and a port edge close to a clock
+edge can be seen one edge later (interface description, section 7.1). Each
+reset can be applied alone. A core reset drops the blocks in flight and the
+coefficient sets, and a fabric reset restores the registers while blocks
+keep flowing with the active set (section 7.2).
 
-The register slave keeps its data-phase flag out of the fabric reset and
-loads it in every cycle in which ``fab_hready`` is 1. Its power-up value is
-unknown until then. On a bus whose other slaves or default slave drive
-``fab_hready`` to 1 during the first reset, the flag is cleared there. Where
-``fab_hready`` is this slave's own ``fab_hreadyout`` alone, the first reset
-after power-up can end with a two-cycle ERROR response although no transfer
-was made.
+At power-up both reset ports must be low together, with both clocks
+running. The register slave then ends the first reset with no ERROR
+response, on a bus whose only HREADY source is its own ``fab_hreadyout`` as
+well as on a bus with other sources, because a reset of both domains clears
+its data-phase flag (interface description, section 7.4). The bus master
+must be idle or in reset while both resets are asserted. A fabric reset
+alone still ends a transfer that it holds with a two-cycle ERROR response.
+
+The configuration (``LAMBDA``, ``BAND_EDGE``) is written on the AHB-Lite
+slave and reaches the core by a handshake between sets. Reports come in on
+``fab_rpt_*`` as sets of 516 words with a valid and ready handshake, and
+each complete set is turned into coefficients that take effect at the next
+X block (interface description, sections 5 and 6).
 
 5. Test
 =======
 
-There are 16 scan chains: chains 0 to 14 shift on ``clk`` (566 or 567
-flops) and chain 15 on ``fab_clk`` (676 flops), run R14. Each chain passes
-``scan_in`` to ``scan_out`` without inversion after its length in shift
-cycles. ``scan_en`` and ``test_mode`` are 1 in shift mode, where both clocks
-run at 100 MHz, the reset synchronizers are bypassed by the reset ports and
-the clock gates are open. Both must be 0 in functional operation.
+There are 16 scan chains, and every scan flop is in one of them, the copies
+of control registers included. Chains 0 to 14 shift on ``clk`` (574 or 575
+flops) and chain 15 on ``fab_clk`` (676 flops), run R17. Each chain passes
+``scan_in[n]`` to ``scan_out[n]`` without inversion after its length in
+shift cycles. ``scan_en`` and ``test_mode`` are 1 in shift mode, where both
+clocks run at 100 MHz, the reset synchronizers are bypassed by the reset
+ports and the clock gates are open. Both must be 0 in functional operation.
+The chains were checked by a shift simulation of the routed netlist, not by
+test patterns, and no ATPG was run.
 
 6. Timing models
 ================
@@ -166,8 +246,7 @@ It was seen to fail on an FF model whose hold table at ``blk_in_first`` was
 lowered by 3 ps, and on one without the arcs of ``fab_irq``.
 
 The results are given in the following table, from ``make handoff
-model-accuracy`` on a copy of the routed database of commit 19d848b (run
-R15). Times are in ps from the clock edge at the clock port, without
+model-accuracy`` on a copy of the routed database of run R17. Times are in ps from the clock edge at the clock port, without
 uncertainty. Each figure is the worst over the interface's ports, and the
 difference is the largest at any one port, positive where the model is
 pessimistic.
@@ -178,41 +257,59 @@ pessimistic.
    Interface    Arc      SS flat SS      SS     FF flat FF      FF
                                  model   diff           model   diff
    ============ ======== ======= ======= ====== ======= ======= ======
-   blocks in    setup    -12.8   -12.8   -0.1   -13.5   -13.5    0.0
-   blocks in    hold     180.6   180.8   +0.6   104.7   104.8   +0.3
-   blocks out   latest   523.8   524.3   +0.5   271.7   271.4   -0.3
-   blocks out   earliest 438.2   437.6   +0.5   232.8   232.7   +0.1
-   samples out  latest   523.3   523.5   +0.5   267.1   267.3   +0.3
-   samples out  earliest 369.4   369.0   +0.4   197.7   197.6   +0.2
-   reports in   setup    419.6   420.1   +0.5   203.8   204.0   +0.2
-   reports in   hold     48.7    49.5    +5.5   32.4    32.6    +2.3
-   reports out  latest   621.0   620.8   -0.3   313.1   313.2   +0.1
-   reports out  earliest 339.7   339.5   +0.3   171.4   171.3   +0.1
-   control in   setup    279.7   285.5   +5.8   121.0   123.7   +2.7
-   control in   hold     48.0    48.2    +0.3   32.5    32.5    +0.1
-   control out  latest   618.4   619.0   +10.6  303.3   303.7   +5.6
-   control out  earliest 254.0   254.0   +0.4   130.9   130.9   +0.6
-   interrupt    latest   330.7   330.9   +0.2   159.4   159.7   +0.3
-   interrupt    earliest 265.0   265.0   +0.1   134.5   134.5    0.0
-   scan in      setup    124.3   124.3   +0.2   73.1    73.1    +0.1
-   scan in      hold     187.1   187.0   -0.2   109.3   109.3   +0.1
-   scan out     latest   568.3   568.6   +0.6   316.9   317.0   +0.3
-   scan out     earliest 346.8   346.7   +0.6   172.8   172.7   +0.3
-   resets       setup    22.6    22.6     0.0   4.2     4.2      0.0
+   blocks in    setup    -14.4   -14.5   +0.1   -19.0   -19.0    0.0
+   blocks in    hold     159.7   159.8   +0.9   98.9    98.9    +0.4
+   blocks out   latest   488.2   488.4   +0.3   287.2   287.2    0.0
+   blocks out   earliest 377.4   377.2   +0.2   201.8   201.7    0.0
+   samples out  latest   474.7   475.1   +0.6   248.9   249.1   +0.3
+   samples out  earliest 339.5   339.1   +0.5   186.4   186.3   +0.2
+   reports in   setup    467.2   467.8   +0.5   224.7   224.9   +0.2
+   reports in   hold     14.9    15.8    +5.4   16.1    16.4    +2.3
+   reports out  latest   564.8   565.3   +0.5   279.9   280.2   +0.3
+   reports out  earliest 283.8   283.7    0.0   142.4   142.4    0.0
+   control in   setup    300.8   306.3   +5.6   130.6   133.2   +2.7
+   control in   hold     8.0     8.2     +1.4   13.5    13.5    +0.6
+   control out  latest   571.6   572.1   +10.7  282.6   282.9   +5.6
+   control out  earliest 205.2   205.1   +0.3   106.0   105.9   +0.7
+   interrupt    latest   240.0   240.1   +0.1   119.6   119.6    0.0
+   interrupt    earliest 197.2   197.1   +0.1   102.0   101.9    0.0
+   scan in      setup    159.4   159.4   +0.2   96.9    96.9    +0.1
+   scan in      hold     168.9   168.9   -0.2   105.5   105.6   +0.1
+   scan out     latest   565.7   566.5   +0.8   298.1   298.4   +0.2
+   scan out     earliest 299.2   299.0   +0.5   150.7   150.6   +0.2
+   resets       setup    68.7    68.7     0.0   23.8    23.8    +0.1
    resets       hold     -       -       -      -       -       -
    ============ ======== ======= ======= ====== ======= ======= ======
 
-The largest difference is +10.6 ps, on the latest clock to output of
-``fab_hrdata[7]`` at SS, and the largest optimistic one is 0.3 ps. Every
+The largest difference is +10.7 ps, on the latest clock to output of
+``fab_hrdata[7]`` at SS, and the largest optimistic one is 0.2 ps. Every
 difference over 1 ps lies in the fabric interfaces, is pessimistic, and is
-about half as large at FF. The flat side of the same check run in the
-router's own timer gives the models' figures at ``fab_hwdata`` and
+about half as large at FF. On the routed database of run R15, where the
+largest differences were within 0.2 ps of these, the flat side of the check
+run in the router's own timer gave the models' figures at ``fab_hwdata`` and
 ``fab_hrdata`` to within 0.7 ps, so those differences come from the delay
 calculation of the two timers. At ``fab_rpt_valid`` the model's hold
-constraint is 5.5 ps above the router's flat figure at SS as well, so that
+constraint was 5.5 ps above the router's flat figure at SS as well, so that
 pessimism lies in the model.
 
 No port path starts or ends at an SRAM, so none of these figures rests on
 the SRAMs' typical-only views. The TT model is read back but not compared
 with flat timing, and the reset ports have no hold arc by the block's own
 false path.
+
+7. Known limits
+===============
+
+The limits of this release are the following:
+
+- The kit has no layout and only typical views for the SRAMs, so SRAM
+  timing, power and static drop are estimates, and the GDS holds the SRAMs
+  as abstract cells.
+- ``PIPES`` = 2 is not built.
+- The CT0 corner turn relies on the register file returning the old word
+  when a read meets a write to the other half of that word (specification,
+  section 4.3). The macro's views say nothing about it.
+- The router reports 258 markers at the ``smp_*`` pins, which stand against
+  its own model of the notch (section 2).
+- The scan chains were proven by shift simulation alone.
+
