@@ -101,7 +101,9 @@ Every own check passed on the routed database:
    PASS model txpe_ff within -2 to +15 ps of flat timing at every timed port
 
 The eight unit benches passed, and the hand-off read-back gave 55 PASS lines
-and no FAIL.
+and no FAIL. The global router ended with one track of overflow on one
+gcell edge after its incremental pass, which detailed routing cleared (the
+sign-off routing check passes 5 of 5).
 
 Mutants
 =======
