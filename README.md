@@ -8,8 +8,8 @@ coefficients, transforms back and sends the 192 kept samples to the DAC
 interface (overlap-save filtering with 64 samples of overlap). The
 coefficients are computed on chip from response estimates that the far-end
 receiver reports, by regularized division with a table-seeded reciprocal and
-two Newton-Raphson steps. The block has one pipe, seven SRAM macros, 56,948
-placed cells (61,645 with the well taps) and a fixed latency of 884 cycles.
+two Newton-Raphson steps. The block has one pipe, seven SRAM macros, 56,218
+placed cells (60,915 with the well taps) and a fixed latency of 884 cycles.
 
 ![txpe layout](doc/layout.png)
 
@@ -21,42 +21,46 @@ latest measured figure and the run that gave it. Runs are described in
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS, `func` | 889 ps, 27 ps uncertainty, 5% OCV | +42.5 ps worst slack | R15, 19d848b |
-| Hold at FF | 8 ps uncertainty | +11.7 ps worst slack | R15, 19d848b |
-| Fabric clock | 2.0 ns, 50 ps uncertainty | met (in the slack above) | R15, 19d848b |
-| Scan shift mode | 100 MHz | +1,050 ps setup, +11.7 ps hold | R15, 19d848b |
-| Every transform, multiply and reciprocal stage | meets timing | worst stage +35.3 ps (bin multiply) | R14, [doc/results.rst](doc/results.rst) |
-| Throughput | 0.75 samples per cycle | 0.75 (`FIGURE samples_per_cycle`) | R15, 19d848b |
-| Latency | fixed, at most 1,072 cycles | 884 in every block of every run | R15, 19d848b |
-| SLVT share | at most 32% | 22.1% of cells | R15, 19d848b |
-| Utilization of the L | 54% | 54.1% | R15, 19d848b |
-| Signal layers | M1 to M7 | M1 to M7 | R15, 19d848b |
-| Static IR drop | 3% per rail | 2.04% (14.3 mV), estimate | R15, 19d848b |
-| Control-register fanout | at most 32 | 31 | R15, 19d848b |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | R15, 19d848b |
-| Coverage | 90% lines and branches | 100% lines, 99.56% branches | R15, 19d848b |
+| Core clock, setup at SS, `func` | 889 ps, 27 ps uncertainty, 5% OCV | +43.0 ps worst slack | R17, 19b22d5 |
+| Hold at FF | 8 ps uncertainty | +7.9 ps worst slack | R17, 19b22d5 |
+| Fabric clock | 2.0 ns, 50 ps uncertainty | met (in the slack above) | R17, 19b22d5 |
+| Scan shift mode | 100 MHz | +1,149 ps setup, +7.9 ps hold | R17, 19b22d5 |
+| Every transform, multiply and reciprocal stage | meets timing | worst stage +36.4 ps (bin multiply) | R17, [doc/results.rst](doc/results.rst) |
+| Throughput | 0.75 samples per cycle | 0.75 (`FIGURE samples_per_cycle`) | R17, 19b22d5 |
+| Latency | fixed, at most 1,072 cycles | 884 in every block of every run | R17, 19b22d5 |
+| Outline | 221.94 x 147.96 um box, at most 32,839 um2 | 32,838 um2, L with the notch free | R17, 19b22d5 |
+| SLVT share | at most 32% | 15.6% of cells | R17, 19b22d5 |
+| Utilization of the L | 54% | 53.6% | R17, 19b22d5 |
+| Signal layers | M1 to M7 | M1 to M7 | R17, 19b22d5 |
+| Static IR drop | 3% per rail | 2.06% (14.4 mV), estimate | R17, 19b22d5 |
+| Control-register fanout | at most 32 | 32 | R17, 19b22d5 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | R17, 19b22d5 |
+| Coverage | 90% lines and branches | 100% lines, 99.56% branches | R17, 19b22d5 |
 
-Run R15 is `make signoff` in a clean checkout: every stage from the RTL to
-the GDS, the whole sign-off command (SIGNOFF PASS, 28 checks passed), the
-own checks and the hand-off views. Paths into and out of the SRAMs, power
-and drop rest on the SRAMs' typical-only views and specified powers, so
-those figures are estimates.
+Run R17 is the whole sign-off command (SIGNOFF PASS, 28 checks passed, with
+the locked outline goal) and every own check on the routed database of
+commit 19b22d5. Paths into and out of the SRAMs, power and drop rest on the
+SRAMs' typical-only views and specified powers, so those figures are
+estimates.
 
 ## Status
 
-The block is signed off: `make signoff` from a clean checkout gives SIGNOFF
-PASS with every check of the sign-off command, and the own checks pass (run
-records R14 and R15 in `runs/`). Nothing stands in `signoff/pending`.
+The block is signed off at `PIPES` = 1: the whole sign-off command gives
+SIGNOFF PASS, and the own checks pass (run R17). Nothing stands in
+`signoff/pending`.
 
-The RTL was first frozen at commit 0369d4c (run record R09). A second
-review of the plan (design review DR-9 to DR-13) then changed it in three
-places: the default coefficient set carries the 32-sample bulk delay, both
-edges of each reset are synchronized, and the register slave ends a transfer
-that meets a fabric reset with an ERROR response. It is frozen again at
-919063c (R14). The outline is still the one fixed at the first freeze, a 3:2
-box of 221.94 by 147.96 um with a northeast notch of 88.78 by 66.69 um,
-which the routed design fills to 54.1% with 8,676.0 um2 of cells (scan,
-hold buffers, clock trees and taps included) and 5,056.1 um2 of macros.
+The RTL was first frozen at commit 0369d4c (run record R09) and changed
+since then for findings of the design reviews and of the hand-off reading.
+The second review (DR-9 to DR-13) brought the default set with its bulk
+delay, synchronized reset edges and the ERROR response for a transfer held
+by a fabric reset. After that, the register slave's data-phase flag is
+cleared on a reset of both domains, so the first reset after power-up ends
+with no ERROR response (bf50a4f), and three assertions state internal rules
+for the mutants that no port shows. The outline is the one fixed at the
+first freeze, a 3:2 box of 221.94 by 147.96 um with a northeast notch of
+88.78 by 66.69 um, which the routed design fills to 53.6% with 8,406.4 um2
+of cells (scan, hold buffers, clock trees and taps included) and 5,056.1
+um2 of macros.
 
 Closed:
 
@@ -67,42 +71,49 @@ Closed:
 - full RTL at `PIPES` = 1, bit-exact with the model in the testbench's
   twelve runs, with mutants and coverage in CI;
 - flow to GDS at 889 ps: the L outline, macros and pins placed from the
-  data flow, the power grid, 16 scan chains, clock trees, control-register
-  cloning, routing on M1 to M7, the GDS merge and the hand-off views;
-- own checks: four-state reset simulation, scan shift through every chain
-  of the routed netlist, eight unit benches, SLVT share, utilization of the
-  L, port clocks, stage slack and control-register fanout.
+  data flow, the power grid, 16 scan chains that hold every scan flop with
+  the copies of control registers, clock trees, control-register cloning,
+  routing on M1 to M7, the GDS merge and the hand-off views with their
+  read-back and the timing models compared with flat timing;
+- own checks: four-state reset simulation from power-up, scan shift through
+  every chain of the routed netlist, eight unit benches, the assertions
+  against the three surviving mutants, SLVT share, utilization of the L,
+  pin map, port clocks at SS and FF, stage slack, control-register fanout
+  and the router's notch markers.
 
 Open:
 
 - `PIPES` = 2 is not implemented (its cell count is an estimate in R01), so
   design review finding DR-4 has no run;
-- three mutants survive that change no port in functional mode by analysis
-  (R03);
-- the router's own checker counts 258 markers between the `smp_*` pins and
-  the notch, which the sign-off routing and DRC checks do not find (R05,
-  R14);
-- the kit has no layout for the SRAMs, so the GDS holds them as empty cells
-  and LVS compares only their pins;
-- the copies of control registers share their original's scan input and
-  sit outside the chains, so no pattern unloads a copy directly;
-- the register slave's data-phase flag has no reset, so on a bus where
-  `fab_hready` is this slave's own `fab_hreadyout` alone, the first reset
-  after power-up can end with a two-cycle ERROR response although no
-  transfer was made (integration notes, section 4);
-- a reset port edge that the synchronizer sees one clock edge later is not
-  simulated, since the bench keeps reset edges away from the clock edges,
-  and two weaker spots of the bench are listed in R14 (the word-0 hold that
-  only a guard catches, and one random start for the four sections of the
-  run `coefficients`).
+- three mutants survive the sign-off mutant check, which simulates without
+  assertions; each fails its own assertion when applied by hand (`make
+  mutant-asserts`), and none changes a port in functional mode (R17);
+- the router's own checker counts 258 markers at the `smp_*` pins, against
+  an obstruction that it builds over the notch from the die polygon; the
+  sign-off routing and DRC checks find none (R16);
+- the kit has no layout and only typical views for the SRAMs, so the GDS
+  holds them as empty or abstract cells, LVS compares only their pins, and
+  their timing, power and drop are estimates;
+- CT0 relies on the register file returning the old word when a read meets
+  a write to the other half of the word (specification, section 4.3);
+- several testbench runs hold a second section that starts from the end
+  state of the first, so at gate level it has no random start of its own:
+  `report_restart` and the reset-edge sections in `core_reset`,
+  `config_timing` in `registers`, `reset_phase` in `idle_reset`, the
+  reset-edge sections in `fabric_reset` and the fabric-reset rows of
+  `ahb_reset`;
+- `config_timing` shows a missing word-0 hold through its data check only
+  for writes behind a configuration transfer that is under way, since the
+  handshake wins in every other case;
+- the scan chains are proven by shift simulation, and no ATPG was run.
 
 ## Use
 
 The project needs the installed `signoff` command (the sign-off checks),
 the synthesis, layout, simulation and equivalence tools named in
-[tools/README.rst](tools/README.rst), OpenROAD and KLayout for pictures and
-the GDS merge, Verilator and Python 3. The ASAP7 platform is read from
-`$FLOW_HOME/platforms/asap7`.
+[tools/README.rst](tools/README.rst), OpenROAD for the hand-off read-back,
+KLayout for the picture and the GDS merge, Verilator and Python 3. The
+ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
 The test command, which CI runs through `.ci/run`:
 
@@ -118,8 +129,12 @@ Other targets:
 | `make xcheck` | four-state reset simulation |
 | `make scan-shift` | shift through every scan chain |
 | `make unit` | every unit bench |
-| `make handoff` | GDS, LEF abstract, netlists, SPEF, SDC and Liberty models of the block |
-| `make signoff` | every stage from a clean checkout to GDS, then `signoff`, the own checks and the hand-off views |
+| `make mutant-asserts` | the three surviving mutants, each against its assertion |
+| `make reports` | SLVT share, utilization, port clocks at SS and FF, pin map, notch markers, stage slack, control-register fanout |
+| `make picture` | `doc/layout.png` from the routed DEF |
+| `make handoff` | GDS, LEF abstract, netlists, SPEF, SDC and Liberty models of the block, read back |
+| `make model-accuracy` | the SS and FF models against flat routed timing |
+| `make signoff` | every stage to GDS, then `signoff` with the release bars, the own checks and the hand-off views |
 
 `build/` holds every generated file. Each stage runs again only when the
 content of its inputs changes.
@@ -132,7 +147,7 @@ content of its inputs changes.
 | `model/` | reference model and its tests |
 | `tb/`, `tests/` | top-level testbench, vectors and their generator, unit benches |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and ECO scripts |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, picture and hand-off scripts |
 | `tools/` | tool command lines, synthesis script, versions |
 | `scripts/` | own checks and reports |
 | `signoff/` | sign-off configuration, locked limits, pending list |
