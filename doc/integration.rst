@@ -86,8 +86,8 @@ pin centres along their edge, from the die's southwest corner.
    Interface          Edge         Layer Pins  Position (um)    Pitch (um)    Order
    ================== ============ ===== ===== ================ ============= =================================
    ``clk``, ``rst_n`` west         M4    2     y 59.05, 59.15   0.096         ``rst_n`` below ``clk``
-   blocks in          west         M4    132   y 84.20 to       0.096 to      ``blk_in_*``, interleaved by
-                                                 107.82           0.576         the placer
+   blocks in          west         M4    132   y 84.20 to       0.096 to      ``blk_in_*``, ordered by
+                                                 107.82           0.576         the pin placer
    samples out        notch, east  M4    129   y 83.29 to       0.480         ``smp_out_valid`` lowest, then
                       x = 133.164              144.73                         ``smp_out_data[0]`` to ``[127]``
                                                                               upward
