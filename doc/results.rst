@@ -12,7 +12,9 @@ txpe routed results
 The routed setup slack of each pipeline stage of the transforms, the bin
 multiply and the reciprocal is given in the following table, at SS in
 ``func`` with extracted parasitics and propagated clocks (``make
-stage-slack`` on the routed database of run R17, commit 19b22d5). Every
+stage-slack`` on the routed database of run R17, commit 19b22d5, which the
+release run R18 of release 1.0, commit f676c5f, rebuilt with the same
+figures). Every
 register, clock gate and memory of the forward and inverse transforms, the
 mirror multiply and the reciprocal belongs to exactly one stage.
 

@@ -36,6 +36,7 @@ the standard-cell area without macros (5,056 um2 of macros in every run).
    R15    19d848b   make signoff   61,645   +42.5  0      +11.7    0        0     8,539     ``r15_release_run.rst``
    R16    f5896b5   report         61,645   n/a    n/a    n/a      n/a      258   n/a       ``r16_notch_pin_markers.rst``
    R17    19b22d5   sign-off       60,915   +43.0  0      +7.9     1        0     8,406     ``r17_closure_signoff.rst``
+   R18    f676c5f   make signoff   60,915   +43.0  0      +7.9     1        0     8,406     ``r18_release_1_0.rst``
    ====== ========= ============== ======== ====== ====== ======== ======== ===== ========= ======================================
 
 In R05 and R06 the DRC column is the router's own marker count, and in R07

@@ -21,33 +21,38 @@ latest measured figure and the run that gave it. Runs are described in
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS, `func` | 889 ps, 27 ps uncertainty, 5% OCV | +43.0 ps worst slack | R17, 19b22d5 |
-| Hold at FF | 8 ps uncertainty | +7.9 ps worst slack | R17, 19b22d5 |
-| Fabric clock | 2.0 ns, 50 ps uncertainty | met (in the slack above) | R17, 19b22d5 |
-| Scan shift mode | 100 MHz | +1,149 ps setup, +7.9 ps hold | R17, 19b22d5 |
-| Every transform, multiply and reciprocal stage | meets timing | worst stage +36.4 ps (bin multiply) | R17, [doc/results.rst](doc/results.rst) |
-| Throughput | 0.75 samples per cycle | 0.75 (`FIGURE samples_per_cycle`) | R17, 19b22d5 |
-| Latency | fixed, at most 1,072 cycles | 884 in every block of every run | R17, 19b22d5 |
-| Outline | 221.94 x 147.96 um box, at most 32,839 um2 | 32,838 um2, L with the notch free | R17, 19b22d5 |
-| SLVT share | at most 32% | 15.6% of cells | R17, 19b22d5 |
-| Utilization of the L | 54% | 53.6% | R17, 19b22d5 |
-| Signal layers | M1 to M7 | M1 to M7 | R17, 19b22d5 |
-| Static IR drop | 3% per rail | 2.06% (14.4 mV), estimate | R17, 19b22d5 |
-| Control-register fanout | at most 32 | 32 | R17, 19b22d5 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | R17, 19b22d5 |
-| Coverage | 90% lines and branches | 100% lines, 99.56% branches | R17, 19b22d5 |
+| Core clock, setup at SS, `func` | 889 ps, 27 ps uncertainty, 5% OCV | +43.0 ps worst slack | R18, f676c5f |
+| Hold at FF | 8 ps uncertainty | +7.9 ps worst slack | R18, f676c5f |
+| Fabric clock | 2.0 ns, 50 ps uncertainty | met (in the slack above) | R18, f676c5f |
+| Scan shift mode | 100 MHz | +1,149 ps setup, +7.9 ps hold | R18, f676c5f |
+| Every transform, multiply and reciprocal stage | meets timing | worst stage +36.4 ps (bin multiply) | R18, [doc/results.rst](doc/results.rst) |
+| Throughput | 0.75 samples per cycle | 0.75 (`FIGURE samples_per_cycle`) | R18, f676c5f |
+| Latency | fixed, at most 1,072 cycles | 884 in every block of every run | R18, f676c5f |
+| Outline | 221.94 x 147.96 um box, at most 32,839 um2 | 32,838 um2, L with the notch free | R18, f676c5f |
+| SLVT share | at most 32% | 15.6% of cells | R18, f676c5f |
+| Utilization of the L | 54% | 53.6% | R18, f676c5f |
+| Signal layers | M1 to M7 | M1 to M7 | R18, f676c5f |
+| Static IR drop | 3% per rail | 2.06% (14.4 mV), estimate | R18, f676c5f |
+| Control-register fanout | at most 32 | 32 | R18, f676c5f |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | R18, f676c5f |
+| Coverage | 90% lines and branches | 100% lines, 99.56% branches | R18, f676c5f |
 
-Run R17 is the whole sign-off command (SIGNOFF PASS, 28 checks passed, with
-the locked outline goal) and every own check on the routed database of
-commit 19b22d5. Paths into and out of the SRAMs, power and drop rest on the
-SRAMs' typical-only views and specified powers, so those figures are
-estimates.
+Every figure comes from run R18, the release run of release 1.0: `make
+signoff` in a clean checkout of commit f676c5f (tag `v1.0`), which rebuilt
+every stage from the RTL to the GDS and gave SIGNOFF PASS with the release
+bars (28 checks passed, with the locked outline goal), every own check and
+the hand-off views. It reproduced run R17 figure for figure. Paths into and
+out of the SRAMs, power and drop rest on the SRAMs' typical-only views and
+specified powers, so those figures are estimates.
 
 ## Status
 
-The block is signed off at `PIPES` = 1: the whole sign-off command gives
-SIGNOFF PASS, and the own checks pass (run R17). Nothing stands in
-`signoff/pending`.
+Release 1.0 is commit f676c5f, tagged `v1.0`, and its release notes are in
+[doc/release_notes.rst](doc/release_notes.rst). The block is signed off at
+`PIPES` = 1: from a clean checkout of that commit, `.ci/run` passes and
+`make signoff` gives SIGNOFF PASS with the release bars, and the own checks
+pass (run R18). Nothing stands in `signoff/pending`. The commits after the
+release change documents only.
 
 The RTL was first frozen at commit 0369d4c (run record R09) and changed
 since then for findings of the design reviews and of the hand-off reading.
@@ -62,7 +67,7 @@ first freeze, a 3:2 box of 221.94 by 147.96 um with a northeast notch of
 of cells (scan, hold buffers, clock trees and taps included) and 5,056.1
 um2 of macros.
 
-Closed:
+Closed at 1.0:
 
 - specification, interface description, design review table with both
   reviews, integration notes and routed results (`doc/`);
@@ -81,7 +86,7 @@ Closed:
   pin map, port clocks at SS and FF, stage slack, control-register fanout
   and the router's notch markers.
 
-Open:
+Open at 1.0:
 
 - `PIPES` = 2 is not implemented (its cell count is an estimate in R01), so
   design review finding DR-4 has no run;
@@ -151,5 +156,5 @@ content of its inputs changes.
 | `tools/` | tool command lines, synthesis script, versions |
 | `scripts/` | own checks and reports |
 | `signoff/` | sign-off configuration, locked limits, pending list |
-| `doc/` | specification, interface, design review, integration notes, routed results |
+| `doc/` | specification, interface, design review, integration notes, routed results, release notes |
 | `runs/` | run table and records |
