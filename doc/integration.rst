@@ -12,7 +12,9 @@ txpe integration notes
 The block is handed over as the views listed in the following table. ``make
 handoff`` writes them from the routed database into ``build/txpe/handoff/``
 (or from the final folder that ``HANDOFF_FROM`` names) and then reads every
-view back. Logs and check reports stay in its ``log/`` folder.
+view back. Logs and check reports stay in its ``log/`` folder. The figures
+in these notes come from run R17, which the release run R18 of release 1.0
+(commit f676c5f) repeated exactly.
 
 .. table:: Hand-off views
 
