@@ -2,8 +2,10 @@
 // fakeregfile_128x64.v : simulation model of the 1R1W register file macro
 // =============================================================================
 
-// Pins follow the macro's LEF and Liberty. A read of the word written in the
-// same cycle returns the old contents.
+// Pins follow the macro's LEF and Liberty. By default a read of the word
+// written in the same cycle returns the old contents. With REGFILE_COLLISION
+// defined such a read returns all bits unknown, because the macro's views
+// give no read-during-write behaviour.
 module fakeregfile_128x64 (
   input              wclk,
   input              wen_in,
@@ -26,7 +28,15 @@ module fakeregfile_128x64 (
 
   always @(posedge rclk) begin
     if (ren_in) begin
+`ifdef REGFILE_COLLISION
+      if (wen_in && waddr_in == raddr_in) begin
+        rdata_out <= {64{1'bx}};
+      end else begin
+        rdata_out <= mem[raddr_in];
+      end
+`else
       rdata_out <= mem[raddr_in];
+`endif
     end
   end
 
