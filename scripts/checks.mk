@@ -104,3 +104,6 @@ signoff:
 	$(MAKE) -k reports xcheck scan-shift unit mutant-asserts handoff model-accuracy REPORT_STAGE=final \
 	    SCAN_DB=$(BUILD)/final/final.odb; own=$$?; \
 	test $$verdict -eq 0 && test $$own -eq 0
+
+# Release 1.1
+include scripts/eco.mk
