@@ -17,7 +17,7 @@ CI_SIGNOFF   := lock,design,bench,coverage,mutants
 # CI
 # ------------------------------------------------------------------------------
 # Cheap steps come first, so a broken flow fails in minutes.
-ci: ci-model placed-checks check equivalence early ci-signoff
+ci: ci-model placed-checks check equivalence early ci-signoff eco-ci
 	@echo "CI PASSED"
 
 ci-model:
@@ -94,16 +94,22 @@ control-fanout: $(REPORT_DB)
 	$(call run_report,scripts/report_control_fanout.tcl,$<,$(SDC_FUNC),$(REPORT_STAGE),$(REPORTS)/control_fanout.txt)
 
 # ------------------------------------------------------------------------------
-# Sign-off: every level to GDS, the whole run, then the own reports
+# Sign-off: the 1.0 base and the 1.1 ECO, each to GDS, its whole run and its
+# own checks
 # ------------------------------------------------------------------------------
-# Both halves run before the verdict, so one report lists every miss.
+# Every half runs before the verdict, so one report lists every miss. The
+# hand-off views are those of the ECO database.
 signoff:
 	$(MAKE) gds
-	rm -f build/signoff/report.json
-	signoff run signoff/txpe.toml --release --out build/signoff; verdict=$$?; \
-	$(MAKE) -k reports xcheck scan-shift unit mutant-asserts handoff model-accuracy REPORT_STAGE=final \
-	    SCAN_DB=$(BUILD)/final/final.odb; own=$$?; \
-	test $$verdict -eq 0 && test $$own -eq 0
+	rm -rf build/signoff build/signoff-eco
+	signoff run signoff/txpe.toml --release --out build/signoff; base=$$?; \
+	$(MAKE) -k reports xcheck scan-shift unit mutant-asserts REPORT_STAGE=final \
+	    SCAN_DB=$(BUILD)/final/final.odb; base_own=$$?; \
+	$(MAKE) eco-gds && signoff run signoff/txpe_eco.toml --release --out build/signoff-eco; eco=$$?; \
+	$(MAKE) -k eco-schedule eco-collision-base eco-assertion-base eco-collision eco-reset-mutant eco-checks \
+	    handoff model-accuracy; eco_own=$$?; \
+	echo "verdicts: 1.0 sign-off $$base, 1.0 own checks $$base_own, 1.1 sign-off $$eco, 1.1 own checks $$eco_own"; \
+	test $$base -eq 0 && test $$base_own -eq 0 && test $$eco -eq 0 && test $$eco_own -eq 0
 
 # Release 1.1
 include scripts/eco.mk

@@ -1,7 +1,7 @@
 # ==============================================================================
 # eco.mk : release 1.1, the CT0 word-map ECO on the 1.0 routed database
 # ==============================================================================
-# The 1.0 design stays in rtl/ and its database in BUILD. The patches in eco/
+# The 1.0 design stays in rtl/ and its database in ECO_BASE. The patches in eco/
 # are applied to a copy of the sources, which is synthesized alone; its
 # changed cones then go into the 1.0 routed database.
 
@@ -12,12 +12,18 @@ ECO_SRC     := $(ECO)/src
 ECO_PATCHES := eco/01-collision-mode.patch eco/02-same-word-assertion.patch eco/03-ct0-word-map.patch
 ECO_SOURCES := $(sort $(shell git ls-files rtl tb tests model 2>/dev/null)) design.json
 ECO_DESIGN  := $(ECO)/design.json
-ECO_START   := $(BUILD)/route/route.odb
+ECO_BASE    := build/$(TOP)
+ECO_START   := $(ECO_BASE)/route/route.odb
+
+# Release 1.1 hands off the ECO database; the 1.0 views come from
+# make handoff HANDOFF_FROM=build/txpe/final HANDOFF=build/txpe/handoff
+HANDOFF_FROM ?= $(ECO)/final
+HANDOFF      ?= $(ECO)/handoff
 
 eco_list = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] if sys.argv[2] == "files" else d["bench"]["files"]))' $(ECO_DESIGN) $(1) 2>/dev/null)
 
 .PHONY: eco eco-src eco-synth eco-gds eco-schedule eco-collision-base eco-assertion-base eco-collision \
-        eco-assertions eco-ci eco-checks
+        eco-reset-mutant eco-ci eco-checks eco-signoff
 
 eco: eco-gds
 
@@ -57,11 +63,11 @@ $(ECO)/synth/synth.v: $(ECO)/synth/inputs.sha
 # ------------------------------------------------------------------------------
 # Changed cones as edits of the 1.0 database
 # ------------------------------------------------------------------------------
-$(ECO)/eco/edits.tcl: $(BUILD)/synth/synth.v $(ECO)/synth/synth.v $(BUILD)/route/route.def flow/eco_cones.py
+$(ECO)/eco/edits.tcl: $(ECO_BASE)/synth/synth.v $(ECO)/synth/synth.v $(ECO_START) flow/eco_cones.py
 	mkdir -p $(dir $@)
 	rm -f $@
-	python3 flow/eco_cones.py --base $(BUILD)/synth/synth.v --patched $(ECO)/synth/synth.v \
-	    --start-def $(BUILD)/route/route.def --lef-dir $(PLATFORM_DIR)/lef --lib-dir $(PLATFORM_DIR)/lib/NLDM \
+	python3 flow/eco_cones.py --base $(ECO_BASE)/synth/synth.v --patched $(ECO)/synth/synth.v \
+	    --start-def $(ECO_BASE)/route/route.def --lef-dir $(PLATFORM_DIR)/lef --lib-dir $(PLATFORM_DIR)/lib/NLDM \
 	    --tcl $@ --summary $(ECO)/eco/cones.json | tee $(ECO)/eco/cones.txt
 
 # ------------------------------------------------------------------------------
@@ -159,3 +165,45 @@ eco-collision: $(ECO_DESIGN)
 	@test $$(awk 'NR > 1 && ($$2 != 0 || $$6 != "pass")' $(ECO)/collision/summary.txt | wc -l) -eq 0 || \
 	    { echo "FAIL a run of the patched RTL fails with the collision mode"; exit 1; }
 	@echo "PASS every run of the patched RTL passes with the collision mode and its assertions"
+
+# The reset rule of CT0 against a copy whose write enable keeps its value in
+# reset: the assertion must fire
+eco-reset-mutant: $(ECO_DESIGN)
+	rm -rf $(ECO)/reset-mutant
+	mkdir -p $(ECO)/reset-mutant
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO)/reset-mutant/
+	grep -q '^      ct_write         <= 1.b0;' $(ECO)/reset-mutant/rtl/txpe_fwd.sv
+	sed -i '0,/^      ct_write         <= 1.b0;/{/^      ct_write         <= 1.b0;/d}' $(ECO)/reset-mutant/rtl/txpe_fwd.sv
+	printf '$(ECO)/reset-mutant/%s\n' $(RTL_FILES) $(ECO_MODELS) tb/txpe_tb.sv > $(ECO)/reset-mutant/files.f
+	$(call run_simulation_status,$(ECO)/reset-mutant/files.f,txpe_tb,$(ECO)/reset-mutant/core_reset.log,+test=core_reset $(ECO_PERIOD)); \
+	    grep -q 'a_ct0_idle_after_reset' $(ECO)/reset-mutant/core_reset.log || \
+	    { echo "FAIL the CT0 reset assertion stays silent with the write enable kept in reset"; exit 1; }
+	@echo "PASS the CT0 reset assertion fires when the write enable is kept in reset"
+
+# ------------------------------------------------------------------------------
+# CI of the patched copy
+# ------------------------------------------------------------------------------
+eco-ci: eco-schedule eco-collision-base eco-assertion-base eco-collision eco-reset-mutant
+	rm -rf build/signoff-eco-ci
+	signoff run signoff/txpe_eco.toml --only $(CI_SIGNOFF) --out build/signoff-eco-ci
+
+# ------------------------------------------------------------------------------
+# Own checks on the ECO database
+# ------------------------------------------------------------------------------
+# The base's rules run with BUILD set to the ECO folder, the patched RTL and
+# models, and the ECO's stage outputs taken as they are.
+ECO_MAKE = $(MAKE) BUILD=$(ECO) RTL_FILES="$(call eco_list,files)" \
+    MACRO_MODELS="$(addprefix $(ECO_SRC)/,tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v tb/models/fakeregfile_128x64.v)" \
+    -o $(ECO)/synth/synth.v -o $(ECO)/route/route.odb -o $(ECO)/final/final.odb -o $(ECO)/final/final.gds
+
+eco-checks: $(ECO)/final/final.gds
+	$(ECO_MAKE) -k reports xcheck scan-shift REPORT_STAGE=final SCAN_DB=$(ECO)/final/final.odb
+	@status=0; for bench in $(sort $(wildcard $(ECO_SRC)/tests/unit/*/run.sh)); do \
+	    if bash $$bench > /dev/null 2>&1; then echo "PASS $$bench"; else echo "FAIL $$bench"; status=1; fi; \
+	done; exit $$status
+
+# ------------------------------------------------------------------------------
+# Sign-off of the ECO configuration
+# ------------------------------------------------------------------------------
+eco-signoff: $(ECO)/final/final.gds
+	signoff run signoff/txpe_eco.toml --release --out build/signoff-eco

@@ -2,7 +2,7 @@
 # handoff.mk : views of the routed block for the top level
 # ==============================================================================
 
-HANDOFF              := $(BUILD)/handoff
+HANDOFF              ?= $(BUILD)/handoff
 HANDOFF_LOG          := $(HANDOFF)/log
 HANDOFF_CORNERS      := slow typical fast
 HANDOFF_TAGS         := ss tt ff
@@ -10,7 +10,8 @@ HANDOFF_SPEF_CORNERS := slow fast
 HANDOFF_SPEF_TAGS    := ss ff
 
 # Views come from the final stage of BUILD, or from the final folder of
-# another run (HANDOFF_FROM), which is then only read.
+# another run (HANDOFF_FROM), which is then only read. The release build sets
+# both to the ECO (scripts/eco.mk).
 HANDOFF_FROM ?= $(BUILD)/final
 
 .PHONY: handoff handoff-check model-accuracy
