@@ -123,3 +123,75 @@ as it stood and were fixed.
                                                      when it takes word 0.              ``BAND_EDGE`` transfer under way,
                                                                                         each set bit-exact with the rule)
    ===== ======== ================================== ================================== ===================================
+
+3. Review of the 1.1 change
+===========================
+
+Release 1.1 changes the CT0 word map (specification, section 4.3). Before
+the RTL patch was written, a reviewer who had no part in the plan and got
+only the requirements, the specification and the fix plan worked both
+address orders, the first block after a core reset, a core reset in
+mid-block, a coefficient-set change and scan shift through it. The case that
+started the change and the review's findings are listed in the following
+table. No finding was of high severity. The review found that both address
+orders at start gaps of 256 to 699 cycles, the first block after a reset,
+the coefficient-set change, the latency of 884 cycles and bit-exact outputs
+hold.
+
+.. table:: Findings on the 1.1 change
+
+   ===== ======== ================================== ================================== ===================================
+   ID    Severity Failing case                       Fix                                Covered by
+   ===== ======== ================================== ================================== ===================================
+   DR-14 high     In release 1.0, read 15 of a block Slot s goes to word {s[7:5],       ``make eco-collision-base`` (every
+                  written in I took word 120 while   s[4] ^ s[0], s[3:1]}, so the two   run of the 1.0 RTL fails with the
+                  write 241 wrote its other half,    slots of a word are 15 or 17       collision mode, unknown output
+                  and read 14 of a block written in  positions apart in either order    samples in each), ``make
+                  T took word 7 while write 240      (specification, section 4.3).      eco-assertion-base`` (the same-word
+                  wrote slot 15. The block relied                                       assertion fires once a block on the
+                  on the register file returning                                        1.0 RTL), ``make eco-schedule``,
+                  the old word, which no view of the                                    ``make eco-collision`` and the
+                  macro states.                                                         sign-off bench of
+                                                                                        ``txpe_eco.toml``
+   DR-15 medium   The map is free of same-word       The offset of 226 cycles is a rule The same-word assertion in every
+                  cycles at an offset of 226 cycles  of the specification, and a        register-file wrapper, in every
+                  between the write and the read of  register added to one CT0 path     run at RTL
+                  a position, but not at 227: read   must be matched on the other
+                  14 then meets write 241 in either  (section 4.3).
+                  order. One register added to the
+                  read path would give 227.
+   DR-16 medium   After a core reset a block can     A core reset clears both CT0       assertion ``a_ct0_idle_after_reset``
+                  start about 21 cycles after a      enables (section 4.3). The RTL     in every run at RTL, ``make
+                  dropped one. Had the dropped       asserts that no CT0 access is made eco-reset-mutant`` (it fires when
+                  block's read gone on, read 0 (word in the cycle after a cycle in      a reset keeps the write enable),
+                  0) would meet write 17 (slot 0x11, reset.                             bench ``core_reset`` with the
+                  word 0), in 64 such cycles.                                           collision mode (resets in mid-block
+                                                                                        followed by a block in the first
+                                                                                        cycle after the reset)
+   DR-17 medium   In scan shift any word can be read None needed. The assertion is in   ``make scan-shift`` on the ECO
+                  and written at once, so the        the RTL, which has no scan, and    database with the collision-mode
+                  same-word assertion would fire in  the shift simulation runs the      model (16 chains, no wrong bit)
+                  the scan shift simulation.         routed netlist, whose register
+                                                     file returns unknown data for such
+                                                     a read. That data reaches only
+                                                     flops that are shifting.
+   DR-18 medium   The specification gave CT1 only as CT1's schedule is stated: the long The same-word assertion in the CT1
+                  one read and one write a line      line owns even cycles and words 0  wrapper and the delay-line
+                  every two cycles, so two lines     to 63, the short line odd cycles   module's own assertion, in every
+                  could have met on one port after   and words 64 to 95, on a phase     run at RTL, with blocks at random
+                  an odd start gap.                  that no block restarts (section    gaps from the random stalls, and
+                                                     4.3).                              the inverse-transform unit bench
+   DR-19 low      The fix plan gave CT0 times on a   The specification gives the        specification, section 4.3
+                  time base other than the latency   offset between the write and the
+                  table's.                           read of a position, not absolute
+                                                     times.
+   DR-20 low      The plan's count of 4,320          ``make eco-schedule`` prints the   ``make eco-schedule``
+                  same-word cycles named no run or   blocks replayed with each count
+                  block count.                       (4,320 blocks, one same-word cycle
+                                                     each with the 1.0 map, none with
+                                                     the 1.1 map).
+   ===== ======== ================================== ================================== ===================================
+
+The mirror buffer holds at every gap with one cycle of margin: bin 1 is
+written at position 128 and read at position 256, and its partner bin 255 is
+written at position 255.

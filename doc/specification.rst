@@ -277,12 +277,40 @@ every word is read twice.
 CT0 holds 256 samples, two a word, written through the mask. It is used in
 place: each slot is read for block b before block b + 1 writes it, so the
 write order of block b + 1 is the read order of block b, and the two address
-orders alternate from block to block. A read can fall on a word in the
-same cycle as a write to its other half, and then relies on the register
-file returning the old word. The project's model of the macro does so, and
-the macro's own views say nothing about it, so this is a risk to confirm
-with the memory's real behaviour. CT1 and the mirror buffer never read and
-write one word in one cycle.
+orders alternate from block to block. The orders are the sample order I(p) =
+p and the transposed order T(p), which swaps the two nibbles of p. The first
+block after a core reset is written in T.
+
+The read of position q comes exactly 226 cycles after the write of position
+q, the least that lets every slot be written before it is read. A read and a
+write of one block therefore fall in the same cycle only for reads 0 to 29,
+and a read of block b meets a write of block b + 1 only at least 30
+positions behind it, because blocks start at least 256 cycles apart.
+
+Slot s is stored in word {s[7:5], s[4] ^ s[0], s[3:1]}, in bits 63 to 32
+when s[0] is 1. The two slots of a word are s and s ^ 0x11, which lie 15 or
+17 positions apart in either order, so no read falls in the cycle of a write
+to the other half of its word. The macro's views give no read-during-write
+behaviour, and the block needs none. Release 1.0 stored slot s in word
+s[7:1], and one read in every block then met a write to the other half of
+its word (read 15 against write 241 in a block written in I, read 14 against
+write 240 in one written in T), so it relied on the register file returning
+the old word. The new map changes no port, latency or output, and costs one
+exclusive OR of two slot bits in front of address bit 3 of each port (design
+review DR-14).
+
+The map holds for the offset of 226 cycles alone. At 227 a block of either
+order has one read that meets a write to its word (read 14 against write
+241), so a register added to one CT0 path must be matched on the other. A
+core reset clears both CT0 enables, so no CT0 access is made in the cycle
+after a cycle in reset, and a block after a reset runs alone.
+
+CT1 and the mirror buffer never read and write one word in one cycle. Every
+register-file wrapper asserts this in every testbench run, and the
+register-file model of the 1.1 testbench returns unknown data for such a
+read. In scan shift the enables and addresses come from chain flops, so any
+word can be read and written at once. The read data then reaches only flops
+that are shifting, and no contents written in shift are used afterwards.
 
 Word p of the mirror buffer holds bins p and 256 - p (bits 31 to 0 and 63 to
 32), and word 0 holds bins 0 and 128. S2 writes each bin into its half. The
@@ -292,8 +320,11 @@ partner 16 - k1 are at most eight rows apart, and every word is complete
 when its first bin is read.
 
 CT1 holds the 128-sample and 64-sample delay lines of S4, two samples a
-word, each line with one write and one read every two cycles. The 32-sample
-and 16-sample lines are flip-flops.
+word, each line with one write and one read every two cycles. The long line
+owns even cycles and words 0 to 63, the short line odd cycles and words 64
+to 95. The cycle phase runs free from the core reset and no block restarts
+it, and each line reads two words ahead of its write. The 32-sample and
+16-sample lines are flip-flops.
 
 4.4 Pipeline flags
 ------------------
