@@ -9,7 +9,8 @@ include tools/simulation.mk
 
 ECO         := build/txpe-eco
 ECO_SRC     := $(ECO)/src
-ECO_PATCHES := eco/01-collision-mode.patch eco/02-same-word-assertion.patch eco/03-ct0-word-map.patch
+ECO_PATCHES := eco/01-collision-mode.patch eco/02-same-word-assertion.patch eco/03-ct0-word-map.patch \
+               eco/04-bench-ct0-resets.patch
 ECO_SOURCES := $(sort $(shell git ls-files rtl tb tests model 2>/dev/null)) design.json
 ECO_DESIGN  := $(ECO)/design.json
 ECO_BASE    := build/$(TOP)
