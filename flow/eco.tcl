@@ -133,8 +133,10 @@ close $removed
 # ------------------------------------------------------------------------------
 # Placement of the new cells
 # ------------------------------------------------------------------------------
-# Each new cell starts at the centre of the cells it connects to, then the
-# detailed placer legalizes it with every start cell locked.
+# Each new cell starts at the centre of the drivers of its inputs and the
+# loads of its outputs, then the detailed placer legalizes it with every
+# start cell locked. Other loads of an input net do not count, because a
+# widely shared input would pull the cell away from its own cone.
 set unplaced $eco_cells
 for {set pass 0} {$pass < 10 && [llength $unplaced] > 0} {incr pass} {
     set waiting {}
@@ -144,9 +146,11 @@ for {set pass 0} {$pass < 10 && [llength $unplaced] > 0} {incr pass} {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            set driving [$iterm isOutputSignal]
             foreach other [$net getITerms] {
                 set neighbour [$other getInst]
                 if {$neighbour eq $inst || ![$neighbour isPlaced]} continue
+                if {$driving ? ![$other isInputSignal] : ![$other isOutputSignal]} continue
                 lassign [$neighbour getLocation] x y
                 lappend xs $x
                 lappend ys $y

@@ -23,7 +23,7 @@ HANDOFF      ?= $(ECO)/handoff
 
 eco_list = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] if sys.argv[2] == "files" else d["bench"]["files"]))' $(ECO_DESIGN) $(1) 2>/dev/null)
 
-.PHONY: eco eco-src eco-synth eco-gds eco-schedule eco-collision-base eco-assertion-base eco-collision \
+.PHONY: eco eco-src eco-synth eco-gds eco-picture eco-schedule eco-collision-base eco-assertion-base eco-collision \
         eco-reset-mutant eco-ci eco-checks eco-signoff
 
 eco: eco-gds
@@ -100,6 +100,15 @@ $(ECO)/final/final.gds: $(ECO)/final/gds.sha
 	rm -f $@
 	$(PYTHON_EXE) flow/stream.py --platform $(PLATFORM_DIR) --def $(ECO)/final/final.def \
 	    --black-box 'fake.*' --out $@ > $(ECO)/final/stream.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Close-up of the new and removed cells, a generated file that is committed
+# ------------------------------------------------------------------------------
+eco-picture: doc/eco_cells.png
+
+doc/eco_cells.png: $(ECO)/final/final.odb $(ECO_BASE)/route/route.odb flow/eco_picture.py flow/picture.py
+	$(PYTHON_EXE) flow/eco_picture.py --platform $(PLATFORM_DIR) --def $(ECO)/final/final.def \
+	    --start-def $(ECO_BASE)/route/route.def --width 450 --out $@
 
 # ------------------------------------------------------------------------------
 # Checks of the collision mode, the assertions and the new map
