@@ -24,7 +24,7 @@ HANDOFF      ?= $(ECO)/handoff
 eco_list = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] if sys.argv[2] == "files" else d["bench"]["files"]))' $(ECO_DESIGN) $(1) 2>/dev/null)
 
 .PHONY: eco eco-src eco-synth eco-gds eco-picture eco-schedule eco-collision-base eco-assertion-base eco-collision \
-        eco-reset-mutant eco-ci eco-checks eco-signoff
+        eco-reset-mutant eco-ci eco-checks eco-netlist-collision eco-signoff
 
 eco: eco-gds
 
@@ -37,7 +37,7 @@ eco: eco-gds
 eco-src: $(ECO_DESIGN)
 
 $(ECO)/src.sha: FORCE
-	$(call stamp,$@,$(ECO_PATCHES) $(ECO_SOURCES) scripts/eco.mk,$(ECO_PATCHES))
+	$(call stamp,$@,$(ECO_PATCHES) $(ECO_SOURCES),$(ECO_PATCHES))
 
 $(ECO_DESIGN): $(ECO)/src.sha
 	rm -rf $(ECO_SRC) $@
@@ -208,9 +208,25 @@ ECO_MAKE = $(MAKE) BUILD=$(ECO) RTL_FILES="$(call eco_list,files)" \
 
 eco-checks: $(ECO)/final/final.gds
 	$(ECO_MAKE) -k reports xcheck scan-shift REPORT_STAGE=final SCAN_DB=$(ECO)/final/final.odb
+	$(MAKE) eco-netlist-collision
 	@status=0; for bench in $(sort $(wildcard $(ECO_SRC)/tests/unit/*/run.sh)); do \
 	    if bash $$bench > /dev/null 2>&1; then echo "PASS $$bench"; else echo "FAIL $$bench"; status=1; fi; \
 	done; exit $$status
+
+# Every bench run on the routed netlist of the ECO database, in four states
+# from an unknown start, with the collision mode of the patched copy
+eco-netlist-collision: $(ECO)/final/final.gds
+	$(ECO_MAKE) $(ECO)/verify/scan/layout.v $(ECO)/verify/cells/cells.f SCAN_DB=$(ECO)/final/final.odb
+	rm -rf $(ECO)/netlist-collision
+	mkdir -p $(ECO)/netlist-collision
+	{ printf '%s\n' $(ECO)/verify/scan/layout.v $(addprefix $(ECO_SRC)/,$(filter-out %ICGx1_ASAP7_75t_R.v,$(ECO_MODELS))) \
+	    $(call eco_list,bench); cat $(ECO)/verify/cells/cells.f; } > $(ECO)/netlist-collision/files.f
+	@{ echo "run exit fails assertions unknown_samples verdict"; \
+	  $(call eco_runs,$(ECO)/netlist-collision/files.f,$(ECO)/netlist-collision,); } \
+	  | column -t | tee $(ECO)/netlist-collision/summary.txt
+	@test $$(awk 'NR > 1 && ($$2 != 0 || $$6 != "pass")' $(ECO)/netlist-collision/summary.txt | wc -l) -eq 0 || \
+	    { echo "FAIL a run of the ECO routed netlist fails with the collision mode"; exit 1; }
+	@echo "PASS every run of the ECO routed netlist passes with the collision mode"
 
 # ------------------------------------------------------------------------------
 # Sign-off of the ECO configuration
