@@ -10,11 +10,14 @@ txpe integration notes
 ========
 
 The block is handed over as the views listed in the following table. ``make
-handoff`` writes them from the routed database into ``build/txpe/handoff/``
-(or from the final folder that ``HANDOFF_FROM`` names) and then reads every
-view back. Logs and check reports stay in its ``log/`` folder. The figures
-in these notes come from run R17, which the release run R18 of release 1.0
-(commit f676c5f) repeated exactly.
+handoff`` writes them from the routed database of release 1.1, the ECO
+database, into ``build/txpe-eco/handoff/`` and then reads every view back.
+Logs and check reports stay in its ``log/`` folder. The views of release 1.0
+come from ``make handoff HANDOFF_FROM=build/txpe/final
+HANDOFF=build/txpe/handoff``. The figures in these notes come from run R20
+on the ECO database. Where they are also figures of release 1.0 (run R17,
+repeated by its release run R18 on commit f676c5f), the two runs gave the
+same value.
 
 .. table:: Hand-off views
 
@@ -36,6 +39,47 @@ in these notes come from run R17, which the release run R18 of release 1.0
    ``txpe_ff.lib``      timing model at FF
    ``results.rst``      copy of the routed results
    ==================== ==============================================================
+
+1.1 Changes from release 1.0
+----------------------------
+
+Release 1.1 is a functional ECO on the routed database of release 1.0. It
+moves CT0's samples to other words of the register file, so that no read
+meets a write to the same word (specification, section 4.3). The ports, pin
+shapes and order, outline, power grid, macro places, clock tree, latency
+and function at the ports are those of release 1.0. The ECO added 5 cells,
+removed 2 and rerouted 21 nets, and moved no cell of the 1.0 layout (run
+R20). The following table gives, for each view, whether the top level must
+take it again. Each view of release 1.1 was compared with that of release
+1.0, both written by ``make handoff``.
+
+.. table:: Views of release 1.1 against release 1.0
+
+   ==================== =========== ====================================================
+   View                 Take again  Difference from release 1.0
+   ==================== =========== ====================================================
+   ``txpe.gds``         yes         5 cells added and 2 removed near CT0's address
+                                    registers, their 21 nets rerouted and the fill
+                                    around them redone
+   ``txpe.lef``         no          identical
+   ``txpe.v``,          yes         the same 5 cells added and 2 removed
+   ``txpe_pg.v``
+   ``txpe_ss.spef``,    yes         5 nets added, 2 removed, and the capacitance of 486
+   ``txpe_ff.spef``                 nets changed by rerouting and coupling; the net
+                                    numbering of the whole file moves
+   ``txpe_func.sdc``,   no          identical
+   ``txpe_shift.sdc``
+   ``txpe_ss.lib``,     yes         area 0.262 um2 larger, no arc changed by more than
+   ``txpe_tt.lib``,                 0.01 ps
+   ``txpe_ff.lib``
+   ==================== =========== ====================================================
+
+A top level that has closed timing on the 1.0 models needs no timing change
+for 1.1, since the arcs differ at the rounding of the models' values. The
+top's LVS and DRC must be run again with the 1.1 GDS and netlist.
+
+1.2 View contents
+------------------
 
 The kit ships no layout for the SRAMs. Each of them is therefore the kit's
 abstract cell in the GDS, drawn from its LEF on the kit's layer map: the
@@ -308,9 +352,6 @@ The limits of this release are the following:
   timing, power and static drop are estimates, and the GDS holds the SRAMs
   as abstract cells.
 - ``PIPES`` = 2 is not built.
-- The CT0 corner turn relies on the register file returning the old word
-  when a read meets a write to the other half of that word (specification,
-  section 4.3). The macro's views say nothing about it.
 - The router reports 258 markers at the ``smp_*`` pins, which stand against
   its own model of the notch (section 2).
 - The scan chains were proven by shift simulation alone.

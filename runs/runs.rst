@@ -37,6 +37,8 @@ the standard-cell area without macros (5,056 um2 of macros in every run).
    R16    f5896b5   report         61,645   n/a    n/a    n/a      n/a      258   n/a       ``r16_notch_pin_markers.rst``
    R17    19b22d5   sign-off       60,915   +43.0  0      +7.9     1        0     8,406     ``r17_closure_signoff.rst``
    R18    f676c5f   make signoff   60,915   +43.0  0      +7.9     1        0     8,406     ``r18_release_1_0.rst``
+   R19    60af6ae   bench          n/a      n/a    n/a    n/a      n/a      n/a   n/a       ``r19_ct0_collision.rst``
+   R20    5bc1560   ECO sign-off   60,918   +43.0  0      +7.9     n/a      0     8,407     ``r20_eco_1_1.rst``
    ====== ========= ============== ======== ====== ====== ======== ======== ===== ========= ======================================
 
 In R05 and R06 the DRC column is the router's own marker count, and in R07

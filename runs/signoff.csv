@@ -22,12 +22,12 @@ txpe_eco,core_area_um2,31290
 txpe_eco,die_area_um2,32838.2
 txpe_eco,excepted_endpoints,3078
 txpe_eco,exceptions,14
-txpe_eco,hold_slack_ns,0.007905
+txpe_eco,hold_slack_ns,0.007898
 txpe_eco,latency_spread_cycles,0
 txpe_eco,max_delays_ns,12.678
 txpe_eco,period_ns,0.889
-txpe_eco,power_mw,63.3172
+txpe_eco,power_mw,63.3186
 txpe_eco,setup_slack_ns,0.042986
 txpe_eco,synth_cells,51331
 txpe_eco,timed_endpoints,48383
-txpe_eco,wire_length_um,246557
+txpe_eco,wire_length_um,246638
