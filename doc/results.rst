@@ -9,12 +9,14 @@ txpe routed results
 1. Stage slack
 ==============
 
+These are the results of release 1.1, the ECO database of run R20. Every
+figure equals that of release 1.0 (run R17, rebuilt by its release run R18
+on commit f676c5f) unless the text gives both.
+
 The routed setup slack of each pipeline stage of the transforms, the bin
 multiply and the reciprocal is given in the following table, at SS in
-``func`` with extracted parasitics and propagated clocks (``make
-stage-slack`` on the routed database of run R17, commit 19b22d5, which the
-release run R18 of release 1.0, commit f676c5f, rebuilt with the same
-figures). Every
+``func`` with extracted parasitics and propagated clocks (``make eco-checks``
+on the ECO database of run R20). Every
 register, clock gate and memory of the forward and inverse transforms, the
 mirror multiply and the reciprocal belongs to exactly one stage.
 
@@ -35,7 +37,7 @@ mirror multiply and the reciprocal belongs to exactly one stage.
 
 Every stage meets timing. The least margin is in the bin multiply's partial
 products. The sign-off command's own worst setup slack over the whole block
-is +43.0 ps, on a path into the same partial products (run R17), because its
+is +43.0 ps, on a path into the same partial products (run R20), because its
 extraction and corner sessions differ from the flow's, which this table
 uses.
 
@@ -46,7 +48,7 @@ The stage-control, twiddle-address and bank-select registers are cloned
 after placement, and again after each repair, until none drives more than
 32 loads (counted through buffers and inverters). The largest fanout left
 on any datapath control register is 32, on the registers listed in the
-following table (``make control-fanout``, run R17).
+following table (``make control-fanout``, run R20).
 
 .. table:: Largest remaining control-register fanout
 
@@ -64,7 +66,7 @@ The largest fanout before cloning was 454, on ``g_pipe[0].u_inv.u_lines.odd``.
 
 The insertion delay and skew of the registers at each port interface are
 given in the following table, at SS in ``func`` (``make port-clocks``, run
-R17). The offset is the interface's mean arrival against the mean over
+R20). The offset is the interface's mean arrival against the mean over
 every register of its clock (272.0 ps for ``clk``, 120.6 ps for
 ``fab_clk``). The integration notes give the same figures at FF.
 
@@ -75,7 +77,7 @@ every register of its clock (272.0 ps for ``clk``, 120.6 ps for
    ============ ======== ========== ======== ======== ======= =======
    blocks in    clk      144        240.7    287.0    5.1     +12.4
    blocks out   clk      2          234.9    285.3    11.8    +7.4
-   samples out  clk      129        224.8    271.1    4.5     -3.2
+   samples out  clk      129        224.8    271.1    4.5     -3.3
    reports in   fab_clk  548        96.9     121.9    3.0     0.0
    reports out  fab_clk  26         97.5     122.4    2.7     -0.2
    control in   fab_clk  55         97.9     122.4    2.6     -0.2
@@ -84,12 +86,13 @@ every register of its clock (272.0 ps for ``clk``, 120.6 ps for
 
 The sign-off command measures the spread against the mean arrival of the
 port registers, which stays within 20.3 ps of it for ``clk`` at SS (limit
-44.45 ps) and 1.8 ps for ``fab_clk`` at every corner (run R17).
+44.45 ps) and 1.8 ps for ``fab_clk`` at every corner (run R20). The offset of
+``samples out`` was -3.2 ps in release 1.0.
 
 4. Other figures
 ================
 
-The remaining own figures of run R17 are listed in the following table.
+The remaining own figures of run R20 are listed in the following table.
 
 .. table:: Own figures
 

@@ -137,9 +137,13 @@ Other targets:
 | `make mutant-asserts` | the three surviving mutants, each against its assertion |
 | `make reports` | SLVT share, utilization, port clocks at SS and FF, pin map, notch markers, stage slack, control-register fanout |
 | `make picture` | `doc/layout.png` from the routed DEF |
-| `make handoff` | GDS, LEF abstract, netlists, SPEF, SDC and Liberty models of the block, read back |
+| `make eco` | release 1.1: the patched copy of the sources, its synthesis and the ECO on the 1.0 route database, to GDS |
+| `make eco-checks` | the reports, four-state check, scan shift and unit benches on the ECO database, and every bench run on its routed netlist with the collision mode |
+| `make eco-ci` | the CT0 schedule replay, the collision mode and the same-word assertion on the 1.0 RTL (both must fail), the patched copy with the collision mode, the CT0 reset assertion against a mutant, and the ECO's lock, design, bench, coverage and mutants |
+| `make eco-picture` | `doc/eco_cells.png`, the new and removed cells of the ECO |
+| `make handoff` | GDS, LEF abstract, netlists, SPEF, SDC and Liberty models of the ECO database, read back |
 | `make model-accuracy` | the SS and FF models against flat routed timing |
-| `make signoff` | every stage to GDS, then `signoff` with the release bars, the own checks and the hand-off views |
+| `make signoff` | the 1.0 base and then the ECO, each to GDS with `signoff` at the release bars and its own checks, and the hand-off views of the ECO |
 
 `build/` holds every generated file. Each stage runs again only when the
 content of its inputs changes.
@@ -148,13 +152,14 @@ content of its inputs changes.
 
 | Folder | Holds |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file |
+| `rtl/` | SystemVerilog, one module per file, as released in 1.0 |
+| `eco/` | patches of release 1.1 to the sources, and the CT0 schedule replay |
 | `model/` | reference model and its tests |
 | `tb/`, `tests/` | top-level testbench, vectors and their generator, unit benches |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, picture and hand-off scripts |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO, picture and hand-off scripts |
 | `tools/` | tool command lines, synthesis script, versions |
 | `scripts/` | own checks and reports |
-| `signoff/` | sign-off configuration, locked limits, pending list |
+| `signoff/` | sign-off configurations of 1.0 and of the 1.1 ECO, locked limits, pending list |
 | `doc/` | specification, interface, design review, integration notes, routed results, release notes |
 | `runs/` | run table and records |
