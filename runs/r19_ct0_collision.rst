@@ -55,5 +55,16 @@ the 1.1 map. Every read returned a sample of its own block with both maps.
 These runs are the reason for the ECO of release 1.1. The fix plan was
 reviewed before the RTL patch was written (design review DR-14 to DR-20).
 
-Not run: the 1.0 RTL with the collision mode in the sign-off command's
-bench, which simulates in two states.
+The sign-off command's bench, which simulates in two states, was also run
+on the 1.0 RTL with a copy of the model that has the mode on (``signoff run
+--only bench`` on a scratch configuration that names that copy). It failed
+all twelve runs, with wrong values where the four-state runs show unknown
+ones:
+
+.. code-block:: text
+
+   FAIL  bench        0 of 12 items passed, 67 s
+           fail run/test=workload: BENCH FAIL block 0 (X, started at cycle 1274) differs from
+                the model under load 0 (slot 1): sample 64 is (250, 112), expected (250, 111)
+           fail run/test=saturation: BENCH FAIL block 0 under the default set: output is
+                4095 LSB from input sample 46, more than 8
