@@ -164,10 +164,15 @@ hold.
                   start about 21 cycles after a      enables (section 4.3). The RTL     in every run at RTL, ``make
                   dropped one. Had the dropped       asserts that no CT0 access is made eco-reset-mutant`` (it fires when
                   block's read gone on, read 0 (word in the cycle after a cycle in      a reset keeps the write enable),
-                  0) would meet write 17 (slot 0x11, reset.                             bench ``core_reset`` with the
-                  word 0), in 64 such cycles.                                           collision mode (resets in mid-block
-                                                                                        followed by a block in the first
-                                                                                        cycle after the reset)
+                  0) would meet write 17 (slot 0x11, reset.                             the CT0 section of bench
+                  word 0), in 64 such cycles.                                           ``core_reset`` with the collision
+                                                                                        mode (a reset while CT0 writes a
+                                                                                        block alone, reads one alone, and
+                                                                                        reads one while writing the next,
+                                                                                        each followed by a block in the
+                                                                                        first cycle after the reset); the
+                                                                                        bench's data checks alone do not
+                                                                                        catch the mutant
    DR-17 medium   In scan shift any word can be read None needed. The assertion is in   ``make scan-shift`` on the ECO
                   and written at once, so the        the RTL, which has no scan, and    database with the collision-mode
                   same-word assertion would fire in  the shift simulation runs the      model (16 chains, no wrong bit)
