@@ -1,20 +1,134 @@
 .. ============================================================================
-.. release_notes.rst : what release 1.0 of txpe holds
+.. release_notes.rst : what each release of txpe holds
 .. ============================================================================
 
 ======================
-txpe release 1.0
+txpe release notes
 ======================
 
-1. Release
-==========
+1. Release 1.1
+==============
 
-Release 1.0 of ``txpe`` is commit f676c5f, tagged ``v1.0``. It is the block
+1.1 Release
+-----------
+
+Release 1.1 of ``txpe`` is commit a1c2e4c. It is a functional ECO on the
+routed database of release 1.0, which stays buildable as released: the RTL
+in ``rtl/``, the scripts of every stage and ``signoff/txpe.toml`` are those
+of 1.0, and ``make`` still rebuilds the 1.0 database. The register-file
+model gained a collision mode that is off in the 1.0 bench. Run R21 built
+and signed off both releases from a clean checkout of that commit.
+
+.. table:: Release run
+
+   ======================== =================================================
+   Step                     Result (run R21, commit a1c2e4c)
+   ======================== =================================================
+   ``.ci/run``              CI PASSED in 8 min 51 s
+   ``make signoff``         SIGNOFF PASS with the release bars for 1.0 and for
+                            the 1.1 ECO, every own check of both passed,
+                            45 min 36 s
+   hand-off read-back       12 views of the ECO database, no FAIL line
+   timing models            SS and FF within -2 to +15 ps of flat timing
+   ======================== =================================================
+
+1.2 Change
+----------
+
+CT0 stores slot s of a block in word {s[7:5], s[4] ^ s[0], s[3:1]} of its
+register file, in place of word s[7:1], so that no read meets a write to
+the other half of its word (specification, section 4.3). Release 1.0 relied
+on the register file returning the old word in one cycle of every block,
+which no view of the macro states. With a model that returns unknown data
+for such a read, every bench run of the 1.0 RTL fails (run R19). The fix
+keeps the latency of 884 cycles, the ports and every output value.
+
+The RTL and bench changes are the patches in ``eco/``, which ``make eco``
+applies to a copy of the sources. The ECO stage copied the two changed
+address cones from the patched synthesis into the 1.0 route database. It
+added 5 cells, removed 2, rerouted 21 nets, moved no cell and needed no
+repair, in 74 s (run R20). The sign-off configuration of the ECO
+(``signoff/txpe_eco.toml``) freezes ports, pins, pin order, outline,
+placement and clock tree against the 1.0 route database and bounds these
+counts by the figures derived from the patch.
+
+The 1.1 bench runs with the collision mode for CT0, CT1 and the mirror
+buffer in every run, and every register-file wrapper asserts that no word
+is read and written in one cycle.
+
+1.3 Views to take again
+-----------------------
+
+The integration notes, section 1.1, compare each view with that of release
+1.0. The GDS, both netlists, both SPEF files and the three timing models
+must be taken again. The LEF abstract and both constraint files are
+identical to those of release 1.0. No arc of the timing models moved by more
+than 0.01 ps.
+
+1.4 Figures
+-----------
+
+The main figures of both releases are given in the following table.
+
+.. table:: Release figures
+
+   ================================== ================ ================
+   Figure                             1.0 (R18)        1.1 (R21)
+   ================================== ================ ================
+   setup slack, SS, ``func``          +43.0 ps         +43.0 ps
+   hold slack, FF                     +7.9 ps          +7.9 ps
+   worst pipeline stage (bin          +36.4 ps         +36.4 ps
+   multiply)
+   latency                            884 cycles       884 cycles
+   throughput                         0.75 samples     0.75 samples
+                                      per cycle        per cycle
+   placed cells                       56,218           56,221
+   15.6% share                         15.6%            15.6%
+   utilization of the L               53.6%            53.6%
+   workload power                     63.3 mW          63.3 mW
+   static drop, worst rail            2.06%            2.06%
+   largest control-register fanout    32               32
+   mutants caught                     29 of 30,        29 of 30,
+                                      18 of 20         18 of 20
+   coverage                           100% lines,      100% lines,
+                                      99.56% branches  99.56% branches
+   ================================== ================ ================
+
+Power, static drop and every timing figure on a path into or out of an SRAM
+are estimates, as in release 1.0.
+
+1.5 Open at this release
+------------------------
+
+The items below are open, as the README lists them:
+
+- ``PIPES`` = 2 is not built, and design review DR-4 has no run.
+- The three surviving mutants still count as survivors in the sign-off
+  mutant check, which simulates without assertions.
+- The SRAMs have no layout and typical views only.
+- A core reset that no longer cleared the CT0 write enable is caught by the
+  RTL assertion alone, not by any output check of the bench, and the bench
+  places one reset in the middle of each CT0 case.
+- The ECO finds changed endpoints by simulating 4,096 random patterns. A
+  change that they miss is left to the sign-off equivalence check, which
+  passed.
+- Some testbench sections start from another section's end state at gate
+  level, and ``config_timing`` shows a missing word-0 hold through its data
+  in one case only.
+- The scan chains are proven by shift simulation, and no ATPG was run.
+
+2. Release 1.0
+==============
+
+2.1 Release
+-----------
+
+Release 1.0 of ``txpe`` is commit f676c5f. It is the block
 at ``PIPES`` = 1 as it is handed to the top level: the RTL and testbench,
 the constraints of both modes, the flow from synthesis to GDS and the
 hand-off views that ``make handoff`` builds from the routed database. Run
 R18 built and signed it off from a clean checkout of that commit. The
-commits after it on main change documents only.
+commits after it changed documents only, up to the work of release 1.1.
 
 .. table:: Release run
 
@@ -28,16 +142,16 @@ commits after it on main change documents only.
    timing models            SS and FF within -2 to +15 ps of flat timing
    ======================== =================================================
 
-2. Contents
-===========
+2.2 Contents
+------------
 
-The hand-off views are listed in the integration notes, section 1, and are
-rebuilt by ``make handoff`` into ``build/txpe/handoff/``. No view is
-committed. The results report (``doc/results.rst``) is copied into the same
-folder.
+The hand-off views are listed in the integration notes, section 1. Those of
+release 1.0 are rebuilt by ``make handoff HANDOFF_FROM=build/txpe/final
+HANDOFF=build/txpe/handoff``. No view is committed. The results report
+(``doc/results.rst``) is copied into the same folder.
 
-3. Figures
-==========
+2.3 Figures
+-----------
 
 The main figures of the release run are given in the following table.
 
@@ -67,8 +181,8 @@ Power, static drop and every timing figure on a path into or out of an SRAM
 rest on the SRAMs' typical-only views and specified powers, so they are
 estimates. No port path of the timing models starts or ends at an SRAM.
 
-4. Closed in this release
-=========================
+2.4 Closed in release 1.0
+-------------------------
 
 Since the signed-off layout of run R15, this release closes the following:
 
@@ -91,8 +205,8 @@ Since the signed-off layout of run R15, this release closes the following:
   compared with flat timing, and the integration notes cover pins,
   supplies, clocks, resets, test and the known limits.
 
-5. Open at this release
-=======================
+2.5 Open at release 1.0
+-----------------------
 
 The items below are open, as the README lists them:
 

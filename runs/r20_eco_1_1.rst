@@ -50,7 +50,8 @@ legalized with the 60,922 start cells locked. The wires of the touched nets
 were destroyed, and the incremental global route and the detailed router
 routed them with no marker beside the 258 at the notch. Every scene met
 setup and hold, so no repair ran. The stage and the fill, extraction and
-reports after it took 74 s. Run R21 times it against the whole flow.
+reports after it took 74 s. In the clean build of run R21 the stage alone
+took 15 s, against 2 min 22 s for the layout stages of the 1.0 flow.
 
 .. code-block:: text
 
