@@ -306,9 +306,10 @@ core reset clears both CT0 enables, so no CT0 access is made in the cycle
 after a cycle in reset, and a block after a reset runs alone.
 
 CT1 and the mirror buffer never read and write one word in one cycle. Every
-register-file wrapper asserts this in every testbench run, and the
-register-file model of the 1.1 testbench returns unknown data for such a
-read. In scan shift the enables and addresses come from chain flops, so any
+register-file wrapper asserts this in every testbench run at RTL. Netlists
+carry no assertion, so there the register-file model of the 1.1 testbench
+stands in for it: it returns unknown data for such a read, which the
+output checks then find. In scan shift the enables and addresses come from chain flops, so any
 word can be read and written at once. The read data then reaches only flops
 that are shifting, and no contents written in shift are used afterwards.
 
