@@ -122,8 +122,8 @@ Open at 1.1:
   holds them as empty or abstract cells, LVS compares only their pins, and
   their timing, power and drop are estimates;
 - the same-word assertion runs at RTL only, because netlists carry no
-  assertion; on the netlists the collision mode stands in for it, and an
-  RTL check in the register-file model was not added, because the random
+  assertion; on the netlists the collision mode stands in for it, and a
+  check in the register-file model was not added, because the random
   start states of the gate-level runs can put equal CT0 addresses on both
   ports before the reset acts;
 - a core reset that no longer cleared the CT0 write enable is caught by the
