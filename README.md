@@ -136,6 +136,8 @@ Open at 1.1:
   reused base gate lies far from CT0, so the new cell `eco_cell_0` sits
   39 um from that gate and 39 um from a counter register, with long input
   wires; every stage still meets timing with the same worst slack;
+- the ECO stage repairs timing only when a scene fails, and no scene did, so
+  that branch of `flow/eco.tcl` has never run;
 - several testbench runs hold a second section that starts from the end
   state of the first, so at gate level it has no random start of its own:
   `report_restart`, the reset-edge sections and the CT0 reset section in
