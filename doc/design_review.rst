@@ -200,3 +200,82 @@ hold.
 The mirror buffer holds at every gap with one cycle of margin: bin 1 is
 written at position 128 and read at position 256, and its partner bin 255 is
 written at position 255.
+
+4. Review of the 1.2 power plan
+===============================
+
+Release 1.2 lowers the workload power with the levers of the
+specification, section 8. Before any RTL was written, a reviewer who had no
+part in the plan and got only the requirements, the specification and the
+plan worked the first block after a core reset, a core reset in mid-block
+in each unit that a lever touches, a coefficient-set change, band edge and
+lambda changes, scan shift and capture, the CT0 schedule with the 1.1 word
+map, the single read of the input banks, the delay lines at depths 4, 7, 8,
+15 and 31, the gate timing rule and the power estimates. The findings are
+listed in the following table. The review found that a reset in mid-block,
+the set change once DR-21 is fixed, band edge and lambda, the CT0 schedule
+and word map, the spare-word timing with its latency of 884 cycles and the
+delay of each converted line hold, and it recomputed the estimate at 52.4 to
+53.2 mW.
+
+.. table:: Findings on the 1.2 power plan
+
+   ===== ======== ================================== ================================== ===================================
+   ID    Severity Failing case                       Fix                                Covered by
+   ===== ======== ================================== ================================== ===================================
+   DR-21 high     The plan hung every new gate below The input and coefficient bank     assertions ``a_bank_clocked`` and
+                  a unit gate. The input banks are   gates take ``clk`` itself, and the ``a_bank_accessed`` in every run
+                  written in cycles 1 to 128 of a    gate table names each gate's       at RTL (``make power-collision``),
+                  block, before the read-side gate   parent clock (specification,       seen to fire on a mutant whose
+                  opens at cycle 130, so the first   section 8.3).                      gate drops the reads (``make
+                  block after a reset would be lost,                                    power-mutants``), and every run of
+                  and a bank below the engine's gate                                    the routed netlist
+                  would miss every read while the
+                  engine waits.
+   DR-22 medium   The line check had no start. After The reference is the line's own    ``a_line_delay`` in every run at
+                  a reset in mid-block the unit's    input, D cycles of the line's      RTL, silent on the benches'
+                  clock stops, and a check counted   gated clock before, from the D-th  resets in mid-block and seen to
+                  in cycles of ``clk`` would compare cycle of that clock after a reset  fire on a gate mutant; the unit
+                  old words while the function is    (section 8.6).                     bench of the line with resets in
+                  right.                                                                mid-fill and stopped clocks
+   DR-23 medium   Each pointer bit selects in 32 bit The layout's cloning step copies   the control-fanout report of the
+                  slices and feeds the word decode,  every datapath control register    1.2 database (at most 32)
+                  so it drives more than 32 loads.   over 32 loads, the pointers and
+                                                     the spare select too (section
+                                                     8.5).
+   DR-24 medium   Every gate is open in capture, so  None in release 1.2. The           listed as open in the README; no
+                  a stuck word decode is not seen by specification keeps one test       test pattern set is made
+                  any capture pattern.               enable for every gate (section 6),
+                                                     and the unit gates of 1.1 are the
+                                                     same.
+   DR-25 medium   The plan claimed, without a        The clock tree step puts each      the clock tree step's table of
+                  source, that a macro gate keeps    macro gate at its pin, fed from    macro pins, and the macro pins'
+                  the macro's insertion delay.       the input of the nearest leaf      insertion delay at SS against
+                                                     buffer, in the place of 1.1's      release 1.1 in the run record;
+                                                     leaf-buffer copy.                  setup and hold in sign-off
+   DR-26 medium   The plan gave no area for the new  The run record gives the cells and the utilization of the L on the
+                  cells in a fixed outline.          the utilization of the 1.2         1.2 database, within the
+                                                     database.                          floorplan check's band of 54%
+                                                                                        +/- 2.5%
+   DR-27 low      The class table did not add up,    The tables were made again from    specification, section 8.1
+                  and some macro rows did not match  R21's table of instances, with the
+                  the rule for clock pins.           macro views' leakage apart.
+   DR-28 low      P1 alone gives 56.0 mW, which does The text says that P1 alone is on  specification, section 8.2; the
+                  not leave "too little margin" but  the limit, and gives the error of  run record's lever table
+                  meets the limit at best, and the   the estimate (1 mW).
+                  estimate's error was not given.
+   DR-29 low      A pointer that wraps at a power of The pointer counts from 0 to D - 2 ``a_line_delay`` for every depth
+                  two gives the wrong delay for      and wraps (section 8.5).           at RTL; the line's unit bench
+                  every converted depth.
+   DR-30 low      The gate's latch was said to hold  Reworded (section 8.3).            specification, section 8.3
+                  its enable while the clock is low.
+   DR-31 low      That read data stays on a stopped  The models' behaviour is stated    specification, section 8.3
+                  macro depends on the model.        (section 8.3).
+   DR-32 low      The path from a bank's read data   Listed with the P2 hazards         the stage-slack report of the 1.2
+                  to the 16 spare words was missing. (section 8.6).                     database
+   DR-33 low      The delay-line table put the       Corrected (section 8.1).           specification, section 8.1
+                  column lines in S3.
+   DR-34 low      No rule said how the register-file The model compares the write       ``make power-collision-map`` (the
+                  model finds a collision with its   port's enable and address at the   1.2 RTL with the 1.0 CT0 map fails
+                  two ports on separate clocks.      read edge (section 8.3).           with the collision mode)
+   ===== ======== ================================== ================================== ===================================

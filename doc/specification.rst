@@ -269,7 +269,8 @@ Word w of a bank holds samples 2w (bits 31 to 0) and 2w + 1. Block b is
 written to bank b mod 2, so one bank is written while the other is read. A
 beat writes two words in the two cycles after it is taken. The read starts
 in cycle 130 of the block and takes one sample a cycle in column order, so
-every word is read twice.
+every word is read twice. Release 1.2 reads each word once and holds its
+high sample for 16 cycles (section 8.4).
 
 4.3 Corner turns and mirror buffer
 ----------------------------------
@@ -424,7 +425,9 @@ FIFO pointers, the report word count and the configuration transfer. Every
 clock gate is enabled while its domain is in reset, so that a reset reaches
 gated flip-flops (design review DR-1).
 
-Seven units run on gated clocks. Outside reset, each gate is enabled only
+Seven units run on gated clocks, and release 1.2 adds the gates of section
+8.3 for macro ports and storage words. Outside reset, each unit gate is
+enabled only
 while its unit has work, as the following table gives, so each of these
 clocks stops after a reset until its unit gets work. The test enable of every gate is ``scan_en`` OR ``test_mode``, so
 it is 0 in ``func`` and the gates follow the table exactly. The RTL asserts
@@ -552,7 +555,259 @@ with 1.6, 1.1 and 2.4 mW for each 256x64, 128x64 and 256x128 macro.
 The ``clk`` tree is built from the middle of the main body and the
 ``fab_clk`` tree from the foot of the L. The SRAM clock pins hang on the
 register tree, not on a tree of their own, so that the memories and the
-flops that feed them see the same insertion delay. The stage-control,
+flops that feed them see the same insertion delay. In release 1.2 a gate
+that drives one macro clock pin alone takes the place of that pin's leaf
+buffer (section 8.3). The stage-control,
 twiddle-address and bank-select registers fan out across the pipe and
 around the notch's inner corner, so they are cloned after placement until
 no datapath control register drives more than 32 loads.
+
+8. Power
+========
+
+8.1 Workload power of release 1.1
+---------------------------------
+
+The sign-off power figure is the power of the routed netlist on the
+``workload`` run of the top-level testbench, at the typical corner and the
+signed-off period, with the activity of every pin from that run. Release
+1.1 gives 63.32 mW (run R21). The figure splits by class as the following
+table gives, summed from the sign-off check's table of instances.
+
+.. table:: Workload power of release 1.1 by class (R21)
+
+   ===================================== ======== =========================================
+   Class                                 mW       Note
+   ===================================== ======== =========================================
+   fixed macro power                     11.30    the limits' figure for each macro
+   macro pins                            24.66    2.69 pJ for every cycle of each clock
+                                                  pin, whatever the enables, and a small
+                                                  energy for each toggle of another pin
+   macro leakage                         0.90     the macro views' own figure
+   flip-flops                            12.37    9,288 flops
+   clock tree buffers                    3.42     306 buffers
+   clock gates                           0.07     7 gates
+   combinational logic                   10.48
+   leakage of cells                      0.12
+   total                                 63.32
+   ===================================== ======== =========================================
+
+The macro views charge a fixed energy on each rising and falling edge of a
+clock pin, with or without an access. Each macro clock therefore costs 3.03
+mW at the full rate of ``clk``, and each register file has two. The clocks
+of the input and coefficient banks run free, and those of CT0, CT1 and the
+mirror buffer run with their unit's gate. The macros' accesses and clocks
+on the workload are given in the following table, as shares of its 9,370
+cycles of ``clk``.
+
+.. table:: Macro clocks and accesses of release 1.1 (R21)
+
+   ======================== ============ ============ ============ =========
+   Macro                    Clocked      Accessed     Clock pins   Pins, mW
+   ======================== ============ ============ ============ =========
+   input bank 0             100%         49.2%        1            3.03
+   input bank 1             100%         49.2%        1            3.03
+   coefficient bank 0       100%         0            1            3.03
+   coefficient bank 1       100%         68.3%        1            3.09
+   CT0                      68.8%        65.6%        2            4.17
+   mirror buffer            67.3%        65.6%        2            4.13
+   CT1                      68.8%        68.8%        2            4.18
+   ======================== ============ ============ ============ =========
+
+The last column is the dynamic power of all pins of the macro. The
+workload's one coefficient set is the first after a reset, so it goes to
+bank 1 and bank 0 is never accessed. Of the flip-flops, the delay lines of
+the transforms are shift registers that move in every cycle of their unit's
+clock, as the following table gives. Each line closes a loop with its
+butterfly's register, so a line of 32 samples has 31 flops in depth.
+
+.. table:: Delay lines in flip-flops of release 1.1 (R21)
+
+   ============================ ========== ======= ======== =========
+   Line                         Depth D    Copies  Flops    mW
+   ============================ ========== ======= ======== =========
+   S4, ``u_column_line2``       31         1       992      1.47
+   S4, ``u_column_line1``       15         1       480      0.71
+   S3, ``u_row_line4``          7          1       224      0.34
+   S3, ``u_row_line3``          3          1       96       0.15
+   S1 and S2, stage a           8          2       512      0.78
+   S1 and S2, stage b           4          2       256      0.40
+   S1 and S2, stages c and d    2, 1       2       192      0.32
+   ============================ ========== ======= ======== =========
+
+8.2 Levers
+----------
+
+Release 1.2 keeps the function, ports, pins, outline, constraints and
+latency of release 1.1 and lowers the workload power with the levers of the
+following table. The estimates come from the tables above, net of the new
+gates at 5 uW each. The gates of release 1.1 cost 5 to 14 uW each on the
+workload, and a new gate drives one macro pin or one word, so 5 uW is taken
+with an error of up to 0.5 mW over all new gates.
+
+.. table:: Power levers
+
+   ==== ========================================= ================================ ========== ==========
+   ID   Lever                                     Units                            Estimate   Release
+   ==== ========================================= ================================ ========== ==========
+   P1   a clock gate for each macro clock pin,    input buffer, coefficient        7.3 mW     1.2
+        enabled exactly in the cycles in which    engine, forward transform,
+        that port is accessed                     mirror multiply
+   P2   each input-bank word read once, its high  input buffer                     0.9 mW     1.2
+        sample held for 16 cycles in a spare
+        register file with a gate for each word
+   P3   delay lines of 4 samples and more as      forward and inverse transforms   2.6 mW     1.2
+        pointer-addressed words with a gate for
+        each word, behind an output register
+   P4   CT0 written a whole word at a time        forward transform                1.0 mW     no
+   P5   gates for the coefficient read data, the  coefficient engine, input        0.4 mW     no
+        beat register and the report FIFO words   buffer, report FIFO
+   ==== ========================================= ================================ ========== ==========
+
+Levers P1 to P3 together should bring the figure to 52.4 mW, or to 53.2 mW
+with the gates at 10 uW and 0.3 mW for the selections of P2 and P3, so the
+estimate is taken as 52.5 mW with an error of 1 mW. The specification's
+limit for release 1.2 is 56.0 mW. P1 alone would give 56.0 mW, on the limit,
+so P2 and P3 are needed. The clock tree buffers between a new word gate and
+its flops stop with the gate, which the estimates leave out. A macro gate
+drives its pin directly.
+
+CT1 gets no gate of its own. Each of its ports is accessed in every cycle of
+the inverse transform's clock (section 4.3), so a gate would stop nothing.
+P4 is not taken because the two halves of a CT0 word are written 15 or 17
+cycles apart. Holding the first half until the second arrives moves the
+write of one slot of every word later, and the read of that slot then comes
+less than 226 cycles after its write. The schedule of section 4.3 would need
+a longer offset, so the latency would change. P5 is not taken because it
+saves less than the estimate's error, and the report FIFO words are the
+source of a domain crossing.
+
+8.3 Gate rules
+--------------
+
+A gate passes the rising edge that ends a cycle only if its enable is 1 in
+that cycle, because its latch is open while the clock is low and holds the
+enable while the clock is high. Every new gate takes ``scan_en`` OR
+``test_mode`` as its test enable, like the unit gates of section 6, so every
+new gate is open in ``shift`` and in capture, and the top-level assertion
+that the test enable is 0 in ``func`` covers them too. The new gates drive
+storage with no reset (macro ports, spare words and line words), so they
+follow their access alone and are not opened by a reset. This is the one
+exception to the reset rule of section 6, and it holds because no reset
+clears that storage and none of it is read before it is written after a
+reset.
+
+The enables and the parent clock of each new gate are given in the
+following table. Every enable is the access signal of the same cycle, so
+the gated clock has an edge in exactly the cycles in which the port or word
+is written or read. The input and coefficient banks are accessed by more
+than one unit, or by logic that runs on ``clk``, so their gates take
+``clk`` itself (design review DR-21). Every other new gate hangs below the
+gate of its unit, in whose clock every one of its accesses already falls.
+
+.. table:: Enables of the new gates
+
+   ====================== ======================= =================== ======================================
+   Gate                   Drives                  Parent clock        Enabled in a cycle in which
+   ====================== ======================= =================== ======================================
+   input bank b           ``clk`` of input bank b ``clk``             bank b is written or read
+   coefficient bank b     ``clk`` of coefficient  ``clk``             bank b is written or read
+                          bank b
+   CT0 write, read        ``wclk``, ``rclk`` of   forward transform   CT0 is written, read
+                          CT0
+   mirror write, read     ``wclk``, ``rclk`` of   mirror multiply     the mirror buffer is written, read
+                          the mirror buffer
+   spare word n           spare word n of the     input buffer, read  a read at a position t with t[4] = 0
+                          input buffer            side                and t[3:0] = n delivers its data
+   line word i            word i of a delay line  the line's unit     the line's pointer is i
+   ====================== ======================= =================== ======================================
+
+The testbench's macro models keep a macro's read data at its output on an
+edge with the enable low, and the views state no other behaviour. A stopped
+clock therefore leaves the read data as release 1.1 left it, so no reader
+of a macro changes. The register-file model's collision check compares the
+write port's enable and address at the read port's edge, so it works with
+the two ports on separate gated clocks.
+
+8.4 Input buffer single read
+----------------------------
+
+Position t = 16 n2 + n1 of a column read takes sample n2 + 16 n1 from word
+{n1, n2[3:1]}, in its high half when n2 is odd (section 4.2). Positions t
+and t + 16 with t[4] = 0 therefore read the same word. With P2 only the
+positions with t[4] = 0 read the bank. The low sample goes on as before,
+and the high sample goes into spare word t[3:0], from which position t + 16
+takes it. Each spare word is written 16 cycles before it is read and again
+16 cycles after that read, within one block's read, so no word is read
+before it is written. A read always starts at position 0, so a reset or a
+new block needs no state in the spare words. The output register takes the
+spare word in the cycle in which it took the bank's high half in release
+1.1, so the latency is unchanged. The banks are read 128 times a block
+instead of 256.
+
+8.5 Pointer-addressed delay lines
+---------------------------------
+
+A line of depth D keeps an output register and D - 1 words, written in
+turn by a pointer that counts from 0 to D - 2 and wraps, one step in every
+cycle of its unit's clock. In
+each cycle the output register takes the word under the pointer, and that
+word takes the line's input. The output is then the input of D cycles
+before, exactly as from a shift register of D flops. The pointer is reset
+to 0 with its unit, which also clears a value above D - 2 left by a scan
+shift, and the words have no reset, like the shift register's flops. After
+a reset the line gives old data for its first D cycles of its unit's clock,
+in another order than the shift register would. No sample is marked valid
+then, because the flags of the stages are reset. Lines of depth 4 and more
+are converted; shorter lines save too little against the output register.
+The pointer bits each select in all 32 bit slices, so the cloning step of
+the layout copies them like every other datapath control register over 32
+loads.
+
+8.6 Hazards
+-----------
+
+The hazards of each lever, and how each is covered, are given in the
+following table. Every assertion starts at the end of the first reset,
+because the enables are unknown before it.
+
+.. table:: Hazards of the levers
+
+   ==== ============ ==============================================================================
+   ID   Kind         Hazard and cover
+   ==== ============ ==============================================================================
+   P1   function     An access in a cycle with the gate shut is lost. Each wrapper asserts that
+                     every access has a gated edge and that no gated edge in ``func`` comes
+                     without an access.
+   P1   timing       The enable has one clock level less than the macro's own enable pin. The
+                     clock tree step puts each macro gate at its macro's clock pin, fed from the
+                     input of the leaf buffer nearest to that pin, which is where release 1.1
+                     put a copy of that leaf buffer. The macro's insertion delay and hold then
+                     stay as in release 1.1, which the run record compares pin by pin.
+   P1   scan         Gates are open in ``shift`` and capture, so the macros are clocked in every
+                     test cycle as before. No flop is added.
+   P1   crossings    None. Every macro and its enable are on ``clk``.
+   P2   function     A spare word read before its write, or loaded in the wrong cycle, gives a
+                     wrong sample. The unit asserts that the output takes from each spare word the
+                     value that the bank returned 16 cycles before.
+   P2   timing       A 16-to-1 selection of 32 bits is added ahead of the output register, and
+                     each high read-data bit of a bank now also loads 16 spare flops.
+   P2   scan         512 scan flops are added, all in chains, and 16 gates.
+   P3   function     A word written or read in the wrong cycle gives a wrong sample. Each line
+                     asserts, against a shift register of its own on the same gated clock, that its
+                     output is its input of D cycles before, from the D-th cycle of that clock after
+                     each reset on.
+   P3   timing       A selection of up to 30 words is added ahead of each output register, and the
+                     line still leaves from a flop.
+   P3   scan         The flop count of a line grows by its pointer alone, and the new gates are in
+                     the test enable like the others.
+   all  test         Every gate is open in capture, so no capture pattern observes the enable logic
+                     of a new gate (a stuck word decode). This is so for the unit gates of release
+                     1.1 too, and no test pattern set is made for the block.
+   all  reset        Before the first reset the enables are unknown, so the gated clocks are too.
+                     No storage behind a new gate holds state that is read as valid after a reset
+                     before it is written.
+   ==== ============ ==============================================================================
+
+No lever changes a port, an address order, the CT0 or CT1 schedule of
+section 4.3, or a latency of section 5.
