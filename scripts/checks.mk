@@ -17,7 +17,7 @@ CI_SIGNOFF   := lock,design,bench,coverage,mutants
 # CI
 # ------------------------------------------------------------------------------
 # Cheap steps come first, so a broken flow fails in minutes.
-ci: ci-model placed-checks check equivalence early ci-signoff eco-ci
+ci: ci-model placed-checks check equivalence early ci-signoff eco-ci power-ci
 	@echo "CI PASSED"
 
 ci-model:
@@ -94,22 +94,27 @@ control-fanout: $(REPORT_DB)
 	$(call run_report,scripts/report_control_fanout.tcl,$<,$(SDC_FUNC),$(REPORT_STAGE),$(REPORTS)/control_fanout.txt)
 
 # ------------------------------------------------------------------------------
-# Sign-off: the 1.0 base and the 1.1 ECO, each to GDS, its whole run and its
-# own checks
+# Sign-off: the 1.0 base, the 1.1 ECO and the 1.2 re-implementation, each to
+# GDS, its whole run and its own checks
 # ------------------------------------------------------------------------------
-# Every half runs before the verdict, so one report lists every miss. The
-# hand-off views are those of the ECO database.
+# Every part runs before the verdict, so one report lists every miss. The
+# hand-off views are those of the 1.2 database.
 signoff:
 	$(MAKE) gds
-	rm -rf build/signoff build/signoff-eco
+	rm -rf build/signoff build/signoff-eco build/signoff-power
 	signoff run signoff/txpe.toml --release --out build/signoff; base=$$?; \
 	$(MAKE) -k reports xcheck scan-shift unit mutant-asserts REPORT_STAGE=final \
 	    SCAN_DB=$(BUILD)/final/final.odb; base_own=$$?; \
 	$(MAKE) eco-gds && signoff run signoff/txpe_eco.toml --release --out build/signoff-eco; eco=$$?; \
-	$(MAKE) -k eco-schedule eco-collision-base eco-assertion-base eco-collision eco-reset-mutant eco-checks \
-	    handoff model-accuracy; eco_own=$$?; \
-	echo "verdicts: 1.0 sign-off $$base, 1.0 own checks $$base_own, 1.1 sign-off $$eco, 1.1 own checks $$eco_own"; \
-	test $$base -eq 0 && test $$base_own -eq 0 && test $$eco -eq 0 && test $$eco_own -eq 0
+	$(MAKE) -k eco-schedule eco-collision-base eco-assertion-base eco-collision eco-reset-mutant eco-checks; \
+	eco_own=$$?; \
+	$(MAKE) power-gds && signoff run signoff/txpe_power.toml --release --out build/signoff-power; power=$$?; \
+	$(MAKE) -k power-collision power-checks handoff model-accuracy; power_own=$$?; \
+	echo "verdicts: 1.0 sign-off $$base, 1.0 own checks $$base_own, 1.1 sign-off $$eco, 1.1 own checks $$eco_own," \
+	    "1.2 sign-off $$power, 1.2 own checks $$power_own"; \
+	test $$base -eq 0 && test $$base_own -eq 0 && test $$eco -eq 0 && test $$eco_own -eq 0 && \
+	    test $$power -eq 0 && test $$power_own -eq 0
 
-# Release 1.1
+# Release 1.2, then release 1.1; the first sets the hand-off source
+include scripts/power.mk
 include scripts/eco.mk

@@ -16,10 +16,9 @@ ECO_DESIGN  := $(ECO)/design.json
 ECO_BASE    := build/$(TOP)
 ECO_START   := $(ECO_BASE)/route/route.odb
 
-# Release 1.1 hands off the ECO database; the 1.0 views come from
-# make handoff HANDOFF_FROM=build/txpe/final HANDOFF=build/txpe/handoff
-HANDOFF_FROM ?= $(ECO)/final
-HANDOFF      ?= $(ECO)/handoff
+# The release build hands off the 1.2 database (scripts/power.mk). The 1.1
+# views come from make handoff HANDOFF_FROM=build/txpe-eco/final
+# HANDOFF=build/txpe-eco/handoff, and the 1.0 views likewise from build/txpe.
 
 eco_list = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] if sys.argv[2] == "files" else d["bench"]["files"]))' $(ECO_DESIGN) $(1) 2>/dev/null)
 
