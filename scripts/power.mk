@@ -13,7 +13,8 @@ PWR_SOURCES  := $(sort $(shell git ls-files Makefile tools flow constraints scri
                 design.json
 PWR_DESIGN   := $(PWR)/design.json
 PWR_BUILD    := $(CURDIR)/$(PWR)
-PWR_MAKE      = $(MAKE) --no-print-directory -C $(PWR_SRC) BUILD=$(PWR_BUILD)
+PWR_PINS     := $(CURDIR)/build/txpe-eco/route/route.def
+PWR_MAKE      = $(MAKE) --no-print-directory -C $(PWR_SRC) BUILD=$(PWR_BUILD) PIN_SOURCE_DEF=$(PWR_PINS)
 
 # The release build hands off the 1.2 database
 HANDOFF_FROM ?= $(PWR)/final
@@ -51,13 +52,14 @@ $(PWR_DESIGN): $(PWR)/src.sha
 power-synth: $(PWR_DESIGN)
 	$(PWR_MAKE) synth
 
-power-place: $(PWR_DESIGN)
+# The floorplan takes the pins of release 1.1, which 1.2 replaces in place
+power-place: $(PWR_DESIGN) build/txpe-eco/route/route.odb
 	$(PWR_MAKE) place
 
-power-gds: $(PWR_DESIGN)
+power-gds: $(PWR_DESIGN) build/txpe-eco/route/route.odb
 	$(PWR_MAKE) gds
 
-power-picture: $(PWR_DESIGN)
+power-picture: $(PWR_DESIGN) build/txpe-eco/route/route.odb
 	$(PWR_MAKE) $(PWR_BUILD)/final/final.gds
 	$(PYTHON_EXE) flow/picture.py --platform $(PLATFORM_DIR) --def $(PWR)/final/final.def --out doc/layout_1_2.png \
 	    > $(PWR)/final/picture.log 2>&1 || { tail -n 20 $(PWR)/final/picture.log; exit 1; }
@@ -128,8 +130,10 @@ power-ci: power-collision power-collision-map power-mutants
 # ------------------------------------------------------------------------------
 # Own checks on the 1.2 database
 # ------------------------------------------------------------------------------
+# Every stage keeps 25 ps of setup slack (specification, section 8)
 power-checks: power-gds
-	$(PWR_MAKE) -k reports xcheck scan-shift unit REPORT_STAGE=final SCAN_DB=$(PWR_BUILD)/final/final.odb
+	STAGE_SLACK_MARGIN=25 $(PWR_MAKE) -k reports xcheck scan-shift unit REPORT_STAGE=final \
+	    SCAN_DB=$(PWR_BUILD)/final/final.odb
 	$(MAKE) power-mutants power-netlist-collision
 
 # Every bench run on the routed netlist of the 1.2 database, in four states

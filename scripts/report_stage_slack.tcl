@@ -4,6 +4,9 @@
 
 source [file dirname [info script]]/timing_setup.tcl
 
+# Slack that every stage must keep, in ps; release 1.2 keeps 25
+set margin [expr {[info exists env(STAGE_SLACK_MARGIN)] ? $env(STAGE_SLACK_MARGIN) : 0}]
+
 # ------------------------------------------------------------------------------
 # Stages by instance path
 # ------------------------------------------------------------------------------
@@ -116,8 +119,8 @@ foreach {stage pattern} $stages {
             lappend failures "$stage (pipe $pipe_index) has no register"
         } elseif {$worst eq ""} {
             lappend failures "$stage (pipe $pipe_index) has no timed endpoint"
-        } elseif {$worst < 0} {
-            lappend failures [format "%s (pipe %s) misses by %.1f ps" $stage $pipe_index [expr {-$worst}]]
+        } elseif {$worst < $margin} {
+            lappend failures [format "%s (pipe %s) misses %.0f ps by %.1f ps" $stage $pipe_index $margin [expr {$margin - $worst}]]
         }
         if {$untimed} { lappend failures "$stage (pipe $pipe_index) has $untimed untimed endpoints" }
     }
@@ -147,7 +150,8 @@ foreach row $rows {
 puts $report ""
 foreach failure $failures { puts $report "FAIL $failure" }
 if {![llength $failures]} {
-    puts $report "PASS every stage meets setup, and every register of the units is in exactly one stage"
+    set spare [expr {$margin > 0 ? [format " with %.0f ps to spare" $margin] : ""}]
+    puts $report "PASS every stage meets setup$spare, and every register of the units is in exactly one stage"
 }
 close $report
 exit [expr {[llength $failures] ? 1 : 0}]
