@@ -109,7 +109,7 @@ signoff:
 	$(MAKE) -k eco-schedule eco-collision-base eco-assertion-base eco-collision eco-reset-mutant eco-checks; \
 	eco_own=$$?; \
 	$(MAKE) power-gds && signoff run signoff/txpe_power.toml --release --out build/signoff-power; power=$$?; \
-	$(MAKE) -k power-collision power-checks handoff model-accuracy; power_own=$$?; \
+	$(MAKE) -k power-collision power-checks power-report handoff model-accuracy; power_own=$$?; \
 	echo "verdicts: 1.0 sign-off $$base, 1.0 own checks $$base_own, 1.1 sign-off $$eco, 1.1 own checks $$eco_own," \
 	    "1.2 sign-off $$power, 1.2 own checks $$power_own"; \
 	test $$base -eq 0 && test $$base_own -eq 0 && test $$eco -eq 0 && test $$eco_own -eq 0 && \

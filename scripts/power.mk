@@ -23,7 +23,7 @@ HANDOFF      ?= $(PWR)/handoff
 pwr_list = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] if sys.argv[2] == "files" else d["bench"]["files"]))' $(PWR_DESIGN) $(1) 2>/dev/null)
 
 .PHONY: power power-src power-synth power-place power-gds power-picture power-collision power-collision-map power-mutants \
-        power-ci power-checks power-netlist-collision power-report power-signoff
+        power-ci power-checks power-netlist-collision power-macro-clocks power-report power-signoff
 
 power: power-gds
 
@@ -134,7 +134,13 @@ power-ci: power-collision power-collision-map power-mutants
 power-checks: power-gds
 	STAGE_SLACK_MARGIN=25 $(PWR_MAKE) -k reports xcheck scan-shift unit REPORT_STAGE=final \
 	    SCAN_DB=$(PWR_BUILD)/final/final.odb
-	$(MAKE) power-mutants power-netlist-collision
+	$(MAKE) power-mutants power-netlist-collision power-macro-clocks
+
+# Clock arrival at every macro clock pin against the registers, on the 1.1
+# and the 1.2 database
+power-macro-clocks: power-gds build/txpe-eco/final/final.odb
+	$(call run_report,scripts/report_macro_clocks.tcl,build/txpe-eco/final/final.odb,$(SDC_FUNC),final,$(PWR)/reports/macro_clocks_1_1.txt)
+	$(call run_report,scripts/report_macro_clocks.tcl,$(PWR)/final/final.odb,$(SDC_FUNC),final,$(PWR)/reports/macro_clocks.txt)
 
 # Every bench run on the routed netlist of the 1.2 database, in four states
 # from an unknown start, with the collision mode of the copy
@@ -150,6 +156,16 @@ power-netlist-collision: power-gds
 	@test $$($(call pwr_failures,$(PWR)/netlist-collision/summary.txt)) -eq 0 || \
 	    { echo "FAIL a run of the 1.2 routed netlist fails with the collision mode"; exit 1; }
 	@echo "PASS every run of the 1.2 routed netlist passes with the collision mode"
+
+# Workload power by class, unit, macro and gate, from the sign-off runs of
+# release 1.1 and 1.2 in build/signoff-eco and build/signoff-power
+power-report:
+	@mkdir -p $(PWR)/reports
+	python3 scripts/power_breakdown.py --instances build/signoff-power/power/instances.tsv \
+	    --activity build/signoff-power/activity/activity.tcl --netlist $(PWR)/final/final.v \
+	    --limits signoff/txpe.limits.toml --base-instances build/signoff-eco/power/instances.tsv \
+	    --base-activity build/signoff-eco/activity/activity.tcl > $(PWR)/reports/power.txt
+	@cat $(PWR)/reports/power.txt
 
 # ------------------------------------------------------------------------------
 # Sign-off of the 1.2 configuration

@@ -260,6 +260,7 @@ def main():
     if not fabric_rate:
         sys.exit(f"FAIL no activity for the clock port {arguments.fabric_clock}")
     loads = gate_loads(read_netlist(arguments.netlist))
+    gate_power = {name: dynamic + leakage for name, cell, dynamic, leakage in rows if cell.startswith("ICG")}
     groups = collections.OrderedDict()
     for name in sorted(loads):
         cell, flops, macro_pins = loads[name]
@@ -267,17 +268,19 @@ def main():
         if rate is None:
             sys.exit(f"FAIL no activity for {name}.GCLK")
         root = fabric_rate if name.startswith(FABRIC_UNITS) else clock_rate
-        group = groups.setdefault(gate_group(name), [0, 0, [], 0.0])
+        group = groups.setdefault(gate_group(name), [0, 0, [], 0.0, 0.0])
         group[0] += 1
         group[1] += flops
         group[2] += macro_pins
         group[3] += rate / root
+        group[4] += gate_power.get(f"{name}.u_icg" if f"{name}.u_icg" in gate_power else name, 0.0)
     lines = []
-    for group, (gates, flops, macro_pins, shares) in groups.items():
+    for group, (gates, flops, macro_pins, shares, power) in groups.items():
         behind = f"{flops} flops" + (f", {'+'.join(sorted(set(macro_pins)))}" if macro_pins else "")
-        lines.append((group, str(gates), behind, f"{100 * shares / gates:.1f}%"))
-    table("Clock gates, the loads behind them and their enabled share of workload cycles "
-          "(mean over a group of word gates)", ("Gate", "Gates", "Clocks", "Enabled"), lines, (64, 5, 22, 7))
+        lines.append((group, str(gates), behind, f"{100 * shares / gates:.1f}%", f"{1000 * power:.0f}"))
+    table("Clock gates, the loads behind them, their enabled share of workload cycles "
+          "(mean over a group of word gates) and their own power",
+          ("Gate", "Gates", "Clocks", "Enabled", "uW"), lines, (64, 5, 22, 7, 5))
 
 
 if __name__ == "__main__":
