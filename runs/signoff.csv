@@ -31,3 +31,19 @@ txpe_eco,setup_slack_ns,0.042986
 txpe_eco,synth_cells,51331
 txpe_eco,timed_endpoints,48383
 txpe_eco,wire_length_um,246638
+txpe_power,bench_latency_cycles,884
+txpe_power,bench_samples_per_cycle,0.75
+txpe_power,cell_area_um2,9019.87
+txpe_power,core_area_um2,31290
+txpe_power,die_area_um2,32838.2
+txpe_power,excepted_endpoints,3078
+txpe_power,exceptions,14
+txpe_power,hold_slack_ns,0.011821
+txpe_power,latency_spread_cycles,0
+txpe_power,max_delays_ns,12.678
+txpe_power,period_ns,0.889
+txpe_power,power_mw,53.8237
+txpe_power,setup_slack_ns,0.031554
+txpe_power,synth_cells,51373
+txpe_power,timed_endpoints,51355
+txpe_power,wire_length_um,276185
