@@ -232,12 +232,15 @@ delay of each converted line hold, and it recomputed the estimate at 52.4 to
                   and a bank below the engine's gate                                    the routed netlist
                   would miss every read while the
                   engine waits.
-   DR-22 medium   The line check had no start. After The reference is the line's own    ``a_line_delay`` in every run at
-                  a reset in mid-block the unit's    input, D cycles of the line's      RTL, silent on the benches'
-                  clock stops, and a check counted   gated clock before, from the D-th  resets in mid-block and seen to
-                  in cycles of ``clk`` would compare cycle of that clock after a reset  fire on a gate mutant; the unit
-                  old words while the function is    (section 8.6).                     bench of the line with resets in
-                  right.                                                                mid-fill and stopped clocks
+   DR-22 medium   The line check had no start. After The line is checked one cycle of   ``a_word_clocked``, ``a_word_shut``,
+                  a reset in mid-block the unit's    its gated clock at a time: each    ``a_pointer_steps`` and
+                  clock stops, and a check counted   word's gate against the pointer,   ``a_line_output`` in every run at
+                  in cycles of ``clk`` would compare the pointer's step and the output  RTL, silent on the benches' resets
+                  old words while the function is    word, which together give the      and each seen to fire on a mutant;
+                  right.                             delay with no window across a      the unit bench of the line, with
+                                                     reset (section 8.6). A check over  resets of 1 to 74 cycles in
+                                                     D cycles fired on the unit         mid-fill, clock stops and test
+                                                     benches' short resets.             enable phases
    DR-23 medium   Each pointer bit selects in 32 bit The layout's cloning step copies   the control-fanout report of the
                   slices and feeds the word decode,  every datapath control register    1.2 database (at most 32)
                   so it drives more than 32 loads.   over 32 loads, the pointers and
@@ -264,9 +267,10 @@ delay of each converted line hold, and it recomputed the estimate at 52.4 to
                   not leave "too little margin" but  the limit, and gives the error of  run record's lever table
                   meets the limit at best, and the   the estimate (1 mW).
                   estimate's error was not given.
-   DR-29 low      A pointer that wraps at a power of The pointer counts from 0 to D - 2 ``a_line_delay`` for every depth
-                  two gives the wrong delay for      and wraps (section 8.5).           at RTL; the line's unit bench
-                  every converted depth.
+   DR-29 low      A pointer that wraps at a power of The pointer counts from 0 to D - 2 ``a_pointer_steps`` for every depth
+                  two gives the wrong delay for      and wraps (section 8.5).           at RTL, seen to fire when the
+                  every converted depth.                                                pointer wraps one word late; the
+                                                                                        line's unit bench
    DR-30 low      The gate's latch was said to hold  Reworded (section 8.3).            specification, section 8.3
                   its enable while the clock is low.
    DR-31 low      That read data stays on a stopped  The models' behaviour is stated    specification, section 8.3

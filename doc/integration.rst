@@ -10,14 +10,13 @@ txpe integration notes
 ========
 
 The block is handed over as the views listed in the following table. ``make
-handoff`` writes them from the routed database of release 1.1, the ECO
-database, into ``build/txpe-eco/handoff/`` and then reads every view back.
-Logs and check reports stay in its ``log/`` folder. The views of release 1.0
-come from ``make handoff HANDOFF_FROM=build/txpe/final
-HANDOFF=build/txpe/handoff``. The figures in these notes come from run R20
-on the ECO database. Where they are also figures of release 1.0 (run R17,
-repeated by its release run R18 on commit f676c5f), the two runs gave the
-same value.
+handoff`` writes them from the routed database of release 1.2 into
+``build/txpe-power/handoff/`` and then reads every view back. Logs and check
+reports stay in its ``log/`` folder. The views of release 1.1 come from
+``make handoff HANDOFF_FROM=build/txpe-eco/final
+HANDOFF=build/txpe-eco/handoff``, and those of release 1.0 likewise from
+``build/txpe``. The figures in these notes come from run R22 on the 1.2
+database, except where a section names another run.
 
 .. table:: Hand-off views
 
@@ -78,6 +77,46 @@ A top level that has closed timing on the 1.0 models needs no timing change
 for 1.1, since the arcs differ at the rounding of the models' values. The
 top's LVS and DRC must be run again with the 1.1 GDS and netlist.
 
+1.2 Changes from release 1.1
+----------------------------
+
+Release 1.2 is a drop-in replacement of release 1.1 at a lower workload
+power, 53.8 mW against 63.3 mW (specification, section 8, and run R22). It
+is a full re-implementation on the 1.0 floorplan with the same outline,
+macro places, power grid and pins, so its cells, wires and clock tree are
+new. The function at the ports, the latency of 884 cycles and the
+constraint sources are those of release 1.1. The following table gives, for
+each view, whether the top level must take it again. Each view was compared
+with that of release 1.1, both written by ``make handoff``.
+
+.. table:: Views of release 1.2 against release 1.1
+
+   ==================== =========== ====================================================
+   View                 Take again  Difference from release 1.1
+   ==================== =========== ====================================================
+   ``txpe.gds``         yes         every cell and wire of the new layout; outline,
+                                    pins, SRAM places and supply straps unchanged
+   ``txpe.lef``         no          identical byte for byte
+   ``txpe.v``,          yes         the new netlist (58,616 placed cells against
+   ``txpe_pg.v``                    56,221), with the same ports
+   ``txpe_ss.spef``,    yes         the new wires (64,654 nets against 62,290)
+   ``txpe_ff.spef``
+   ``txpe_func.sdc``,   yes         the same budgets and clocks; each budget names the
+   ``txpe_shift.sdc``               clock pin of another reference register, the one at
+                                    the 1.2 tree's mean arrival, which exists only in
+                                    the 1.2 netlist
+   ``txpe_ss.lib``,     yes         arcs of the new layout; at SS the samples-out
+   ``txpe_tt.lib``,                 latest delay moves from 474.7 to 532.2 ps and the
+   ``txpe_ff.lib``                  fabric inputs' hold constraints from 15 and 8 ps to
+                                    69 and 74 ps (section 6)
+   ==================== =========== ====================================================
+
+A top level that has closed timing on the 1.1 models must time again with
+the 1.2 models, since the block's clock tree is deeper (its mean arrival
+at SS is 304.0 ps against 272.0 ps) and its port arcs moved by up to 74 ps.
+The top's LVS and DRC must be run again with the 1.2 GDS and netlist. The
+static drop of the block fell with its power (section 3).
+
 1.2 View contents
 ------------------
 
@@ -123,8 +162,10 @@ The block is an L. Its box is 221.94 by 147.96 um and the northeast notch,
 cell, wire or strap in the notch, and every metal carries a blockage over
 it. Every signal pin is 0.084 by 0.024 um on M4 or 0.024 by 0.084 um on M5
 and ends on the die edge. The pins are listed by interface in the following
-table (``make pins`` on the routed database of run R17). Positions are the
-pin centres along their edge, from the die's southwest corner.
+table (``make pins`` on the routed database of run R17). Release 1.2 takes
+every pin from the 1.1 route DEF, and all 427 signal pins of run R22 equal
+it. Positions are the pin centres along their edge, from the die's
+southwest corner.
 
 .. table:: Pin map
 
@@ -177,19 +218,20 @@ are listed in the following table.
    ===== ============ ========= =========== =============================
 
 The SRAMs connect to the grid through their M4 pins and M5 straps in a
-macro grid. The block's own static drop is 1.97% on VDD and 2.06% on
-VSS at the workload's power of 63.3 mW, with the SRAM powers of the
-specification (sign-off check ``ir``, run R17). The top's grid therefore has
-about 0.94% of the supply left within the 3% of the specification. Both
-figures are estimates, because the SRAMs' power is specified, not modelled.
+macro grid. The block's own static drop is 1.91% on VDD and 1.98% on VSS at
+the workload's power of 53.8 mW, with the SRAM powers of the specification
+(sign-off check ``ir``, run R22; 1.97% and 2.06% at 63.3 mW in release
+1.1). The top's grid therefore has about 1.02% of the supply left within
+the 3% of the specification. Both figures are estimates, because the SRAMs'
+power is specified, not modelled.
 
 4. Clocks and resets
 ====================
 
 ``clk`` and ``fab_clk`` are asynchronous. The insertion delay of each clock
 at its port registers is given in the following table, at SS and FF in
-``func`` (``make port-clocks port-clocks-ff``, run R17). Skew is the spread
-of the late arrivals within an interface.
+``func`` (``make power-checks``, run R22). Skew is the spread of the late
+arrivals within an interface.
 
 .. table:: Clock arrival at the port registers
 
@@ -197,15 +239,15 @@ of the late arrivals within an interface.
    Interface    Clock    SS mean   SS latest SS skew  FF mean   FF latest FF skew
                          offset    ps        ps       offset    ps        ps
    ============ ======== ========= ========= ======== ========= ========= ========
-   blocks in    clk      +12.4     287.0     5.1      -2.6      154.9     7.5
-   blocks out   clk      +7.4      285.3     11.8     -0.3      153.4     3.7
-   samples out  clk      -3.2      271.1     4.5      0.0       154.3     4.8
-   reports      fab_clk  0.0       122.4     3.0      -0.4      65.0      3.2
-   control      fab_clk  -0.2      122.4     2.7      +0.9      65.0      2.5
+   blocks in    clk      +7.0      336.7     31.0     -5.4      185.0     22.4
+   blocks out   clk      +24.7     334.9     12.2     +1.4      176.3     9.2
+   samples out  clk      +0.9      308.1     6.4      -2.8      171.0     7.1
+   reports      fab_clk  +0.3      161.7     5.5      +0.8      89.6      3.4
+   control      fab_clk  +2.8      164.7     8.8      -1.7      87.3      6.6
    ============ ======== ========= ========= ======== ========= ========= ========
 
-The mean late arrival over every register is 272.0 ps for ``clk`` and 120.6
-ps for ``fab_clk`` at SS, and 151.9 ps and 63.0 ps at FF. The offset is an
+The mean late arrival over every register is 304.0 ps for ``clk`` and 159.5
+ps for ``fab_clk`` at SS, and 170.3 ps and 87.2 ps at FF. The offset is an
 interface's mean against that figure. The port budgets of the specification
 count from the mean clock arrival at the registers, so a top that balances
 its own tree to the block's clock pins must give each port its budget from
@@ -241,8 +283,8 @@ X block (interface description, sections 5 and 6).
 =======
 
 There are 16 scan chains, and every scan flop is in one of them, the copies
-of control registers included. Chains 0 to 14 shift on ``clk`` (574 or 575
-flops) and chain 15 on ``fab_clk`` (676 flops), run R17. Each chain passes
+of control registers included. Chains 0 to 14 shift on ``clk`` (610 flops
+each) and chain 15 on ``fab_clk`` (676 flops), run R22. Each chain passes
 ``scan_in[n]`` to ``scan_out[n]`` without inversion after its length in
 shift cycles. ``scan_en`` and ``test_mode`` are 1 in shift mode, where both
 clocks run at 100 MHz, the reset synchronizers are bypassed by the reset
@@ -292,7 +334,8 @@ It was seen to fail on an FF model whose hold table at ``blk_in_first`` was
 lowered by 3 ps, and on one without the arcs of ``fab_irq``.
 
 The results are given in the following table, from ``make handoff
-model-accuracy`` on a copy of the routed database of run R17. Times are in ps from the clock edge at the clock port, without
+model-accuracy`` on the routed database of run R22. Times are in ps from
+the clock edge at the clock port, without
 uncertainty. Each figure is the worst over the interface's ports, and the
 difference is the largest at any one port, positive where the model is
 pessimistic.
@@ -303,40 +346,44 @@ pessimistic.
    Interface    Arc      SS flat SS      SS     FF flat FF      FF
                                  model   diff           model   diff
    ============ ======== ======= ======= ====== ======= ======= ======
-   blocks in    setup    -14.4   -14.5   +0.1   -19.0   -19.0    0.0
-   blocks in    hold     159.7   159.8   +0.9   98.9    98.9    +0.4
-   blocks out   latest   488.2   488.4   +0.3   287.2   287.2    0.0
-   blocks out   earliest 377.4   377.2   +0.2   201.8   201.7    0.0
-   samples out  latest   474.7   475.1   +0.6   248.9   249.1   +0.3
-   samples out  earliest 339.5   339.1   +0.5   186.4   186.3   +0.2
-   reports in   setup    467.2   467.8   +0.5   224.7   224.9   +0.2
-   reports in   hold     14.9    15.8    +5.4   16.1    16.4    +2.3
-   reports out  latest   564.8   565.3   +0.5   279.9   280.2   +0.3
-   reports out  earliest 283.8   283.7    0.0   142.4   142.4    0.0
-   control in   setup    300.8   306.3   +5.6   130.6   133.2   +2.7
-   control in   hold     8.0     8.2     +1.4   13.5    13.5    +0.6
-   control out  latest   571.6   572.1   +10.7  282.6   282.9   +5.6
-   control out  earliest 205.2   205.1   +0.3   106.0   105.9   +0.7
-   interrupt    latest   240.0   240.1   +0.1   119.6   119.6    0.0
-   interrupt    earliest 197.2   197.1   +0.1   102.0   101.9    0.0
-   scan in      setup    159.4   159.4   +0.2   96.9    96.9    +0.1
-   scan in      hold     168.9   168.9   -0.2   105.5   105.6   +0.1
-   scan out     latest   565.7   566.5   +0.8   298.1   298.4   +0.2
-   scan out     earliest 299.2   299.0   +0.5   150.7   150.6   +0.2
-   resets       setup    68.7    68.7     0.0   23.8    23.8    +0.1
+   blocks in    setup    -20.2   -20.2   +0.1   -32.9   -32.9   0.0
+   blocks in    hold     185.3   185.3   +0.3   113.4   113.4   +0.1
+   blocks out   latest   500.2   500.9   +0.7   269.8   269.9   0.0
+   blocks out   earliest 420.5   420.6   -0.1   227.2   227.4   -0.2
+   samples out  latest   532.2   532.8   +0.7   273.0   273.2   +0.3
+   samples out  earliest 368.1   367.7   +0.5   198.3   198.2   +0.2
+   reports in   setup    346.0   346.4   +0.3   164.9   165.1   +0.2
+   reports in   hold     68.7    69.5    +5.9   44.3    44.5    +2.6
+   reports out  latest   638.3   638.3   0.0    325.4   325.4   0.0
+   reports out  earliest 319.2   318.8   +0.4   167.3   167.1   +0.1
+   control in   setup    245.5   251.0   +5.5   106.1   108.7   +2.6
+   control in   hold     74.2    74.2    +1.2   45.5    45.5    +1.0
+   control out  latest   613.4   613.8   +10.8  303.3   303.6   +5.6
+   control out  earliest 254.3   254.2   +0.3   131.5   131.5   +0.5
+   interrupt    latest   294.2   294.5   +0.3   145.1   145.2   +0.1
+   interrupt    earliest 243.7   243.6   +0.1   124.7   124.7   0.0
+   scan in      setup    154.6   154.6   +0.2   87.4    87.4    +0.1
+   scan in      hold     189.5   189.5   0.0    116.3   116.3   0.0
+   scan out     latest   559.7   560.0   +0.7   304.3   304.3   +0.3
+   scan out     earliest 320.1   320.0   +0.5   166.0   166.0   +0.3
+   resets       setup    -15.2   -15.2   0.0    -13.7   -13.7   0.0
    resets       hold     -       -       -      -       -       -
    ============ ======== ======= ======= ====== ======= ======= ======
 
-The largest difference is +10.7 ps, on the latest clock to output of
+The largest difference is +10.8 ps, on the latest clock to output of
 ``fab_hrdata[7]`` at SS, and the largest optimistic one is 0.2 ps. Every
 difference over 1 ps lies in the fabric interfaces, is pessimistic, and is
-about half as large at FF. On the routed database of run R15, where the
-largest differences were within 0.2 ps of these, the flat side of the check
-run in the router's own timer gave the models' figures at ``fab_hwdata`` and
+about half as large at FF, as in release 1.0 (run R17: +10.7 ps at the same
+port). On the routed database of run R15 the flat side of the check run in
+the router's own timer gave the models' figures at ``fab_hwdata`` and
 ``fab_hrdata`` to within 0.7 ps, so those differences come from the delay
-calculation of the two timers. At ``fab_rpt_valid`` the model's hold
-constraint was 5.5 ps above the router's flat figure at SS as well, so that
-pessimism lies in the model.
+calculation of the two timers.
+
+The hold constraints of the fabric inputs rose from 14.9 and 8.0 ps (run
+R17) to 68.7 and 74.2 ps at SS. The ``fab_clk`` tree of release 1.2 reaches
+its registers 39 ps later on the mean, and repair gave 504 of the report
+FIFO's 612 flops the x4 size, against 8 in release 1.1 (run R22). A top that
+met hold at these ports with release 1.1 must check them again.
 
 No port path starts or ends at an SRAM, so none of these figures rests on
 the SRAMs' typical-only views. The TT model is read back but not compared
@@ -355,4 +402,9 @@ The limits of this release are the following:
 - The router reports 258 markers at the ``smp_*`` pins, which stand against
   its own model of the notch (section 2).
 - The scan chains were proven by shift simulation alone.
+- The power figure of 53.8 mW rests on the macro views' fixed energy for
+  every clock edge and on zero-delay activity, so it leaves out glitches
+  and would fall further with a compiled SRAM (run R22, section 1.1).
+- The clock gates of release 1.2 are open in every test mode, so their
+  enable logic is observed by no capture pattern.
 

@@ -794,9 +794,10 @@ because the enables are unknown before it.
                      each high read-data bit of a bank now also loads 16 spare flops.
    P2   scan         512 scan flops are added, all in chains, and 16 gates.
    P3   function     A word written or read in the wrong cycle gives a wrong sample. Each line
-                     asserts, against a shift register of its own on the same gated clock, that its
-                     output is its input of D cycles before, from the D-th cycle of that clock after
-                     each reset on.
+                     asserts, one cycle of its clock at a time, that each word's gate passes an edge
+                     exactly when the pointer is on it, that the pointer steps through the words
+                     outside reset, and that the output takes the word under the pointer. Together
+                     these give the delay of D cycles, and no check spans a reset.
    P3   timing       A selection of up to 30 words is added ahead of each output register, and the
                      line still leaves from a flop.
    P3   scan         The flop count of a line grows by its pointer alone, and the new gates are in
