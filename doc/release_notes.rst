@@ -6,10 +6,113 @@
 txpe release notes
 ======================
 
-1. Release 1.1
+1. Release 1.2
 ==============
 
 1.1 Release
+-----------
+
+Release 1.2 of ``txpe`` is commit e9c0bcc. It is a drop-in
+replacement of release 1.1 at a lower workload power, with the same
+function, ports, pins, pin order, outline, constraint sources and latency.
+Releases 1.0 and 1.1 stay buildable as released: ``rtl/``, ``eco/``, the
+scripts of every stage and their sign-off configurations are unchanged, and
+``make signoff`` rebuilds and signs off all three. Run R23 built and signed
+off the three releases from a clean checkout of that commit.
+
+.. table:: Release run
+
+   ======================== =================================================
+   Step                     Result (run R23, commit e9c0bcc)
+   ======================== =================================================
+   ``.ci/run``              CI PASSED in 9 min 46 s
+   ``make signoff``         SIGNOFF PASS with the release bars for 1.0, the
+                            1.1 ECO and 1.2, every own check of the three
+                            passed, 53 min 2 s
+   hand-off read-back       12 views of the 1.2 database, no FAIL line
+   timing models            SS and FF within -2 to +15 ps of flat timing
+   ======================== =================================================
+
+1.2 Change
+----------
+
+The workload power falls from 63.3 mW to 53.8 mW, below the 56.0 mW of the
+specification, section 8 (run R22). Three levers make it:
+
+- Each macro clock pin is gated, and runs only in the cycles that access its
+  port (7.3 mW). The coefficient bank that the workload's set does not use
+  is never clocked.
+- Each input-bank word is read once, its high sample held for 16 cycles in a
+  spare register file (0.9 mW).
+- The delay lines of 4 samples and more in the transforms keep their words
+  in place behind an output register, with a clock gate for each word, in
+  place of shift registers (2.4 mW).
+
+The RTL and test changes are the patches ``power/01`` to ``power/03`` and
+``power/06``, which ``make power`` applies to a copy of the project after
+the 1.1 patches of ``eco/``. The layout is a full re-implementation on the
+1.0 floorplan by the project's own flow, with four flow patches, each made
+for a report of run R22 (``power/04``, ``05``, ``07`` and ``08``). The
+sign-off configuration ``signoff/txpe_power.toml`` freezes the ports, pins,
+pin order and outline against the 1.1 route database and sets the power
+goal. Every new gate has RTL assertions that it clocks every access and
+nothing else, each seen to fire on a mutant.
+
+1.3 Views to take again
+-----------------------
+
+The integration notes, section 1.2, compare each view with that of release
+1.1. The GDS, both netlists, both SPEF files, both constraint files (new
+reference registers, same budgets) and the three timing models must be
+taken again. The LEF abstract is identical to that of release 1.1. The
+fabric inputs' hold constraints rose by up to 66 ps, so a top must check
+hold there again.
+
+1.4 Figures
+-----------
+
+The main figures of releases 1.1 and 1.2 are given in the following table.
+
+.. table:: Release figures
+
+   ================================== ================ ================
+   Figure                             1.1 (R21)        1.2 (R23)
+   ================================== ================ ================
+   workload power                     63.3 mW          53.8 mW
+   setup slack, SS, ``func``          +43.0 ps         +31.6 ps
+   hold slack, FF                     +7.9 ps          +11.8 ps
+   worst pipeline stage               +36.4 ps         +27.4 ps
+   latency                            884 cycles       884 cycles
+   throughput                         0.75 samples     0.75 samples
+                                      per cycle        per cycle
+   placed cells                       56,221           58,616
+   SLVT share                         15.6%            17.8%
+   utilization of the L               53.6%            56.0%
+   static drop, worst rail            2.06%            1.98%
+   largest control-register fanout    32               32
+   ================================== ================ ================
+
+Power, static drop and every timing figure on a path into or out of an SRAM
+are estimates, as in the earlier releases.
+
+1.5 Open at this release
+------------------------
+
+The items below are open, as the README lists them:
+
+- The clock gates are open in every test mode, so no capture pattern
+  observes the enable logic of the new gates, and no ATPG was run.
+- The power figure rests on the macro views' fixed energy for every clock
+  edge and on zero-delay activity.
+- Setup keeps 1.6 ps over the specification's 30 ps, and the worst stage 2.4
+  ps over its 25 ps.
+- The items open at release 1.1 stay open, except the CT0 hazard, which 1.1
+  closed.
+
+2. Release 1.1
+==============
+
+2.1 Release
 -----------
 
 Release 1.1 of ``txpe`` is commit a1c2e4c. It is a functional ECO on the
@@ -32,7 +135,7 @@ and signed off both releases from a clean checkout of that commit.
    timing models            SS and FF within -2 to +15 ps of flat timing
    ======================== =================================================
 
-1.2 Change
+2.2 Change
 ----------
 
 CT0 stores slot s of a block in word {s[7:5], s[4] ^ s[0], s[3:1]} of its
@@ -56,7 +159,7 @@ The 1.1 bench runs with the collision mode for CT0, CT1 and the mirror
 buffer in every run, and every register-file wrapper asserts that no word
 is read and written in one cycle.
 
-1.3 Views to take again
+2.3 Views to take again
 -----------------------
 
 The integration notes, section 1.1, compare each view with that of release
@@ -65,7 +168,7 @@ must be taken again. The LEF abstract and both constraint files are
 identical to those of release 1.0. No arc of the timing models moved by more
 than 0.01 ps.
 
-1.4 Figures
+2.4 Figures
 -----------
 
 The main figures of both releases are given in the following table.
@@ -83,7 +186,7 @@ The main figures of both releases are given in the following table.
    throughput                         0.75 samples     0.75 samples
                                       per cycle        per cycle
    placed cells                       56,218           56,221
-   15.6% share                         15.6%            15.6%
+   SLVT share                         15.6%            15.6%
    utilization of the L               53.6%            53.6%
    workload power                     63.3 mW          63.3 mW
    static drop, worst rail            2.06%            2.06%
@@ -97,7 +200,7 @@ The main figures of both releases are given in the following table.
 Power, static drop and every timing figure on a path into or out of an SRAM
 are estimates, as in release 1.0.
 
-1.5 Open at this release
+2.5 Open at this release
 ------------------------
 
 The items below are open, as the README lists them:
@@ -117,10 +220,10 @@ The items below are open, as the README lists them:
   in one case only.
 - The scan chains are proven by shift simulation, and no ATPG was run.
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.0 of ``txpe`` is commit f676c5f. It is the block
@@ -142,7 +245,7 @@ commits after it changed documents only, up to the work of release 1.1.
    timing models            SS and FF within -2 to +15 ps of flat timing
    ======================== =================================================
 
-2.2 Contents
+3.2 Contents
 ------------
 
 The hand-off views are listed in the integration notes, section 1. Those of
@@ -150,7 +253,7 @@ release 1.0 are rebuilt by ``make handoff HANDOFF_FROM=build/txpe/final
 HANDOFF=build/txpe/handoff``. No view is committed. The results report
 (``doc/results.rst``) is copied into the same folder.
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The main figures of the release run are given in the following table.
@@ -181,7 +284,7 @@ Power, static drop and every timing figure on a path into or out of an SRAM
 rest on the SRAMs' typical-only views and specified powers, so they are
 estimates. No port path of the timing models starts or ends at an SRAM.
 
-2.4 Closed in release 1.0
+3.4 Closed in release 1.0
 -------------------------
 
 Since the signed-off layout of run R15, this release closes the following:
@@ -205,7 +308,7 @@ Since the signed-off layout of run R15, this release closes the following:
   compared with flat timing, and the integration notes cover pins,
   supplies, clocks, resets, test and the known limits.
 
-2.5 Open at release 1.0
+3.5 Open at release 1.0
 -----------------------
 
 The items below are open, as the README lists them:

@@ -41,6 +41,7 @@ the standard-cell area without macros (5,056 um2 of macros in every run).
    R20    5bc1560   ECO sign-off   60,918   +43.0  0      +7.9     n/a      0     8,407     ``r20_eco_1_1.rst``
    R21    a1c2e4c   make signoff   60,918   +43.0  0      +7.9     n/a      0     8,407     ``r21_release_1_1.rst``
    R22    cfb5280   sign-off       63,313   +31.6  0      +11.8    1        0     9,020     ``r22_power_1_2.rst``
+   R23    e9c0bcc   make signoff   63,313   +31.6  0      +11.8    1        0     9,020     ``r23_release_1_2.rst``
    ====== ========= ============== ======== ====== ====== ======== ======== ===== ========= ======================================
 
 In R05 and R06 the DRC column is the router's own marker count, and in R07
@@ -53,4 +54,5 @@ against any shape of the layout (R16).
 R20 and R21 judge the ECO database of release 1.1. Its row gives the ECO's
 figures; R21 also rebuilt the 1.0 database with the figures of R18. R22
 judges the 1.2 database, a full re-implementation in the patched copy of
-the project.
+the project, and R23 rebuilt all three releases with the figures of R18,
+R21 and R22.

@@ -8,71 +8,70 @@ coefficients, transforms back and sends the 192 kept samples to the DAC
 interface (overlap-save filtering with 64 samples of overlap). The
 coefficients are computed on chip from response estimates that the far-end
 receiver reports, by regularized division with a table-seeded reciprocal and
-two Newton-Raphson steps. The block has one pipe, seven SRAM macros, 56,221
-placed cells (60,918 with the well taps) and a fixed latency of 884 cycles.
+two Newton-Raphson steps. The block has one pipe, seven SRAM macros, 58,616
+placed cells (63,313 with the well taps) and a fixed latency of 884 cycles,
+and draws 53.8 mW on the workload.
 
-![txpe layout](doc/layout.png)
+![txpe layout](doc/layout_1_2.png)
 
-The picture is drawn from the 1.0 layout. Release 1.1 differs from it by 5
-added and 2 removed cells, shown close up in
+The picture is drawn from the 1.2 layout by `make power-picture`. The 1.0
+layout is [doc/layout.png](doc/layout.png), and release 1.1 differs from it
+by 5 added and 2 removed cells, shown close up in
 [doc/eco_cells.png](doc/eco_cells.png).
 
 ## Targets and results
 
 The following table compares each target of the specification with the
-figure of release 1.1 and the run that gave it. Runs are described in
+figure of release 1.2 and the run that gave it. Runs are described in
 [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS, `func` | 889 ps, 27 ps uncertainty, 5% OCV | +43.0 ps worst slack | R21, a1c2e4c |
-| Hold at FF | 8 ps uncertainty | +7.9 ps worst slack | R21, a1c2e4c |
-| Fabric clock | 2.0 ns, 50 ps uncertainty | met (in the slack above) | R21, a1c2e4c |
-| Scan shift mode | 100 MHz | +1,151 ps setup, +7.9 ps hold | R21, a1c2e4c |
-| Every transform, multiply and reciprocal stage | meets timing | worst stage +36.4 ps (bin multiply) | R21, [doc/results.rst](doc/results.rst) |
-| Throughput | 0.75 samples per cycle | 0.75 (`FIGURE samples_per_cycle`) | R21, a1c2e4c |
-| Latency | fixed, at most 1,072 cycles | 884 in every block of every run | R21, a1c2e4c |
-| Outline | 221.94 x 147.96 um box, at most 32,839 um2 | 32,838 um2, L with the notch free | R21, a1c2e4c |
-| SLVT share | at most 32% | 15.6% of cells | R21, a1c2e4c |
-| Utilization of the L | 54% | 53.6% | R21, a1c2e4c |
-| Signal layers | M1 to M7 | M1 to M7 | R21, a1c2e4c |
-| Static IR drop | 3% per rail | 2.06% (14.4 mV), estimate | R21, a1c2e4c |
-| Control-register fanout | at most 32 | 32 | R21, a1c2e4c |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | R21, a1c2e4c |
-| Coverage | 90% lines and branches | 100% lines, 99.56% branches | R21, a1c2e4c |
-| ECO changes | bounded by the patch: 5 added, 2 removed, 0 resized, 21 nets | 5, 2, 0, 21 | R21, a1c2e4c |
+| Workload power | at most 56.0 mW | 53.82 mW (63.32 mW in 1.1), estimate | R23, e9c0bcc |
+| Core clock, setup at SS, `func` | 889 ps, 27 ps uncertainty, 5% OCV, at least +30 ps | +31.6 ps worst slack | R23, e9c0bcc |
+| Hold at FF | 8 ps uncertainty, met in both modes | +11.8 ps worst slack | R23, e9c0bcc |
+| Fabric clock | 2.0 ns, 50 ps uncertainty | met (in the slack above) | R23, e9c0bcc |
+| Scan shift mode | 100 MHz | +1,112 ps setup, +11.8 ps hold | R23, e9c0bcc |
+| Every transform, multiply and reciprocal stage | at least +25 ps | worst stage +27.4 ps (bin multiply) | R23, [doc/results.rst](doc/results.rst) |
+| Throughput | 0.75 samples per cycle | 0.75 (`FIGURE samples_per_cycle`) | R23, e9c0bcc |
+| Latency | 884 cycles, as release 1.1 | 884 in every block of every run | R23, e9c0bcc |
+| Ports, pins, pin order, outline | those of release 1.1 | unchanged (`frozen`) | R23, e9c0bcc |
+| Outline | 221.94 x 147.96 um box, at most 32,839 um2 | 32,838 um2, L with the notch free | R23, e9c0bcc |
+| SLVT share | at most 32% | 17.8% of cells | R23, e9c0bcc |
+| Utilization of the L | 54% +- 2.5 | 56.0% | R23, e9c0bcc |
+| Signal layers | M1 to M7 | M1 to M7 | R23, e9c0bcc |
+| Static IR drop | 3% per rail | 1.98% (13.9 mV), estimate | R23, e9c0bcc |
+| Control-register fanout | at most 32 | 32 | R23, e9c0bcc |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | R23, e9c0bcc |
+| Coverage | 90% lines and branches | 100% lines, 99.57% branches | R23, e9c0bcc |
 
-Every figure comes from run R21, the release run of release 1.1: `.ci/run`
-and then `make signoff` in a clean checkout of commit a1c2e4c. It rebuilt
-the 1.0 database from the RTL to the GDS, with the figures of run R18, and
-then the ECO on it. Both configurations gave SIGNOFF PASS with the release
-bars (28 checks for 1.0, 29 for the ECO with its frozen and goal checks),
-and every own check of both passed. Paths into and out of the SRAMs, power
-and drop rest on the SRAMs' typical-only views and specified powers, so
-those figures are estimates.
+Every figure comes from run R23, the release run of release 1.2: `.ci/run`
+and then `make signoff` in a clean checkout of commit e9c0bcc. It rebuilt
+the 1.0 database from the RTL to the GDS, then the 1.1 ECO on it, then the
+1.2 database in the patched copy. The three configurations gave SIGNOFF
+PASS with the release bars, and every own check of the three passed. Paths
+into and out of the SRAMs, power and drop rest on the SRAMs' typical-only
+views and specified powers, so those figures are estimates.
 
 ## Status
 
-Release 1.1 is commit a1c2e4c, and release 1.0 is commit f676c5f. Their
-release notes are in [doc/release_notes.rst](doc/release_notes.rst). The
-block is signed off at `PIPES` = 1: from a clean checkout of a1c2e4c,
-`.ci/run` passes and `make signoff` gives SIGNOFF PASS with the release
-bars for both releases, and the own checks pass (run R21). Nothing stands
-in `signoff/pending`. The commits after a1c2e4c change documents only.
+Release 1.2 is commit e9c0bcc, release 1.1 is commit a1c2e4c and release 1.0
+is commit f676c5f. Their release notes are in
+[doc/release_notes.rst](doc/release_notes.rst). The block is signed off at
+`PIPES` = 1: from a clean checkout of e9c0bcc, `.ci/run` passes and `make
+signoff` gives SIGNOFF PASS with the release bars for the three releases,
+and the own checks pass (run R23). Nothing stands in `signoff/pending`.
+The commits after e9c0bcc change documents only.
 
-Release 1.1 is a functional ECO on the routed database of release 1.0. CT0
-stores its samples in other words of the register file, so that no read
-meets a write to the same word, and the block no longer relies on the
-register file's read-during-write behaviour (specification, section 4.3).
-The 1.0 RTL fails every bench run when the register-file model returns
-unknown data for such a read (R19). The RTL, bench and model changes are
-patches in `eco/` that `make` applies to a copy of the sources, and
-`flow/eco.tcl` brings the two changed cones into the 1.0 route database
-(R20). The 1.0 RTL in `rtl/`, its scripts and `signoff/txpe.toml` stay as
-released, and `make` rebuilds the 1.0 database. The integration notes say
-which hand-off views an integrator must take again: the GDS, netlists, SPEF
-and timing models, while the LEF abstract and the constraints are
-unchanged.
+Release 1.2 is a drop-in replacement of release 1.1 at lower power
+(specification, section 8). Each macro clock pin is gated and runs only in
+the cycles that access its port, each input-bank word is read once, and
+the transforms' delay lines of 4 samples and more keep their words in place
+behind a clock gate for each word. The RTL and test changes are patches in
+`power/` on top of those of `eco/`, applied to a copy of the project, whose
+own flow re-implements the block on the 1.0 floorplan with the pins of 1.1
+(R22). The integration notes say which hand-off views an integrator must
+take again: all but the LEF abstract, which is unchanged.
 
 Closed at 1.0:
 
@@ -108,34 +107,66 @@ Closed at 1.1:
 - the hand-off views of the ECO database with their read-back and model
   comparison, and CI and `make signoff` covering both releases.
 
-Open at 1.1:
+Closed at 1.2:
 
+- the power plan (specification, section 8) and its review before any RTL
+  (DR-21 to DR-34), with a test or run for each finding;
+- levers P1 to P3 as patches, with assertions that every new gate clocks
+  each access and nothing else, each seen to fire on a mutant (`make
+  power-mutants`), and a unit bench of the pointer-addressed line written
+  from the specification;
+- every bench run passes in four states with the collision mode on the 1.2
+  RTL and on its routed netlist, and the collision mode still finds the 1.0
+  CT0 map's same-word cycles with the register files' ports on separate
+  gated clocks (`make power-collision-map`);
+- the full re-implementation with its four flow patches, its sign-off
+  configuration with frozen ports, pins, pin order and outline and the power
+  goal, the power report by class, unit, lever and gate (R22), the hand-off
+  views of the 1.2 database and `make signoff` over the three releases.
+
+Open at 1.2:
+
+- the clock gates are open in every test mode, so no capture pattern
+  observes the enable logic of the new gates (DR-24), and no ATPG was run;
+- the power figure rests on the macro views' fixed energy for every clock
+  edge, which a compiled SRAM does not spend with its enable low, and on
+  zero-delay activity, which leaves out glitches;
+- setup keeps 1.6 ps over the specification's 30 ps and the worst stage 2.4
+  ps over its 25 ps, less than release 1.1 kept (+43.0 and +36.4 ps);
+- repair gave 504 of the report FIFO's 612 flops the x4 size (8 in 1.1), the
+  `fab_clk` tree is 39 ps deeper, and the fabric inputs' hold constraints in
+  the models rose by up to 66 ps; the run does not show why repair sized
+  those flops up;
+- the result lies 0.3 mW above the plan's band (52.5 +- 1 mW), because the
+  new selections and the clock tree cost 1.1 mW that the plan left out;
+- the collision mode was shown to find same-word cycles with separate port
+  clocks at RTL only;
 - `PIPES` = 2 is not implemented (its cell count is an estimate in R01), so
   design review finding DR-4 has no run;
-- three mutants survive the sign-off mutant check, which simulates without
-  assertions; each fails its own assertion when applied by hand (`make
-  mutant-asserts`), and none changes a port in functional mode (R17);
+- two mutants survive the sign-off mutant check of 1.2 (three of 1.1),
+  which simulates without assertions; each fails its own assertion when
+  applied by hand (`make mutant-asserts`, `make power-mutants`), and none
+  changes a port in functional mode (R17);
 - the router's own checker counts 258 markers at the `smp_*` pins, against
   an obstruction that it builds over the notch from the die polygon; the
   sign-off routing and DRC checks find none (R16);
 - the kit has no layout and only typical views for the SRAMs, so the GDS
   holds them as empty or abstract cells, LVS compares only their pins, and
   their timing, power and drop are estimates;
-- the same-word assertion runs at RTL only, because netlists carry no
-  assertion; on the netlists the collision mode stands in for it, and a
-  check in the register-file model was not added, because the random
-  start states of the gate-level runs can put equal CT0 addresses on both
-  ports before the reset acts;
+- the same-word assertion and the new gates' assertions run at RTL only,
+  because netlists carry no assertion; on the netlists the collision mode
+  stands in for the first, and a check in the register-file model was not
+  added, because the random start states of the gate-level runs can put
+  equal CT0 addresses on both ports before the reset acts;
 - a core reset that no longer cleared the CT0 write enable is caught by the
   RTL assertion alone, not by the bench's output checks, and the bench
   places one reset in the middle of each CT0 case rather than at its edges;
-- the ECO finds changed endpoints by simulating both netlists on 4,096
+- the 1.1 ECO finds changed endpoints by simulating both netlists on 4,096
   random patterns; a change that they missed would be left to the sign-off
   equivalence check against the patched synthesis, which passed;
-- the new cells start between the drivers and loads of their nets, and one
-  reused base gate lies far from CT0, so the new cell `eco_cell_0` sits
-  39 um from that gate and 39 um from a counter register, with long input
-  wires; every stage still meets timing with the same worst slack;
+- in release 1.1 the new cell `eco_cell_0` sits 39 um from a reused base gate
+  and 39 um from a counter register, with long input wires; every stage
+  still meets timing with the same worst slack;
 - the ECO stage repairs timing only when a scene fails, and no scene did, so
   that branch of `flow/eco.tcl` has never run;
 - several testbench runs hold a second section that starts from the end
@@ -147,7 +178,7 @@ Open at 1.1:
 - `config_timing` shows a missing word-0 hold through its data check only
   for writes behind a configuration transfer that is under way, since the
   handshake wins in every other case;
-- the scan chains are proven by shift simulation, and no ATPG was run.
+- the scan chains are proven by shift simulation.
 
 ## Use
 
@@ -178,9 +209,13 @@ Other targets:
 | `make eco-checks` | the reports, four-state check, scan shift and unit benches on the ECO database, and every bench run on its routed netlist with the collision mode |
 | `make eco-ci` | the CT0 schedule replay, the collision mode and the same-word assertion on the 1.0 RTL (both must fail), the patched copy with the collision mode, the CT0 reset assertion against a mutant, and the ECO's lock, design, bench, coverage and mutants |
 | `make eco-picture` | `doc/eco_cells.png`, the new and removed cells of the ECO |
-| `make handoff` | GDS, LEF abstract, netlists, SPEF, SDC and Liberty models of the ECO database, read back |
+| `make power` | release 1.2: the patched copy of the project and its flow to GDS in `build/txpe-power` |
+| `make power-checks` | the reports (25 ps per stage), four-state check, scan shift, unit benches and assertion mutants on the 1.2 copy and database, and every bench run on its routed netlist with the collision mode |
+| `make power-ci` | every bench run of the 1.2 RTL in four states with the collision mode, the 1.0 CT0 map on the 1.2 RTL (must fail), the assertion mutants, and the copy's lock, design, bench, coverage and mutants |
+| `make power-picture` | `doc/layout_1_2.png` from the 1.2 routed DEF |
+| `make handoff` | GDS, LEF abstract, netlists, SPEF, SDC and Liberty models of the 1.2 database, read back |
 | `make model-accuracy` | the SS and FF models against flat routed timing |
-| `make signoff` | the 1.0 base and then the ECO, each to GDS with `signoff` at the release bars and its own checks, and the hand-off views of the ECO |
+| `make signoff` | the 1.0 base, the 1.1 ECO and the 1.2 re-implementation, each to GDS with `signoff` at the release bars and its own checks, and the hand-off views of 1.2 |
 
 `build/` holds every generated file. Each stage runs again only when the
 content of its inputs changes.
@@ -191,12 +226,13 @@ content of its inputs changes.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, as released in 1.0 |
 | `eco/` | patches of release 1.1 to the sources, and the CT0 schedule replay |
+| `power/` | patches of release 1.2 to the RTL, tests and flow, applied after those of `eco/` |
 | `model/` | reference model and its tests |
 | `tb/`, `tests/` | top-level testbench, vectors and their generator, unit benches |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO, picture and hand-off scripts |
 | `tools/` | tool command lines, synthesis script, versions |
-| `scripts/` | own checks and reports |
-| `signoff/` | sign-off configurations of 1.0 and of the 1.1 ECO, locked limits, pending list |
+| `scripts/` | own checks and reports, the power breakdown |
+| `signoff/` | sign-off configurations of 1.0, the 1.1 ECO and 1.2, locked limits, pending list |
 | `doc/` | specification, interface, design review, integration notes, routed results, release notes |
 | `runs/` | run table and records |
