@@ -382,7 +382,9 @@ calculation of the two timers.
 The hold constraints of the fabric inputs rose from 14.9 and 8.0 ps (run
 R17) to 68.7 and 74.2 ps at SS. The ``fab_clk`` tree of release 1.2 reaches
 its registers 39 ps later on the mean, and repair gave 504 of the report
-FIFO's 612 flops the x4 size, against 8 in release 1.1 (run R22). A top that
+FIFO's 612 flops the x4 size, against 8 in release 1.1, to meet the
+``scan_en`` paths into them, whose budget moved with the deeper ``clk``
+tree (run R22). A top that
 met hold at these ports with release 1.1 must check them again.
 
 No port path starts or ends at an SRAM, so none of these figures rests on

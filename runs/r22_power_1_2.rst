@@ -95,9 +95,13 @@ cells without a unit in their names, so the growth of combinational power
 The result lies 0.3 mW above the band of the estimate. The selections and
 the clock tree cost 1.1 mW that the plan left out or expected to fall. No
 lever touches the report FIFO, but repair gave 504 of its 612 flops the x4
-size, against 8 in release 1.1, which costs 0.13 mW. The run does not show
-why. Paths from ``scan_en`` to those flops' scan enables head the setup
-report at SS in both releases.
+size, against 8 in release 1.1, which costs 0.13 mW. The budget of
+``scan_en`` counts from the mean arrival of ``clk``, which the deeper 1.2
+tree moved 34 ps later (input delay at 659.3 ps against 625.8 ps at SS), and
+its paths into the ``fab_clk`` flops end at the 889 ps bound between the
+clocks. After the tree these paths missed by up to 22.9 ps, and repair made
+the flops larger, whose scan-enable setup is shorter (53.9 ps at x2 against
+62.5 ps at x1).
 
 The gates, the loads behind them and their enabled share of the workload's
 cycles are given in the following lines (word gates summed by line).

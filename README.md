@@ -133,10 +133,12 @@ Open at 1.2:
   zero-delay activity, which leaves out glitches;
 - setup keeps 1.6 ps over the specification's 30 ps and the worst stage 2.4
   ps over its 25 ps, less than release 1.1 kept (+43.0 and +36.4 ps);
-- repair gave 504 of the report FIFO's 612 flops the x4 size (8 in 1.1), the
-  `fab_clk` tree is 39 ps deeper, and the fabric inputs' hold constraints in
-  the models rose by up to 66 ps; the run does not show why repair sized
-  those flops up;
+- repair gave 504 of the report FIFO's 612 flops the x4 size (8 in 1.1),
+  because the `scan_en` budget counts from the `clk` mean arrival, which the
+  deeper 1.2 tree moved 34 ps later, and its paths into those `fab_clk`
+  flops end at the 889 ps bound between the clocks (R22); the `fab_clk`
+  tree is 39 ps deeper, and the fabric inputs' hold constraints in the
+  models rose by up to 66 ps;
 - the result lies 0.3 mW above the plan's band (52.5 +- 1 mW), because the
   new selections and the clock tree cost 1.1 mW that the plan left out;
 - the collision mode was shown to find same-word cycles with separate port
