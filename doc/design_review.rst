@@ -283,3 +283,86 @@ delay of each converted line hold, and it recomputed the estimate at 52.4 to
                   model finds a collision with its   port's enable and address at the   1.2 RTL with the 1.0 CT0 map fails
                   two ports on separate clocks.      read edge (section 8.3).           with the collision mode)
    ===== ======== ================================== ================================== ===================================
+
+5. Review of the 1.3 speed grade
+================================
+
+Release 1.3 closes release 1.2 at 800 ps (specification, section 9).
+Before any RTL was written, a reviewer who had no part in the plan and got
+only the requirements, the specification and the plan worked each stage's
+budget at SS with the macros' derated views, the bin multiply cut, the
+first block after a core reset, a core reset in mid-block, a coefficient-set
+change, band edge and lambda changes, the latency in every block, scan
+shift and capture with the scan enable rule, the crossings at the new ratio
+of the clocks, hold at FF, and the area, outline and power estimates. The
+review found that the stage table, the macro derates, the cut's widths,
+the latency of 884 cycles with the CT0 and mirror schedules, the crossing
+bounds, the reset cases, the set change, band edge and lambda, and the
+power estimate of 58.9 mW hold. Its findings are listed in the following
+table. The plan as first written held the cut with its whole carry
+propagation in the round stage and none of the class figures; section 9
+gives the plan as fixed.
+
+.. table:: Findings on the 1.3 speed grade plan
+
+   ===== ======== ================================== ================================== ===================================
+   ID    Severity Failing case                       Fix                                Covered by
+   ===== ======== ================================== ================================== ===================================
+   DR-35 medium   The cut moved the whole 34-bit     The sum stage also adds the low 13 the stage-slack report of the 1.3
+                  carry-propagate add into the round bits and keeps a zero flag, so the database; the layout trial of the
+                  stage, which keeps 77.6 ps for a   round stage adds 21 bits (section  cut against R27 in its run record;
+                  35 ps margin while the add takes   9.2). The cut's figure comes from  every bench run at RTL and on the
+                  about 160 to 230 ps at SS, and its a layout trial, and without a gain routed netlist, and the mirror
+                  figure rested on no trial.         the cut is left out, since R27     unit bench
+                                                     meets every target without it.
+   DR-36 medium   The plan gave no 800 ps figure for The worst path of each class at    ``make grade-paths`` on the 1.3
+                  ports, gate enables or crossings,  R24 and R27 and the block's worst  database, setup at SS and hold at
+                  although the ``blk_*`` budgets are slack are given (section 9.1).     FF; sign-off's slack and port
+                  absolute and lose 89 ps.                                              checks
+   DR-37 medium   Section 9.8 left ``test_mode`` on  None needed: ``test_mode`` is held ``make grade-paths`` (no timed
+                  the ``clk`` budget that it gives   at 0 by case analysis in ``func``, path from ``test_mode`` in
+                  up for ``scan_en``.                so it has no timed path there      ``func``); sign-off's sdc and
+                                                     (section 9.8).                     constrained checks
+   DR-38 medium   The plan gave no static drop       The estimate is 2.1% from R23's    sign-off's drop check on the 1.3
+                  figure, while the current per unit 1.98% with the strap pitch kept    database
+                  area rises by about 7%.            (section 9.6).
+   DR-39 medium   The 1.0 L would be 57.0% full, and The outline is derived again and   the utilization check on the 1.3
+                  the plan seemed to set the locked  fixed at RTL freeze, and its area  database; sign-off's goal in
+                  die area itself.                   is a goal of the 1.3 sign-off      ``signoff/txpe_1g25.toml``
+                                                     configuration, beside the locked
+                                                     limits, which hold no die area for
+                                                     this grade (section 9.5).
+   DR-40 medium   The area estimate left 39 um2 for  The estimate is raised, and the    the utilization check on the 1.3
+                  the cut, whose flops alone take    rows that the measured growth      database and the outline table of
+                  more, and the growth rule could    replaces are named (section 9.5).  the run record
+                  count hold buffers twice.
+   DR-41 medium   The rows of the outline derivation The missing row of taps is added   specification, section 7.1
+                  did not add up to its core area.   (section 7.1).
+   DR-42 low      The closest macro path was named   Corrected to coefficient bank 0's  specification, section 9.3
+                  wrongly.                           address and enable (section 9.3).
+   DR-43 low      The path budget of 712 ps counted  The budget is given as 775 ps with specification, section 9.1
+                  setup inside the derate.           setup and uncertainty in.
+   DR-44 low      The cut's registers were called    Only the outputs are called        specification, section 9.2
+                  bit-exact with 1.2.                bit-exact.
+   DR-45 high     At 800 ps the bench's core reset   The core's status toggles are      bench ``core_reset`` at 800 ps (it
+                  that falls 1 ps before a ``clk``   cleared only once the core reset,  fails without the fix), a sweep of
+                  edge cleared the status toggles    seen on ``fab_clk``, has returned  ``core_reset`` and ``fabric_reset``
+                  two ``clk`` edges later, before    to ``clk`` through two flops       over 0.78 to 0.90 ns in 5 ps steps
+                  the first ``fab_clk`` edge held    (specification, section 4.5). The  at RTL, every run on the 1.3
+                  the edge detectors, so a toggle    fault is in releases 1.0 to 1.2,   routed netlist, and sign-off's
+                  left at 1 set ``SET_ARMED`` with   whose bench runs at 889 ps did not crossings check of the new
+                  no event, and a block started on   meet the phase.                    synchronizer
+                  the default set.
+   DR-46 medium   Verilator dropped a falling edge   ``a_bank_clocked`` of both bank    bench ``idle_reset`` in sign-off's
+                  of ``clk`` from the bank gate      wrappers samples the gated clock   two-state build at 800 ps, a sweep
+                  checks when the reset process      only at an event that follows a    of ``idle_reset`` over 0.78 to
+                  resumed at that edge, so           low sample, so a dropped edge      0.90 ns, and the mutant
+                  ``a_bank_clocked`` read the gated  skips the check. The design was    ``bank_gate_writes``, which the
+                  clock in a low phase and failed in not at fault.                      new form catches as the old one did
+                  ``idle_reset`` at every period of
+                  whole even picoseconds.
+   ===== ======== ================================== ================================== ===================================
+
+DR-45 and DR-46 were found by the bench runs at 800 ps, not by the review,
+and DR-45 was confirmed edge by edge in simulation before the fix was
+written.

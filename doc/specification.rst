@@ -363,7 +363,15 @@ applies to the next set, and a write in any earlier cycle applies to the set
 of that word 0, whatever the delay of the crossing (design review DR-13).
 
 The status synchronizers and their edge detectors are reset by the core
-reset alone, so a fabric reset makes no false status event.
+reset alone, so a fabric reset makes no false status event. From release
+1.3 on, the core's status toggles are cleared only while the core reset,
+as the fabric side sees it, has returned to ``clk`` through a two-flop
+synchronizer. The edge detectors are then held before a cleared toggle can
+reach them, so a core reset makes no false status event either (design
+review DR-45). In releases 1.0 to 1.2 the toggles were cleared on the third
+``clk`` edge after the reset port fell, and where the first ``fab_clk``
+edge came later, a toggle left at 1 by an odd number of events set its
+sticky bit with no event.
 
 5. Latency
 ==========
@@ -502,6 +510,7 @@ gave the routed figures in section 7.4).
    hold buffers, 5 at each of 856     312.0
    macro inputs
    macros                             5,056.1
+   taps, 0.6% of the core             152.6
    core of the L needed at 54%        25,428.2
    ================================== ============
 
@@ -812,3 +821,268 @@ because the enables are unknown before it.
 
 No lever changes a port, an address order, the CT0 or CT1 schedule of
 section 4.3, or a latency of section 5.
+
+9. Speed grade of 1.25 GHz
+==========================
+
+Release 1.3 is release 1.2 closed at 1.25 GHz (800 ps) at SS, 0.63 V and
+100 C. The function, the ports, the test modes, the power levers of section
+8 and their assertions are those of 1.2. The outline grows to keep the
+specification's utilization, with the same shape, macro order and pin
+order. The sign-off limits are those of 1.0 with ``clk`` at 800 ps in
+``func``.
+
+9.1 Stage budgets
+-----------------
+
+At 800 ps a stage keeps its 25 ps margin when its worst path, with the
+27 ps setup uncertainty, the 5% derates and the capture register's setup,
+needs at most 775 ps of the period. The following table gives each stage of
+the stage-slack report in release 1.2 (run R22 at 889 ps) and at 800 ps in
+three runs to detailed routing: the 1.2 RTL and constraints with the period
+alone changed (R24), then with a first form of the scan enable rule of
+section 9.8 (R26), and then with the repair's setup margin raised from 20 to
+35 ps (R27). The
+time needed is the period less the slack.
+
+.. table:: Stage slack at 800 ps, in ps
+
+   ================ ========== ========== ========== ========== ========== ==========
+   Stage            1.2 slack  1.2 needs  R24        R26        R27        R27 needs
+   ================ ========== ========== ========== ========== ========== ==========
+   S1               27.7       861.3      37.6       40.1       62.1       737.9
+   forward twiddle  35.4       853.6      37.5       37.8       60.9       739.1
+   S2               43.8       845.2      37.7       32.0       49.6       750.4
+   S3               33.7       855.3      34.5       33.0       54.1       745.9
+   inverse twiddle  30.1       858.9      35.2       30.4       49.8       750.2
+   S4               28.1       860.9      29.9       35.4       49.8       750.2
+   bin multiply     27.4       861.6      13.2       34.5       42.3       757.7
+   reciprocal       33.6       855.4      30.0       33.3       55.0       745.0
+   ================ ========== ========== ========== ========== ========== ==========
+
+The 1.2 netlist was synthesized and repaired for 889 ps, so its slacks less
+89 ps overstate the work. Synthesized for 800 ps, the same RTL chooses
+faster structures and more SLVT cells. In R24 the worst paths after the
+clock tree were those of ``scan_en`` into the ``fab_clk`` registers (-26.5
+ps), and repair spent its effort on them, so the bin multiply was left at
+13.2 ps. With those paths gone (R26) every stage keeps at least 30.4 ps,
+and with the higher margin (R27) at least 42.3 ps. No stage needs a cut
+that adds a cycle, and none is made, because every cycle added on the data
+path would change the latency (section 9.4).
+
+The bin multiply is the worst stage in R22, R24 and R27, because its
+product registers sum four 16 x 8 products each, the deepest logic of any
+register in the pipe. It is re-cut across the registers that exist
+(section 9.2) to spread that logic over its three stages.
+
+The following table gives the worst setup path of each class outside the
+stages at R24 and R27, from ``scripts/report_path_classes.tcl``. The
+``blk_*`` budgets are absolute, so the block's share of them falls by 89
+ps, from 444 to 355 ps.
+
+.. table:: Worst setup slack by class at 800 ps, in ps
+
+   ================================= ========== ==========
+   Class                             R24        R27
+   ================================= ========== ==========
+   ``blk_*`` inputs                  44.8       52.6
+   ``blk_*`` outputs                 60.1       101.4
+   ``smp_*`` outputs                 193.9      191.1
+   test inputs                       27.4       68.3
+   scan outputs                      149.5      131.8
+   resets                            298.6      313.4
+   ``clk`` to ``fab_clk``            27.4       350.9
+   ``fab_clk`` to ``clk``            408.6      415.3
+   ``fab_clk`` registers             1,089.7    1,118.4
+   ================================= ========== ==========
+
+The block's worst setup slack is that of the bin multiply in both runs.
+
+9.2 Bin multiply cut
+--------------------
+
+The mirror multiply has three register stages after its operands. In 1.2
+the product stage sums four 16 x 8 products into each of its four registers
+(the high and low partial sums of the real and the imaginary part), the
+sum stage adds each high sum, shifted by 8, to its low sum and the rounding
+constant of 4,096, and the round stage rounds and saturates. At R24 these
+stages keep 13.2, 45.4 and 112.6 ps. The cut moves work down the pipe:
+
+- the product stage sums two products into each register, so each part
+  has two high and two low pair sums of 25 bits, and the stage's
+  compression tree is one level shorter;
+- the sum stage reduces the four shifted pair sums and the constant to a
+  carry-save pair of 34-bit words, adds the pair's low 13 bits, and keeps
+  bits 33 to 13 of both words, the carry into bit 13 and a flag that the
+  low 13 bits of the sum are zero;
+- the round stage adds the two 21-bit words and the carry, and then rounds
+  and saturates as before, with the flag in place of the low bits.
+
+The outputs are bit-exact with release 1.2, and every register keeps its
+cycle, so the unit's latency and its pipeline flags of section 4.4 are
+unchanged. A carry-propagate add of 34 bits would cost the round stage
+about 160 to 230 ps at SS, more than its slack, so only 21 bits of it move
+there. The cut adds 116 scan flops (96 in the product stage and 20 in the
+sum stage). Its figure is taken from a synthesis and layout trial of the
+whole block before the RTL is frozen. Without the cut R27 already meets
+every target, so a cut that gives no gain is left out.
+
+9.3 Macro paths
+---------------
+
+Every SRAM view gives 218 ps from clock to output and 50 ps of setup at its
+one typical corner, and the SDC derates macro delays by 10% (239.8 ps late,
+196.2 ps early). Every macro input comes from a register and every output
+goes to registers, so no macro path is near its budget. The following
+table gives the worst path into and out of each macro at R24, setup at SS
+and hold at FF, from ``scripts/report_path_classes.tcl``.
+
+.. table:: Macro paths at 800 ps (R24), in ps
+
+   ==================== =========== =========== ==========
+   Macro                Setup out   Setup in    Hold in
+   ==================== =========== =========== ==========
+   input bank 0         201.9       187.8       21.6
+   input bank 1         213.4       202.2       20.3
+   CT0                  393.2       422.8       16.8
+   mirror buffer        362.8       281.1       20.4
+   CT1                  346.3       217.5       25.6
+   coefficient bank 0   388.1       135.0       12.7
+   coefficient bank 1   376.7       138.9       21.9
+   ==================== =========== =========== ==========
+
+The closest is the address and enable of coefficient bank 0, at 135.0 ps.
+
+9.4 Latency
+-----------
+
+The latency stays 884 cycles in every block, with the budget table of
+section 5 unchanged. The cut of section 9.2 adds no register on the data
+path, and no other stage is cut. The schedule leaves no cycle to absorb a
+cut that adds one: the input read must wait for cycle 130 because the
+sender may take 128 cycles for a block, CT0's read offset of 226 cycles is
+the one at which its word map holds (section 4.3), the mirror read follows
+the write by the 128 cycles that pair every word, and the output waits for
+sample 67. A cut that adds a register anywhere on the data path would
+therefore raise the latency, and the locked testbench, which checks 884
+cycles in every block, would fail.
+
+9.5 Area and outline
+--------------------
+
+At R27 the routed block has 9,397.1 um2 of cell area with the taps and
+23.8% SLVT cells, and fills 57.0% of the 1.0 L, above the band of 54% +-
+2.5. Utilization counts cells, taps and macros over the core of the L as
+the database holds it. The cut adds 116 flops (42 um2) and their adders,
+and the estimate for 1.3 is 9,480 um2 of cell area with the taps and 24%
+SLVT, so the L must grow by about 6%.
+
+The outline keeps the 3:2 box, the notch of 40% of the width by 45% of the
+height, the 2 um core inset and the macro and pin rules of section 7.2. The
+floorplan derives the box from the synthesized netlist as in section 7.1,
+whose rows also hold the taps at 0.6% of the core. For 1.3 the repair row
+takes the growth that R27 measured from synthesis to routing, 8.4% of the
+synthesized cell area, in place of the 5% that 1.0 assumed. That row then
+holds repair and the clock trees, and the rows of scan flops and hold
+buffers stay as in 1.0, because R27's growth is counted after them. The box
+is fixed at the derived numbers once the RTL is frozen, and its area
+becomes the goal on ``die_area_um2`` in the 1.3 sign-off configuration.
+The estimate is a box of about 228 by 152 um.
+
+The macros that are placed from the notch (the coefficient banks, the
+mirror buffer and CT1) keep the columns that they have in the 1.0 outline,
+up to whole pitches of the M5 straps (5.4 um), so the straps cross their
+pins at the same phase as in 1.0. The growth of the box then widens the
+channel at the notch. Placed from the grown notch, 0.6 of a pitch further
+east, the mirror buffer's pins met the straps at another phase, and the
+router left markers and shorts at every one of them (R29).
+
+9.6 Power and drop
+------------------
+
+The 1.2 figure of 53.82 mW (R23) holds 12.35 mW that do not follow the
+clock: the limits' fixed macro power of 11.30 mW, 0.90 mW of macro leakage
+and 0.15 mW of cell leakage. The other 41.47 mW scale with the frequency,
+by 889 / 800, to 46.08 mW, which overstates the ``fab_clk`` logic a little.
+The design's own changes add about 0.5 mW: 0.15 mW for the cut's flops,
+0.3 mW for the cells that repair adds at 800 ps and a little leakage for
+the larger SLVT share. The estimate is 58.9 mW, with an error of 1 mW,
+against the goal of 63.3 mW.
+
+.. table:: Power estimate at 800 ps
+
+   ====================================== ========
+   Item                                   mW
+   ====================================== ========
+   release 1.2 at 889 ps (R23)            53.82
+   frequency scaling of 41.47 mW          +4.61
+   cut flops                              +0.15
+   repair cells                           +0.30
+   leakage of the larger SLVT share       +0.05
+   estimate at 800 ps                     58.93
+   ====================================== ========
+
+The static drop of 1.2 is 1.98% (R23). The grid keeps its strap pitch in
+the grown L, and the current per unit area of the rows rises by about 7%,
+so the estimate is 2.1%, against the limit of 3%.
+
+9.7 Clock crossings
+-------------------
+
+``fab_clk`` stays at 2.0 ns, so the ratio of the periods rises from 2.25 to
+2.5. Each crossing keeps the structure of section 6 and gets the bounds
+that the following table gives.
+
+.. table:: Crossing bounds at 800 ps
+
+   =============================== ========= =========================================================
+   Bound                           Value ps  Reason
+   =============================== ========= =========================================================
+   ``clk`` to ``fab_clk``          800       one core cycle bounds the skew between the bits of a word
+   ``fab_clk`` to ``clk``          800       the same bound in the other direction
+   ``rst_n``                       800       one core cycle after its input delay of 0
+   ``fab_rst_n``                   1,700     one core cycle after its input delay of 900
+   =============================== ========= =========================================================
+
+The report FIFO's pointers are Gray-coded and the handshake and status
+signals cross one bit each, so a bound of one core cycle on the skew
+between bits keeps every pointer within one step at the destination edge.
+The two-flop synchronizers into ``clk`` keep one cycle of resolution, 800
+ps less the flop's delay and setup. Neither the FIFO nor the handshake
+assumes a ratio of the clocks, so no depth or protocol changes. A reset of
+eight ``fab_clk`` cycles still reaches both sides of every crossing before
+either side leaves reset.
+
+9.8 Scan enable
+---------------
+
+``scan_en`` counts on ``clk``, at 40% of its period, and its paths into the
+``fab_clk`` registers and gates are crossings. In release 1.2 they took the
+bound of the other crossings, one core cycle, counted from the ``clk``
+budget. That budget counts from the ``clk`` mean arrival, so the path into
+those registers shrank with every picosecond of the ``clk`` tree, and
+repair sized 478 of the report FIFO's 528 flops to x4 in 1.2 (R22) and 327
+at 800 ps (R24), while the paths kept only 27.4 ps.
+
+From 1.3 on, the paths from ``scan_en`` into the ``fab_clk`` registers and
+gates keep a bound of 1,200 ps, the 60% of a ``fab_clk`` period that a 40%
+budget leaves, because those registers capture on ``fab_clk`` edges. The
+enable must therefore settle within 40% of either clock's period before
+the edges that use it. The port budget stays 40% of the ``clk`` period,
+the other crossings keep one core cycle, and hold stays unchecked across
+the clocks. No port budget is looser than in 1.2. With the bound every
+report FIFO flop is x1 (R26), and the budget no longer follows the ``clk``
+tree.
+
+``test_mode`` is held at 0 by case analysis in ``func``, so it has no timed
+path there, and in ``shift`` both clocks share one period. It keeps its
+``clk`` budget.
+
+9.9 Hold and scan
+-----------------
+
+Hold at FF keeps the 8 ps uncertainty in both modes. At R24 the worst hold
+slack is 11.9 ps, on a scan path in the input buffer, and 12.7 ps into a
+macro. Shift stays at 100 MHz with the 16 chains of section 6. Every flop
+that the cut adds is a scan flop, stitched by location like the others, and
+no clock gate is added.
