@@ -14,6 +14,10 @@ HANDOFF_SPEF_TAGS    := ss ff
 # both to the ECO (scripts/eco.mk).
 HANDOFF_FROM ?= $(BUILD)/final
 
+# Constraints of the release that the views come from
+HANDOFF_SDC       ?= $(SDC_FUNC)
+HANDOFF_SDC_SHIFT ?= $(SDC_SHIFT)
+
 .PHONY: handoff handoff-check model-accuracy
 
 # ------------------------------------------------------------------------------
@@ -27,9 +31,9 @@ handoff: $(HANDOFF_FROM)/final.odb $(HANDOFF_FROM)/final.gds
 	$(PYTHON_EXE) flow/handoff_gds.py --platform $(PLATFORM_DIR) --gds $(HANDOFF_FROM)/final.gds \
 	    --out $(HANDOFF)/$(TOP).gds > $(HANDOFF_LOG)/gds.log 2>&1 || { cat $(HANDOFF_LOG)/gds.log; exit 1; }
 	cp doc/results.rst $(HANDOFF)/results.rst
-	sed '/^[[:space:]]*set_driving_cell/d' $(SDC_FUNC) > $(HANDOFF_LOG)/$(TOP)_func_model.sdc
+	sed '/^[[:space:]]*set_driving_cell/d' $(HANDOFF_SDC) > $(HANDOFF_LOG)/$(TOP)_func_model.sdc
 	! grep -n 'set_driving_cell' $(HANDOFF_LOG)/$(TOP)_func_model.sdc
-	SDC_SHIFT_FILE=$(SDC_SHIFT) $(call run_view,flow/handoff.tcl,$(HANDOFF_FROM)/final.odb,$(HANDOFF),$(SDC_FUNC),$(HANDOFF_CORNERS),$(HANDOFF_LOG)/handoff.log)
+	SDC_SHIFT_FILE=$(HANDOFF_SDC_SHIFT) $(call run_view,flow/handoff.tcl,$(HANDOFF_FROM)/final.odb,$(HANDOFF),$(HANDOFF_SDC),$(HANDOFF_CORNERS),$(HANDOFF_LOG)/handoff.log)
 	for corner in $(HANDOFF_CORNERS); do \
 	    VIEW_LOG=$(HANDOFF_LOG) VIEW_SPEF_CORNERS="$(HANDOFF_SPEF_CORNERS)" \
 	    $(call run_view,flow/timing_view.tcl,$(HANDOFF_FROM)/final.odb,$(HANDOFF),$(HANDOFF_LOG)/$(TOP)_func_model.sdc,$$corner,$(HANDOFF_LOG)/timing_$$corner.log); \

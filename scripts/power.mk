@@ -16,10 +16,6 @@ PWR_BUILD    := $(CURDIR)/$(PWR)
 PWR_PINS     := $(CURDIR)/build/txpe-eco/route/route.def
 PWR_MAKE      = $(MAKE) --no-print-directory -C $(PWR_SRC) BUILD=$(PWR_BUILD) PIN_SOURCE_DEF=$(PWR_PINS)
 
-# The release build hands off the 1.2 database
-HANDOFF_FROM ?= $(PWR)/final
-HANDOFF      ?= $(PWR)/handoff
-
 pwr_list = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] if sys.argv[2] == "files" else d["bench"]["files"]))' $(PWR_DESIGN) $(1) 2>/dev/null)
 
 .PHONY: power power-src power-synth power-place power-gds power-picture power-collision power-collision-map power-mutants \

@@ -1,0 +1,164 @@
+# ==============================================================================
+# grade.mk : release 1.3, the 1.25 GHz speed grade of release 1.2
+# ==============================================================================
+# The 1.0 sources stay as they are. A copy of the project gets the patches of
+# eco/ and power/, then those of grade/, and runs the project's own flow from
+# synthesis to GDS on the regrown floorplan, into GRD.
+
+GRD          := build/txpe-1g25
+GRD_SRC      := $(GRD)/src
+GRD_PATCHES   = $(PWR_PATCHES) $(sort $(wildcard grade/*.patch))
+GRD_DESIGN   := $(GRD)/design.json
+GRD_BUILD    := $(CURDIR)/$(GRD)
+GRD_MAKE      = $(MAKE) --no-print-directory -C $(GRD_SRC) BUILD=$(GRD_BUILD)
+GRD_PERIOD   := +period_ns=0.8
+GRD_SDC      := $(GRD_SRC)/constraints/txpe_func.sdc
+GRD_SDC_SHIFT := $(GRD_SRC)/constraints/txpe_shift.sdc
+
+# The release build hands off the 1.3 database, with the 1.3 constraints
+HANDOFF_FROM      ?= $(GRD)/final
+HANDOFF           ?= $(GRD)/handoff
+HANDOFF_SDC       ?= $(GRD_SDC)
+HANDOFF_SDC_SHIFT ?= $(GRD_SDC_SHIFT)
+
+grd_list = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] if sys.argv[2] == "files" else d["bench"]["files"]))' $(GRD_DESIGN) $(1) 2>/dev/null)
+
+.PHONY: grade grade-src grade-synth grade-place grade-route grade-gds grade-picture grade-collision grade-mutants \
+        grade-ci grade-checks grade-netlist-collision grade-paths grade-paths-ss grade-paths-ff grade-report \
+        grade-handoff grade-signoff
+
+grade: grade-gds
+
+# ------------------------------------------------------------------------------
+# Patched copy of the project
+# ------------------------------------------------------------------------------
+# A second design.json in GRD names the copy's files from the project's root,
+# for the sign-off configuration.
+grade-src: $(GRD_DESIGN)
+
+$(GRD)/src.sha: FORCE
+	$(call stamp,$@,$(GRD_PATCHES) $(PWR_SOURCES),$(GRD_PATCHES) $(PWR_SOURCES))
+
+$(GRD_DESIGN): $(GRD)/src.sha
+	rm -rf $(GRD_SRC) $@
+	mkdir -p $(GRD_SRC)
+	@tar cf - $(PWR_SOURCES) | tar xf - -C $(GRD_SRC)
+	for patch in $(GRD_PATCHES); do patch -s -p1 -d $(GRD_SRC) < $$patch || exit 1; done
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); prefix = sys.argv[2] + "/"; \
+	    d["files"] = [prefix + f for f in d["files"]]; d["bench"]["files"] = [prefix + f for f in d["bench"]["files"]]; \
+	    json.dump(d, open(sys.argv[3], "w"), indent=2)' $(GRD_SRC)/design.json $(GRD_SRC) $@
+
+# ------------------------------------------------------------------------------
+# The flow in the copy, stage by stage as for the base
+# ------------------------------------------------------------------------------
+grade-synth: $(GRD_DESIGN)
+	$(GRD_MAKE) synth
+
+grade-place: $(GRD_DESIGN)
+	$(GRD_MAKE) place
+
+grade-route: $(GRD_DESIGN)
+	$(GRD_MAKE) route
+
+grade-gds: $(GRD_DESIGN)
+	$(GRD_MAKE) gds
+
+grade-picture: grade-gds
+	$(PYTHON_EXE) flow/picture.py --platform $(PLATFORM_DIR) --def $(GRD)/final/final.def --out doc/layout_1_3.png \
+	    > $(GRD)/final/picture.log 2>&1 || { tail -n 20 $(GRD)/final/picture.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# RTL checks of the copy
+# ------------------------------------------------------------------------------
+# Each bench run in the four-state simulator at 800 ps: $(call grd_runs,FILE_LIST,OUT_DIR).
+# A summary line gives the run, the exit status, the bench's failures, the
+# assertion failures, the output samples that were unknown, and the verdict.
+define grd_runs
+for run in $(ECO_RUNS); do \
+    $(call run_simulation_status,$(1),txpe_tb,$(2)/$$run.log,+test=$$run $(GRD_PERIOD)); \
+    echo "$$run $$? $$(grep -c 'BENCH FAIL' $(2)/$$run.log) $$(grep -c 'ProcAssertFail' $(2)/$$run.log) \
+        $$(grep -c 'is (x, x)' $(2)/$$run.log) $$(grep -qx 'BENCH PASS' $(2)/$$run.log && echo pass || echo fail)"; \
+done
+endef
+
+# Every bench run of the 1.3 RTL, with the collision mode and every assertion
+grade-collision: $(GRD_DESIGN)
+	rm -rf $(GRD)/collision
+	mkdir -p $(GRD)/collision
+	printf '%s\n' $(call grd_list,files) $(addprefix $(GRD_SRC)/,$(ECO_MODELS)) $(call grd_list,bench) \
+	    > $(GRD)/collision/files.f
+	@{ echo "run exit fails assertions unknown_samples verdict"; \
+	  $(call grd_runs,$(GRD)/collision/files.f,$(GRD)/collision); } \
+	  | column -t | tee $(GRD)/collision/summary.txt
+	@test $$($(call pwr_failures,$(GRD)/collision/summary.txt)) -eq 0 || \
+	    { echo "FAIL a run of the 1.3 RTL fails with the collision mode"; exit 1; }
+	@echo "PASS every run of the 1.3 RTL passes with the collision mode and its assertions"
+
+# The assertions of the gates and of the cut against mutants of the copy
+grade-mutants: $(GRD_DESIGN)
+	$(GRD_MAKE) mutant-asserts
+
+# ------------------------------------------------------------------------------
+# CI of the copy
+# ------------------------------------------------------------------------------
+grade-ci: grade-collision grade-mutants
+	rm -rf build/signoff-1g25-ci
+	signoff run signoff/txpe_1g25.toml --only $(CI_SIGNOFF) --out build/signoff-1g25-ci
+
+# ------------------------------------------------------------------------------
+# Own checks on the 1.3 database
+# ------------------------------------------------------------------------------
+# Every stage keeps 25 ps of setup slack (specification, section 9)
+grade-checks: grade-gds
+	STAGE_SLACK_MARGIN=25 $(GRD_MAKE) -k reports xcheck scan-shift unit REPORT_STAGE=final \
+	    SCAN_DB=$(GRD_BUILD)/final/final.odb
+	$(MAKE) grade-mutants grade-netlist-collision grade-paths
+
+# Worst path of each class, setup at SS and hold at FF, one corner a session
+grade-paths: grade-paths-ss grade-paths-ff
+
+grade-paths-ss: grade-gds
+	$(call run_report,scripts/report_path_classes.tcl,$(GRD)/final/final.odb,$(GRD_SDC),final,$(GRD)/reports/path_classes.txt)
+
+grade-paths-ff: export PATH_CHECK := hold
+grade-paths-ff: export FLOW_CORNERS := fast
+grade-paths-ff: grade-gds
+	$(call run_report,scripts/report_path_classes.tcl,$(GRD)/final/final.odb,$(GRD_SDC),final,$(GRD)/reports/path_classes_ff.txt)
+
+# Every bench run on the routed netlist of the 1.3 database, in four states
+# from an unknown start, with the collision mode of the copy
+grade-netlist-collision: grade-gds
+	$(GRD_MAKE) $(GRD_BUILD)/verify/scan/layout.v $(GRD_BUILD)/verify/cells/cells.f SCAN_DB=$(GRD_BUILD)/final/final.odb
+	rm -rf $(GRD)/netlist-collision
+	mkdir -p $(GRD)/netlist-collision
+	{ printf '%s\n' $(GRD)/verify/scan/layout.v $(addprefix $(GRD_SRC)/,$(filter-out %ICGx1_ASAP7_75t_R.v,$(ECO_MODELS))) \
+	    $(call grd_list,bench); cat $(GRD)/verify/cells/cells.f; } > $(GRD)/netlist-collision/files.f
+	@{ echo "run exit fails assertions unknown_samples verdict"; \
+	  $(call grd_runs,$(GRD)/netlist-collision/files.f,$(GRD)/netlist-collision); } \
+	  | column -t | tee $(GRD)/netlist-collision/summary.txt
+	@test $$($(call pwr_failures,$(GRD)/netlist-collision/summary.txt)) -eq 0 || \
+	    { echo "FAIL a run of the 1.3 routed netlist fails with the collision mode"; exit 1; }
+	@echo "PASS every run of the 1.3 routed netlist passes with the collision mode"
+
+# Workload power by class, unit, macro and gate, from the sign-off runs of
+# release 1.2 and 1.3 in build/signoff-power and build/signoff-1g25
+grade-report:
+	@mkdir -p $(GRD)/reports
+	python3 scripts/power_breakdown.py --instances build/signoff-1g25/power/instances.tsv \
+	    --activity build/signoff-1g25/activity/activity.tcl --netlist $(GRD)/final/final.v \
+	    --limits signoff/txpe_1g25.limits.toml --base-instances build/signoff-power/power/instances.tsv \
+	    --base-activity build/signoff-power/activity/activity.tcl > $(GRD)/reports/power.txt
+	@cat $(GRD)/reports/power.txt
+
+# The 1.2 views stay buildable beside those of 1.3
+power-handoff: power-gds
+	$(MAKE) handoff HANDOFF_FROM=$(PWR)/final HANDOFF=$(PWR)/handoff HANDOFF_SDC=$(SDC_FUNC) HANDOFF_SDC_SHIFT=$(SDC_SHIFT)
+
+grade-handoff: grade-gds handoff model-accuracy
+
+# ------------------------------------------------------------------------------
+# Sign-off of the 1.3 configuration
+# ------------------------------------------------------------------------------
+grade-signoff: grade-gds
+	rm -rf build/signoff-1g25
+	signoff run signoff/txpe_1g25.toml --release --out build/signoff-1g25
