@@ -6,6 +6,11 @@
 set ::clock_tree_built 1
 source $env(FLOW_DIR)/setup.tcl
 
+# Settings of the layout tool for the model alone
+if {[info exists env(FLOW_HOOK_VIEW)] && $env(FLOW_HOOK_VIEW) ne ""} {
+    source $env(FLOW_HOOK_VIEW)
+}
+
 set top $env(DESIGN_TOP)
 set out $env(FLOW_OUTPUT)
 

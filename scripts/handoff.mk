@@ -35,7 +35,7 @@ handoff: $(HANDOFF_FROM)/final.odb $(HANDOFF_FROM)/final.gds
 	! grep -n 'set_driving_cell' $(HANDOFF_LOG)/$(TOP)_func_model.sdc
 	SDC_SHIFT_FILE=$(HANDOFF_SDC_SHIFT) $(call run_view,flow/handoff.tcl,$(HANDOFF_FROM)/final.odb,$(HANDOFF),$(HANDOFF_SDC),$(HANDOFF_CORNERS),$(HANDOFF_LOG)/handoff.log)
 	for corner in $(HANDOFF_CORNERS); do \
-	    VIEW_LOG=$(HANDOFF_LOG) VIEW_SPEF_CORNERS="$(HANDOFF_SPEF_CORNERS)" \
+	    VIEW_LOG=$(HANDOFF_LOG) VIEW_SPEF_CORNERS="$(HANDOFF_SPEF_CORNERS)" FLOW_HOOK_VIEW=tools/view_setup.tcl \
 	    $(call run_view,flow/timing_view.tcl,$(HANDOFF_FROM)/final.odb,$(HANDOFF),$(HANDOFF_LOG)/$(TOP)_func_model.sdc,$$corner,$(HANDOFF_LOG)/timing_$$corner.log); \
 	done
 	$(handoff_check)
