@@ -42,6 +42,13 @@ the standard-cell area without macros (5,056 um2 of macros in every run).
    R21    a1c2e4c   make signoff   60,918   +43.0  0      +7.9     n/a      0     8,407     ``r21_release_1_1.rst``
    R22    cfb5280   sign-off       63,313   +31.6  0      +11.8    1        0     9,020     ``r22_power_1_2.rst``
    R23    e9c0bcc   make signoff   63,313   +31.6  0      +11.8    1        0     9,020     ``r23_release_1_2.rst``
+   R24    none      routing        64,321   +13.2  0      +11.9    1        n/a   9,303     ``r24_speed_grade_trials.rst``
+   R25    none      routing        65,575   +22.6  0      +12.2    1        n/a   9,411     ``r24_speed_grade_trials.rst``
+   R26    none      routing        65,787   +24.6  0      +12.7    0        n/a   9,383     ``r24_speed_grade_trials.rst``
+   R27    none      routing        65,897   +42.3  0      +12.1    0        n/a   9,397     ``r24_speed_grade_trials.rst``
+   R28    none      routing        64,613   +52.6  0      +12.0    0        n/a   9,261     ``r24_speed_grade_trials.rst``
+   R29    none      sign-off       59,974   +56.6  0      +11.5    1        339   9,162     ``r29_first_signoff_1_3.rst``
+   R30    6e0336d   sign-off       60,857   +49.0  0      +11.4    1        0     9,232     ``r30_speed_grade_1_3.rst``
    ====== ========= ============== ======== ====== ====== ======== ======== ===== ========= ======================================
 
 In R05 and R06 the DRC column is the router's own marker count, and in R07
@@ -56,3 +63,11 @@ figures; R21 also rebuilt the 1.0 database with the figures of R18. R22
 judges the 1.2 database, a full re-implementation in the patched copy of
 the project, and R23 rebuilt all three releases with the figures of R18,
 R21 and R22.
+
+R24 to R28 are trials of the 1.25 GHz speed grade to detailed routing, in
+scratch copies of the 1.2 sources, before their edits were committed as the
+patches of ``grade/``; their slack is the flow's at routing and their cells
+and area count the taps. R29 and R30 judge the 1.3 database at 800 ps in
+the patched copy: R29 the first one, from patches that were fixed before
+they were committed and whose 339 routing violations lay at the mirror
+buffer's pins, and R30 the one signed off.
