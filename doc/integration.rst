@@ -10,13 +10,16 @@ txpe integration notes
 ========
 
 The block is handed over as the views listed in the following table. ``make
-handoff`` writes them from the routed database of release 1.2 into
-``build/txpe-power/handoff/`` and then reads every view back. Logs and check
-reports stay in its ``log/`` folder. The views of release 1.1 come from
-``make handoff HANDOFF_FROM=build/txpe-eco/final
-HANDOFF=build/txpe-eco/handoff``, and those of release 1.0 likewise from
-``build/txpe``. The figures in these notes come from run R22 on the 1.2
-database, except where a section names another run.
+handoff`` writes them from the routed database of release 1.3 into
+``build/txpe-1g25/handoff/`` with the 1.3 constraints and then reads every
+view back. Logs and check reports stay in its ``log/`` folder. The views of
+release 1.2 come from ``make power-handoff`` into
+``build/txpe-power/handoff/``, those of release 1.1 from ``make handoff
+HANDOFF_FROM=build/txpe-eco/final HANDOFF=build/txpe-eco/handoff
+HANDOFF_SDC=constraints/txpe_func.sdc
+HANDOFF_SDC_SHIFT=constraints/txpe_shift.sdc``, and those of release 1.0
+likewise from ``build/txpe``. The figures in these notes come from run R30
+on the 1.3 database, except where a section names another run.
 
 .. table:: Hand-off views
 
@@ -117,8 +120,55 @@ at SS is 304.0 ps against 272.0 ps) and its port arcs moved by up to 74 ps.
 The top's LVS and DRC must be run again with the 1.2 GDS and netlist. The
 static drop of the block fell with its power (section 3).
 
-1.2 View contents
-------------------
+1.3 Changes from release 1.2
+----------------------------
+
+Release 1.3 is the 1.25 GHz speed grade of release 1.2 (specification,
+section 9, and run R30). ``clk`` runs at 800 ps in place of 889 ps, and
+``fab_clk`` stays at 2.0 ns. The function at the ports, the latency of 884
+cycles, the test modes, the pin edges and pin order are those of release
+1.2. The outline grows to 227.34 by 151.74 um with the same L, and every
+pin coordinate moves (section 2). Every view must be taken again, as the
+following table gives.
+
+.. table:: Views of release 1.3 against release 1.2
+
+   ==================== =========== ====================================================
+   View                 Take again  Difference from release 1.2
+   ==================== =========== ====================================================
+   ``txpe.gds``         yes         new layout on the grown outline
+   ``txpe.lef``         yes         box 227.34 by 151.74 um, notch 90.936 by 68.31 um,
+                                    every pin on its edge and in its order but at a new
+                                    coordinate, supply straps on the grown grid
+   ``txpe.v``,          yes         the new netlist (60,857 placed cells against
+   ``txpe_pg.v``                    58,616), with the same ports
+   ``txpe_ss.spef``,    yes         the new wires (66,702 nets)
+   ``txpe_ff.spef``
+   ``txpe_func.sdc``    yes         ``clk`` at 800 ps, the crossing and reset bounds
+                                    at one core cycle of 800 ps, the ``clk`` test
+                                    budgets at 320 ps (40%), and a bound of 1,200 ps
+                                    on ``scan_en`` into ``fab_clk`` registers
+   ``txpe_shift.sdc``   yes         new reference registers, same budgets
+   ``txpe_ss.lib``,     yes         arcs of the new layout at 800 ps (section 6)
+   ``txpe_tt.lib``,
+   ``txpe_ff.lib``
+   ==================== =========== ====================================================
+
+A top level must close timing again with ``clk`` at 800 ps and the 1.3
+models. The ``blk_*`` and ``smp_*`` budgets are the same absolute values
+as in 1.2 (445 and 310 ps), so the top's share of each cycle is 89 ps
+shorter. The workload power rises to 58.5 mW and the static drop to 2.13%
+(section 3). The top's floorplan must make room for the larger box and
+the moved pins.
+
+Release 1.3 also fixes a fault of releases 1.0 to 1.2: a core reset whose
+port fell more than two ``clk`` cycles before the next ``fab_clk`` edge
+could set a sticky ``STATUS`` bit, such as ``SET_ARMED``, with no event
+(design review DR-45). Software on a release up to 1.2 should clear the
+sticky bits after every core reset before it waits on them.
+
+1.4 View contents
+-----------------
 
 The kit ships no layout for the SRAMs. Each of them is therefore the kit's
 abstract cell in the GDS, drawn from its LEF on the kit's layer map: the
@@ -127,7 +177,7 @@ names as labels on datatype 2. The sign-off GDS leaves these cells empty,
 and the hand-off GDS is a copy of it with the three SRAM cells filled.
 
 The kit's technology LEF defines no overlap layer, so the abstract gives the
-box (221.94 by 147.96 um) as its size and the L by its obstructions, which
+box (227.34 by 151.74 um in release 1.3) as its size and the L by its obstructions, which
 cover every layer over the L and leave the notch free. Each pin has the
 layer and shape of the routed pin, on the edge given in section 2. VDD and
 VSS are the M9 straps.
@@ -157,35 +207,36 @@ derate, so every figure on a path into or out of a macro is an estimate.
 2. Outline and pins
 ===================
 
-The block is an L. Its box is 221.94 by 147.96 um and the northeast notch,
-88.78 by 66.69 um, belongs to the DAC interface block. The layout holds no
-cell, wire or strap in the notch, and every metal carries a blockage over
-it. Every signal pin is 0.084 by 0.024 um on M4 or 0.024 by 0.084 um on M5
-and ends on the die edge. The pins are listed by interface in the following
-table (``make pins`` on the routed database of run R17). Release 1.2 takes
-every pin from the 1.1 route DEF, and all 427 signal pins of run R22 equal
-it. Positions are the pin centres along their edge, from the die's
-southwest corner.
+The block is an L. Its box is 227.34 by 151.74 um and the northeast notch,
+90.936 by 68.31 um, belongs to the DAC interface block (88.78 by 66.69 um
+in a 221.94 by 147.96 um box up to release 1.2). The layout holds no cell,
+wire or strap in the notch, and every metal carries a blockage over it.
+Every signal pin is 0.084 by 0.024 um on M4 or 0.024 by 0.084 um on M5 and
+ends on the die edge. The pins are listed by interface in the following
+table (``make pins`` in the 1.3 copy, on the routed database of run R30).
+Release 1.3 places them on the same edges and in the same order as release
+1.2, at new coordinates. Positions are the pin centres along their edge,
+from the die's southwest corner.
 
 .. table:: Pin map
 
    ================== ============ ===== ===== ================ ============= =================================
    Interface          Edge         Layer Pins  Position (um)    Pitch (um)    Order
    ================== ============ ===== ===== ================ ============= =================================
-   ``clk``, ``rst_n`` west         M4    2     y 59.05, 59.15   0.096         ``rst_n`` below ``clk``
-   blocks in          west         M4    132   y 84.20 to       0.096 to      ``blk_in_*``, ordered by
-                                                 107.82           0.576         the pin placer
-   samples out        notch, east  M4    129   y 83.29 to       0.480         ``smp_out_valid`` lowest, then
-                      x = 133.164              144.73                         ``smp_out_data[0]`` to ``[127]``
+   ``clk``, ``rst_n`` west         M4    2     y 62.80, 62.89   0.096         ``rst_n`` below ``clk``
+   blocks in          west         M4    132   y 81.90 to       0.096 to      ``blk_in_*``, ordered by
+                                                 106.76           0.672         the pin placer
+   samples out        notch, east  M4    129   y 85.45 to       0.480         ``smp_out_valid`` lowest, then
+                      x = 136.404              146.89                         ``smp_out_data[0]`` to ``[127]``
                                                                               upward
-   reports            south        M5    34    x 159.95 to      0.096 to      ``fab_rpt_*``
-                                                 186.44           3.072
-   control            south        M5    94    x 135.18 to      0.096 to      ``fab_h*``, ``fab_irq``
-                                                 219.85           67.584
-   ``fab_clk``,       south        M5    2     x 138.64, 166.28 27.648        ``fab_rst_n`` west of
+   reports            south        M5    34    x 170.41 to      0.096 to      ``fab_rpt_*``
+                                                 196.43           4.512
+   control            south        M5    94    x 138.54 to      0.096 to      ``fab_h*``, ``fab_irq``
+                                                 225.23           70.752
+   ``fab_clk``,       south        M5    2     x 138.44, 179.92 41.472        ``fab_rst_n`` west of
    ``fab_rst_n``                                                              ``fab_clk``
-   test               south        M5    34    x 4.04 to 131.15 0.096 to      ``scan_in[*]``, ``scan_out[*]``,
-                                                                61.536        ``scan_en``, ``test_mode``
+   test               south        M5    34    x 4.04 to 134.32 0.096 to      ``scan_in[*]``, ``scan_out[*]``,
+                                                                63.840        ``scan_en``, ``test_mode``
    ================== ============ ===== ===== ================ ============= =================================
 
 The top reaches each ``smp_*`` pin from the notch along its M4 track. The
@@ -218,11 +269,11 @@ are listed in the following table.
    ===== ============ ========= =========== =============================
 
 The SRAMs connect to the grid through their M4 pins and M5 straps in a
-macro grid. The block's own static drop is 1.91% on VDD and 1.98% on VSS at
-the workload's power of 53.8 mW, with the SRAM powers of the specification
-(sign-off check ``ir``, run R22; 1.97% and 2.06% at 63.3 mW in release
-1.1). The top's grid therefore has about 1.02% of the supply left within
-the 3% of the specification. Both figures are estimates, because the SRAMs'
+macro grid. The block's own static drop is 2.13% (14.9 mV) on its worst
+rail at the workload's power of 58.5 mW at 800 ps, with the SRAM powers of
+the specification (sign-off check ``ir``, run R30; 1.98% at 53.8 mW in
+release 1.2). The top's grid therefore has about 0.87% of the supply left
+within the 3% of the specification. Both figures are estimates, because the SRAMs'
 power is specified, not modelled.
 
 4. Clocks and resets
@@ -230,7 +281,7 @@ power is specified, not modelled.
 
 ``clk`` and ``fab_clk`` are asynchronous. The insertion delay of each clock
 at its port registers is given in the following table, at SS and FF in
-``func`` (``make power-checks``, run R22). Skew is the spread of the late
+``func`` (``make grade-checks``, run R30). Skew is the spread of the late
 arrivals within an interface.
 
 .. table:: Clock arrival at the port registers
@@ -239,16 +290,17 @@ arrivals within an interface.
    Interface    Clock    SS mean   SS latest SS skew  FF mean   FF latest FF skew
                          offset    ps        ps       offset    ps        ps
    ============ ======== ========= ========= ======== ========= ========= ========
-   blocks in    clk      +7.0      336.7     31.0     -5.4      185.0     22.4
-   blocks out   clk      +24.7     334.9     12.2     +1.4      176.3     9.2
-   samples out  clk      +0.9      308.1     6.4      -2.8      171.0     7.1
-   reports      fab_clk  +0.3      161.7     5.5      +0.8      89.6      3.4
-   control      fab_clk  +2.8      164.7     8.8      -1.7      87.3      6.6
+   blocks in    clk      +14.1     356.5     20.2     +3.3      199.5     12.8
+   blocks out   clk      +9.1      354.6     22.8     +1.0      197.5     14.8
+   samples out  clk      +2.2      337.7     2.6      -1.1      189.4     2.9
+   reports      fab_clk  +0.2      199.8     3.6      +0.1      107.3     4.0
+   control      fab_clk  -0.5      199.0     1.8      +0.3      107.2     2.9
    ============ ======== ========= ========= ======== ========= ========= ========
 
-The mean late arrival over every register is 304.0 ps for ``clk`` and 159.5
-ps for ``fab_clk`` at SS, and 170.3 ps and 87.2 ps at FF. The offset is an
-interface's mean against that figure. The port budgets of the specification
+The mean late arrival over every register is 334.1 ps for ``clk`` and 198.5
+ps for ``fab_clk`` at SS, and 189.2 ps and 105.6 ps at FF (304.0 and 159.5
+ps at SS in release 1.2). The offset is an interface's mean against that
+figure. The port budgets of the specification
 count from the mean clock arrival at the registers, so a top that balances
 its own tree to the block's clock pins must give each port its budget from
 that mean, and a top that delays ``clk`` by a tree of its own must shift
@@ -283,12 +335,15 @@ X block (interface description, sections 5 and 6).
 =======
 
 There are 16 scan chains, and every scan flop is in one of them, the copies
-of control registers included. Chains 0 to 14 shift on ``clk`` (610 flops
-each) and chain 15 on ``fab_clk`` (676 flops), run R22. Each chain passes
+of control registers included. Chains 0 to 14 shift on ``clk`` (618 or 619 flops
+each) and chain 15 on ``fab_clk`` (676 flops), run R30. Each chain passes
 ``scan_in[n]`` to ``scan_out[n]`` without inversion after its length in
 shift cycles. ``scan_en`` and ``test_mode`` are 1 in shift mode, where both
 clocks run at 100 MHz, the reset synchronizers are bypassed by the reset
 ports and the clock gates are open. Both must be 0 in functional operation.
+In release 1.3 ``scan_en`` must settle within 40% of the period of each
+clock whose registers capture with it: 320 ps of ``clk`` and 800 ps of
+``fab_clk`` (specification, section 9.8).
 The chains were checked by a shift simulation of the routed netlist, not by
 test patterns, and no ATPG was run.
 
@@ -334,11 +389,10 @@ It was seen to fail on an FF model whose hold table at ``blk_in_first`` was
 lowered by 3 ps, and on one without the arcs of ``fab_irq``.
 
 The results are given in the following table, from ``make handoff
-model-accuracy`` on the routed database of run R22. Times are in ps from
-the clock edge at the clock port, without
-uncertainty. Each figure is the worst over the interface's ports, and the
-difference is the largest at any one port, positive where the model is
-pessimistic.
+model-accuracy`` on the routed database of run R30. Times are in ps from
+the clock edge at the clock port, without uncertainty. Each figure is the
+worst over the interface's ports, and the difference is the largest at any
+one port, positive where the model is pessimistic.
 
 .. table:: Timing models against flat timing
 
@@ -346,46 +400,48 @@ pessimistic.
    Interface    Arc      SS flat SS      SS     FF flat FF      FF
                                  model   diff           model   diff
    ============ ======== ======= ======= ====== ======= ======= ======
-   blocks in    setup    -20.2   -20.2   +0.1   -32.9   -32.9   0.0
-   blocks in    hold     185.3   185.3   +0.3   113.4   113.4   +0.1
-   blocks out   latest   500.2   500.9   +0.7   269.8   269.9   0.0
-   blocks out   earliest 420.5   420.6   -0.1   227.2   227.4   -0.2
-   samples out  latest   532.2   532.8   +0.7   273.0   273.2   +0.3
-   samples out  earliest 368.1   367.7   +0.5   198.3   198.2   +0.2
-   reports in   setup    346.0   346.4   +0.3   164.9   165.1   +0.2
-   reports in   hold     68.7    69.5    +5.9   44.3    44.5    +2.6
-   reports out  latest   638.3   638.3   0.0    325.4   325.4   0.0
-   reports out  earliest 319.2   318.8   +0.4   167.3   167.1   +0.1
-   control in   setup    245.5   251.0   +5.5   106.1   108.7   +2.6
-   control in   hold     74.2    74.2    +1.2   45.5    45.5    +1.0
-   control out  latest   613.4   613.8   +10.8  303.3   303.6   +5.6
-   control out  earliest 254.3   254.2   +0.3   131.5   131.5   +0.5
-   interrupt    latest   294.2   294.5   +0.3   145.1   145.2   +0.1
-   interrupt    earliest 243.7   243.6   +0.1   124.7   124.7   0.0
-   scan in      setup    154.6   154.6   +0.2   87.4    87.4    +0.1
-   scan in      hold     189.5   189.5   0.0    116.3   116.3   0.0
-   scan out     latest   559.7   560.0   +0.7   304.3   304.3   +0.3
-   scan out     earliest 320.1   320.0   +0.5   166.0   166.0   +0.3
-   resets       setup    -15.2   -15.2   0.0    -13.7   -13.7   0.0
+   blocks in    setup    -28.3   -28.2   +0.1   -39.8   -39.8   0.0
+   blocks in    hold     187.2   187.2   -0.1   114.9   114.9   +0.1
+   blocks out   latest   520.8   521.2   +0.4   298.8   299.0   +0.2
+   blocks out   earliest 432.2   432.1   +0.2   238.0   238.0   0.0
+   samples out  latest   534.7   535.2   +0.7   281.3   281.3   +0.3
+   samples out  earliest 397.8   397.5   +0.5   218.6   218.4   +0.2
+   reports in   setup    312.3   312.2   +0.1   143.9   143.9   0.0
+   reports in   hold     114.0   114.1   0.0    68.2    68.2    0.0
+   reports out  latest   726.0   726.3   +0.3   361.5   361.6   +0.1
+   reports out  earliest 389.5   388.9   +0.6   196.9   196.8   +0.1
+   control in   setup    212.6   212.6   +0.1   86.3    86.3    0.0
+   control in   hold     99.4    99.4    0.0    60.5    60.4    0.0
+   control out  latest   672.6   673.0   +0.4   333.3   333.5   +0.2
+   control out  earliest 313.3   312.8   +0.5   160.5   160.3   +0.2
+   interrupt    latest   359.9   360.1   +0.2   179.3   179.3   0.0
+   interrupt    earliest 303.7   303.5   +0.2   154.9   154.8   0.0
+   scan in      setup    67.1    66.9    +0.1   39.1    39.1    +0.1
+   scan in      hold     205.6   205.5   -0.2   129.3   129.3   +0.1
+   scan out     latest   565.5   566.2   +0.7   322.6   322.9   +0.3
+   scan out     earliest 394.0   393.8   +0.6   208.5   208.5   +0.2
+   resets       setup    -26.7   -26.7   -0.1   -19.7   -19.7   +0.1
    resets       hold     -       -       -      -       -       -
    ============ ======== ======= ======= ====== ======= ======= ======
 
-The largest difference is +10.8 ps, on the latest clock to output of
-``fab_hrdata[7]`` at SS, and the largest optimistic one is 0.2 ps. Every
-difference over 1 ps lies in the fabric interfaces, is pessimistic, and is
-about half as large at FF, as in release 1.0 (run R17: +10.7 ps at the same
-port). On the routed database of run R15 the flat side of the check run in
-the router's own timer gave the models' figures at ``fab_hwdata`` and
-``fab_hrdata`` to within 0.7 ps, so those differences come from the delay
-calculation of the two timers.
+The largest difference is +0.7 ps and the largest optimistic one 0.2 ps.
+The model sessions time the inputs of a gate that share a net one at a
+time, as the open timer and the sign-off command do. Timed as switching
+together, the SS model asked up to 17.6 ps more hold than flat timing at
+``fab_hwdata[18]``, ``[24]`` to ``[26]``, ``fab_htrans[1]`` and
+``fab_hsel``, whose shortest paths run through AO332 gates with two inputs
+on one net, and failed the comparison. Real gates switch such inputs
+together and then fall faster: a circuit simulation of one of these gates
+at SS, in a deck that is not kept, gave 8 ps less delay than one input
+alone. Hold at those six inputs
+may therefore be about 8 ps optimistic in the models and in sign-off. Flat
+timing leaves them at least 65 ps of hold slack at SS and 60 ps at FF.
 
-The hold constraints of the fabric inputs rose from 14.9 and 8.0 ps (run
-R17) to 68.7 and 74.2 ps at SS. The ``fab_clk`` tree of release 1.2 reaches
-its registers 39 ps later on the mean, and repair gave 504 of the report
-FIFO's 612 flops the x4 size, against 8 in release 1.1, to meet the
-``scan_en`` paths into them, whose budget moved with the deeper ``clk``
-tree (run R22). A top that
-met hold at these ports with release 1.1 must check them again.
+The hold constraints of the report and control inputs rose from 68.7 and
+74.2 ps at SS in release 1.2 to 114.0 and 99.4 ps, because the ``fab_clk``
+tree of the larger outline reaches its registers 198.5 ps after the clock
+port on the mean, 39 ps later than in release 1.2. A top that met hold at
+these ports with release 1.2 must check them again.
 
 No port path starts or ends at an SRAM, so none of these figures rests on
 the SRAMs' typical-only views. The TT model is read back but not compared
@@ -404,9 +460,12 @@ The limits of this release are the following:
 - The router reports 258 markers at the ``smp_*`` pins, which stand against
   its own model of the notch (section 2).
 - The scan chains were proven by shift simulation alone.
-- The power figure of 53.8 mW rests on the macro views' fixed energy for
+- The power figure of 58.5 mW rests on the macro views' fixed energy for
   every clock edge and on zero-delay activity, so it leaves out glitches
-  and would fall further with a compiled SRAM (run R22, section 1.1).
+  and would fall further with a compiled SRAM (run R30).
+- Hold at six fabric inputs may be about 8 ps optimistic, because the
+  timers time the inputs of a gate that share a net one at a time
+  (section 6).
 - The clock gates of release 1.2 are open in every test mode, so their
   enable logic is observed by no capture pattern.
 

@@ -1,77 +1,90 @@
 # Nantahala-TXPE transmit pre-equalizer slice
 
 `txpe` is the transmit adaptive pre-equalizer slice of a coherent transponder
-DSP, hardened as one flat ASAP7 block at 1.125 GHz. It takes 256-sample
-blocks of the X and Y polarizations in turn, transforms each block with a
-16 x 16 FFT, multiplies every bin together with its mirror bin by per-bin
-coefficients, transforms back and sends the 192 kept samples to the DAC
-interface (overlap-save filtering with 64 samples of overlap). The
-coefficients are computed on chip from response estimates that the far-end
-receiver reports, by regularized division with a table-seeded reciprocal and
-two Newton-Raphson steps. The block has one pipe, seven SRAM macros, 58,616
-placed cells (63,313 with the well taps) and a fixed latency of 884 cycles,
-and draws 53.8 mW on the workload.
+DSP, hardened as one flat ASAP7 block. Release 1.3 runs at 1.25 GHz, and
+releases 1.0 to 1.2 at 1.125 GHz. It takes 256-sample blocks of the X and Y
+polarizations in turn, transforms each block with a 16 x 16 FFT, multiplies
+every bin together with its mirror bin by per-bin coefficients, transforms
+back and sends the 192 kept samples to the DAC interface (overlap-save
+filtering with 64 samples of overlap). The coefficients are computed on
+chip from response estimates that the far-end receiver reports, by
+regularized division with a table-seeded reciprocal and two Newton-Raphson
+steps. In release 1.3 the block has one pipe, seven SRAM macros, 60,857
+placed cells (65,629 with the well taps) and a fixed latency of 884 cycles,
+and draws 58.5 mW on the workload.
 
-![txpe layout](doc/layout_1_2.png)
+![txpe layout](doc/layout_1_3.png)
 
-The picture is drawn from the 1.2 layout by `make power-picture`. The 1.0
-layout is [doc/layout.png](doc/layout.png), and release 1.1 differs from it
-by 5 added and 2 removed cells, shown close up in
+The picture is drawn from the 1.3 layout by `make grade-picture`. The 1.2
+layout is [doc/layout_1_2.png](doc/layout_1_2.png), the 1.0 layout
+[doc/layout.png](doc/layout.png), and release 1.1 differs from 1.0 by 5
+added and 2 removed cells, shown close up in
 [doc/eco_cells.png](doc/eco_cells.png).
 
 ## Targets and results
 
-The following table compares each target of the specification with the
-figure of release 1.2 and the run that gave it. Runs are described in
+The following table compares each target of release 1.3 with its figure
+and the run that gave it. Runs are described in
 [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Workload power | at most 56.0 mW | 53.82 mW (63.32 mW in 1.1), estimate | R23, e9c0bcc |
-| Core clock, setup at SS, `func` | 889 ps, 27 ps uncertainty, 5% OCV, at least +30 ps | +31.6 ps worst slack | R23, e9c0bcc |
-| Hold at FF | 8 ps uncertainty, met in both modes | +11.8 ps worst slack | R23, e9c0bcc |
-| Fabric clock | 2.0 ns, 50 ps uncertainty | met (in the slack above) | R23, e9c0bcc |
-| Scan shift mode | 100 MHz | +1,112 ps setup, +11.8 ps hold | R23, e9c0bcc |
-| Every transform, multiply and reciprocal stage | at least +25 ps | worst stage +27.4 ps (bin multiply) | R23, [doc/results.rst](doc/results.rst) |
-| Throughput | 0.75 samples per cycle | 0.75 (`FIGURE samples_per_cycle`) | R23, e9c0bcc |
-| Latency | 884 cycles, as release 1.1 | 884 in every block of every run | R23, e9c0bcc |
-| Ports, pins, pin order, outline | those of release 1.1 | unchanged (`frozen`) | R23, e9c0bcc |
-| Outline | 221.94 x 147.96 um box, at most 32,839 um2 | 32,838 um2, L with the notch free | R23, e9c0bcc |
-| SLVT share | at most 32% | 17.8% of cells | R23, e9c0bcc |
-| Utilization of the L | 54% +- 2.5 | 56.0% | R23, e9c0bcc |
-| Signal layers | M1 to M7 | M1 to M7 | R23, e9c0bcc |
-| Static IR drop | 3% per rail | 1.98% (13.9 mV), estimate | R23, e9c0bcc |
-| Control-register fanout | at most 32 | 32 | R23, e9c0bcc |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | R23, e9c0bcc |
-| Coverage | 90% lines and branches | 100% lines, 99.57% branches | R23, e9c0bcc |
+| Core clock, setup at SS, `func` | 800 ps, 27 ps uncertainty, 5% OCV, at least +25 ps | +49.0 ps worst slack | R30, 6e0336d |
+| Every transform, multiply and reciprocal stage | at least +25 ps | worst stage +46.4 ps (bin multiply) | R30, [doc/results.rst](doc/results.rst) |
+| Hold at FF | 8 ps uncertainty, met in both modes | +11.4 ps worst slack | R30, 6e0336d |
+| Fabric clock | 2.0 ns, 50 ps uncertainty | met (in the slack above) | R30, 6e0336d |
+| Scan shift mode | 100 MHz | +1,087 ps setup, +27.1 ps hold at SS | R30, 6e0336d |
+| Throughput | 0.75 samples per cycle | 0.75 (`FIGURE samples_per_cycle`) | R30, 6e0336d |
+| Latency | one fixed value, at most 1,072 cycles | 884 in every block of every run | R30, 6e0336d |
+| Workload power | at most 63.3 mW | 58.51 mW (53.82 mW in 1.2 at 889 ps), estimate | R30, 6e0336d |
+| Utilization of the L | 54% +- 2.5 | 54.0% | R30, 6e0336d |
+| Outline | 3:2 box with the notch, at 54% | 227.34 x 151.74 um, 34,496.6 um2 (goal at most 34,497) | R30, 6e0336d |
+| SLVT share | at most 32% | 18.4% of cells | R30, 6e0336d |
+| Signal layers | M1 to M7 | M1 to M7 | R30, 6e0336d |
+| Static IR drop | 3% per rail | 2.13% (14.9 mV), estimate | R30, 6e0336d |
+| Control-register fanout | at most 32 | 32 | R30, 6e0336d |
+| Cells | at most 100,000 | 60,857 placed | R30, 6e0336d |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | R30, 6e0336d |
+| Coverage | 90% lines and branches | passed | R30, 6e0336d |
 
-Every figure comes from run R23, the release run of release 1.2: `.ci/run`
-and then `make signoff` in a clean checkout of commit e9c0bcc. It rebuilt
-the 1.0 database from the RTL to the GDS, then the 1.1 ECO on it, then the
-1.2 database in the patched copy. The three configurations gave SIGNOFF
-PASS with the release bars, and every own check of the three passed. Paths
-into and out of the SRAMs, power and drop rest on the SRAMs' typical-only
-views and specified powers, so those figures are estimates.
+Every figure comes from run R30, the sign-off of the 1.3 database built by
+`make grade-gds` from the patches of commit 6e0336d. Paths into and out of
+the SRAMs, power and drop rest on the SRAMs' typical-only views and
+specified powers, so those figures are estimates. Release 1.2's figures at
+889 ps are in [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Status
 
 Release 1.2 is commit e9c0bcc, release 1.1 is commit a1c2e4c and release 1.0
 is commit f676c5f. Their release notes are in
-[doc/release_notes.rst](doc/release_notes.rst). The block is signed off at
-`PIPES` = 1: from a clean checkout of e9c0bcc, `.ci/run` passes and `make
-signoff` gives SIGNOFF PASS with the release bars for the three releases,
-and the own checks pass (run R23). Nothing stands in `signoff/pending`.
-The commits after e9c0bcc change documents only.
+[doc/release_notes.rst](doc/release_notes.rst). Release 1.3, the 1.25 GHz
+speed grade of release 1.2 (specification, section 9), gives SIGNOFF PASS
+with its own configuration `signoff/txpe_1g25.toml` in run R30, and every
+own check of its database passes. Nothing stands in `signoff/pending`.
 
-Release 1.2 is a drop-in replacement of release 1.1 at lower power
-(specification, section 8). Each macro clock pin is gated and runs only in
-the cycles that access its port, each input-bank word is read once, and
-the transforms' delay lines of 4 samples and more keep their words in place
-behind a clock gate for each word. The RTL and test changes are patches in
-`power/` on top of those of `eco/`, applied to a copy of the project, whose
-own flow re-implements the block on the 1.0 floorplan with the pins of 1.1
-(R22). The integration notes say which hand-off views an integrator must
-take again: all but the LEF abstract, which is unchanged.
+Release 1.3 closes release 1.2 at 800 ps with the same function, ports,
+test modes, power levers and latency. Its RTL, constraint and flow changes
+are patches in `grade/` on top of those of `power/` and `eco/`, applied to a
+copy of the project in `build/txpe-1g25`, whose own flow implements the
+block on an outline grown to the specification's utilization:
+
+- the period and the bounds between the clocks at 800 ps, and a bound of
+  1,200 ps on `scan_en` into the `fab_clk` registers in place of one core
+  cycle, which had made repair work those paths first and size the report
+  FIFO's flops up (`grade/01`, `02`);
+- the bin multiply re-cut across its existing registers, with no cycle
+  added (`grade/03`);
+- the outline derived again at 54%, with the macros placed from the notch
+  on their 1.0 columns (`grade/04`), and a repair margin of 35 ps
+  (`grade/05`);
+- a fix of a fault of every earlier release: a core reset could set a
+  sticky `STATUS` bit with no event (`grade/06`, DR-45), found by the bench
+  at 800 ps;
+- a bank gate assertion that skips an edge that the two-state simulator
+  drops (`grade/07`, DR-46).
+
+Releases 1.0, 1.1 and 1.2 stay buildable as released, and `make signoff`
+signs off all four.
 
 Closed at 1.0:
 
@@ -123,6 +136,35 @@ Closed at 1.2:
   configuration with frozen ports, pins, pin order and outline and the power
   goal, the power report by class, unit, lever and gate (R22), the hand-off
   views of the 1.2 database and `make signoff` over the three releases.
+
+Closed at 1.3:
+
+- the speed grade plan (specification, section 9) and its review before any
+  RTL (DR-35 to DR-44), with a test or run for each finding, and the two
+  findings of the 800 ps bench runs (DR-45, DR-46);
+- every stage of the stage-slack report at +46.4 ps or more and the block's
+  worst setup slack at +49.0 ps at SS, hold at FF +11.4 ps, 58.5 mW, 54.0% of
+  the L (R30);
+- the trials R24 to R28, which showed that the 1.2 RTL re-synthesized at 800
+  ps misses only in the bin multiply, and why;
+- every bench run passes at 800 ps in four states with the collision mode on
+  the 1.3 RTL and on its routed netlist, and in the sign-off's two-state
+  build, gate-level runs included;
+- the hand-off views of the 1.3 database with their read-back and both
+  models within 0.7 ps of flat timing, and `make signoff` and CI over the
+  four releases.
+
+Open at 1.3:
+
+- hold at six fabric inputs may be about 8 ps optimistic, because the timers
+  time the inputs of a gate that share a net one at a time, where silicon
+  switches them together (R30, integration notes, section 6);
+- the `scan_en` bound of 1,200 ps into the `fab_clk` registers assumes that
+  the tester drives the enable against each clock's own budget;
+- the power figure rests on the SRAMs' fixed energy per clock edge and on
+  zero-delay activity, as in 1.2;
+- the items open at 1.2 stay open, except the thin margins and the x4 report
+  FIFO flops, which 1.3 does not have.
 
 Open at 1.2:
 
@@ -215,9 +257,15 @@ Other targets:
 | `make power-checks` | the reports (25 ps per stage), four-state check, scan shift, unit benches and assertion mutants on the 1.2 copy and database, and every bench run on its routed netlist with the collision mode |
 | `make power-ci` | every bench run of the 1.2 RTL in four states with the collision mode, the 1.0 CT0 map on the 1.2 RTL (must fail), the assertion mutants, and the copy's lock, design, bench, coverage and mutants |
 | `make power-picture` | `doc/layout_1_2.png` from the 1.2 routed DEF |
-| `make handoff` | GDS, LEF abstract, netlists, SPEF, SDC and Liberty models of the 1.2 database, read back |
+| `make grade` | release 1.3: the patched copy of the project and its flow at 800 ps to GDS in `build/txpe-1g25` |
+| `make grade-checks` | the reports (25 ps per stage), four-state check, scan shift, unit benches and assertion mutants on the 1.3 copy and database, every bench run on its routed netlist with the collision mode, and the worst path of each class at SS and FF |
+| `make grade-ci` | every bench run of the 1.3 RTL in four states with the collision mode, the assertion mutants, and the copy's lock, design, bench, coverage and mutants |
+| `make grade-picture` | `doc/layout_1_3.png` from the 1.3 routed DEF |
+| `make grade-report` | the 1.3 workload power by class, unit, macro and gate against 1.2 |
+| `make handoff` | GDS, LEF abstract, netlists, SPEF, SDC and Liberty models of the 1.3 database, read back |
+| `make power-handoff` | the same views of the 1.2 database |
 | `make model-accuracy` | the SS and FF models against flat routed timing |
-| `make signoff` | the 1.0 base, the 1.1 ECO and the 1.2 re-implementation, each to GDS with `signoff` at the release bars and its own checks, and the hand-off views of 1.2 |
+| `make signoff` | the 1.0 base, the 1.1 ECO, the 1.2 re-implementation and the 1.3 speed grade, each to GDS with `signoff` at the release bars and its own checks, and the hand-off views of 1.3 |
 
 `build/` holds every generated file. Each stage runs again only when the
 content of its inputs changes.
@@ -229,12 +277,13 @@ content of its inputs changes.
 | `rtl/` | SystemVerilog, one module per file, as released in 1.0 |
 | `eco/` | patches of release 1.1 to the sources, and the CT0 schedule replay |
 | `power/` | patches of release 1.2 to the RTL, tests and flow, applied after those of `eco/` |
+| `grade/` | patches of release 1.3 to the RTL, constraints and flow, applied after those of `power/` |
 | `model/` | reference model and its tests |
 | `tb/`, `tests/` | top-level testbench, vectors and their generator, unit benches |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO, picture and hand-off scripts |
 | `tools/` | tool command lines, synthesis script, versions |
 | `scripts/` | own checks and reports, the power breakdown |
-| `signoff/` | sign-off configurations of 1.0, the 1.1 ECO and 1.2, locked limits, pending list |
+| `signoff/` | sign-off configurations of 1.0, the 1.1 ECO, 1.2 and 1.3, locked limits, pending list |
 | `doc/` | specification, interface, design review, integration notes, routed results, release notes |
 | `runs/` | run table and records |
