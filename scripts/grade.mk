@@ -24,7 +24,7 @@ HANDOFF_SDC_SHIFT ?= $(GRD_SDC_SHIFT)
 grd_list = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] if sys.argv[2] == "files" else d["bench"]["files"]))' $(GRD_DESIGN) $(1) 2>/dev/null)
 
 .PHONY: grade grade-src grade-synth grade-place grade-route grade-gds grade-picture grade-collision grade-mutants \
-        grade-ci grade-checks grade-netlist-collision grade-paths grade-paths-ss grade-paths-ff grade-report \
+        grade-reset-sweep grade-ci grade-checks grade-netlist-collision grade-paths grade-paths-ss grade-paths-ff grade-report \
         grade-handoff grade-signoff
 
 grade: grade-gds
@@ -94,6 +94,36 @@ grade-collision: $(GRD_DESIGN)
 	    { echo "FAIL a run of the 1.3 RTL fails with the collision mode"; exit 1; }
 	@echo "PASS every run of the 1.3 RTL passes with the collision mode and its assertions"
 
+# The core and fabric reset runs over clk periods of 0.780 to 0.900 ns in
+# 5 ps steps. Every run of the 1.3 RTL must pass, and some core reset run of
+# the 1.2 RTL must fail on its false status event (design review DR-45).
+GRD_SWEEP := $(shell python3 -c 'print(" ".join("%.3f" % (0.78 + 0.005 * i) for i in range(25)))')
+
+grade-reset-sweep: $(GRD_DESIGN) $(PWR_DESIGN)
+	rm -rf $(GRD)/reset-sweep
+	mkdir -p $(GRD)/reset-sweep
+	printf '%s\n' $(call grd_list,files) $(addprefix $(GRD_SRC)/,$(ECO_MODELS)) $(call grd_list,bench) \
+	    > $(GRD)/reset-sweep/files_1_3.f
+	printf '%s\n' $(call pwr_list,files) $(addprefix $(PWR_SRC)/,$(ECO_MODELS)) $(call pwr_list,bench) \
+	    > $(GRD)/reset-sweep/files_1_2.f
+	@for release in 1_3 1_2; do \
+	    for run in core_reset fabric_reset; do \
+	        for period in $(GRD_SWEEP); do \
+	            $(call run_simulation_status,$(GRD)/reset-sweep/files_$$release.f,txpe_tb,$(GRD)/reset-sweep/$${release}_$${run}_$$period.log,+test=$$run +period_ns=$$period); \
+	            status=$$?; grep -qx 'BENCH PASS' $(GRD)/reset-sweep/$${release}_$${run}_$$period.log && test $$status -eq 0 \
+	                && echo "$$release $$run $$period pass" || echo "$$release $$run $$period fail"; \
+	        done; \
+	    done; \
+	done | tee $(GRD)/reset-sweep/summary.txt
+	@test $$(grep -c '^1_3 .* fail$$' $(GRD)/reset-sweep/summary.txt) -eq 0 || \
+	    { echo "FAIL a reset run of the 1.3 RTL fails in the sweep"; exit 1; }
+	@test $$(grep -c '^1_3 .* pass$$' $(GRD)/reset-sweep/summary.txt) -eq 50 || \
+	    { echo "FAIL the sweep did not run 50 reset runs of the 1.3 RTL"; exit 1; }
+	@test $$(grep -c '^1_2 core_reset .* fail$$' $(GRD)/reset-sweep/summary.txt) -gt 0 || \
+	    { echo "FAIL no core reset run of the 1.2 RTL fails in the sweep"; exit 1; }
+	@echo "PASS every reset run of the 1.3 RTL passes over the sweep, and the 1.2 RTL fails" \
+	    "$$(grep -c '^1_2 core_reset .* fail$$' $(GRD)/reset-sweep/summary.txt) core reset runs"
+
 # The assertions of the gates and of the cut against mutants of the copy
 grade-mutants: $(GRD_DESIGN)
 	$(GRD_MAKE) mutant-asserts
@@ -101,7 +131,7 @@ grade-mutants: $(GRD_DESIGN)
 # ------------------------------------------------------------------------------
 # CI of the copy
 # ------------------------------------------------------------------------------
-grade-ci: grade-collision grade-mutants
+grade-ci: grade-collision grade-reset-sweep grade-mutants
 	rm -rf build/signoff-1g25-ci
 	signoff run signoff/txpe_1g25.toml --only $(CI_SIGNOFF) --out build/signoff-1g25-ci
 
