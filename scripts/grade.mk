@@ -10,7 +10,7 @@ GRD_SRC      := $(GRD)/src
 GRD_PATCHES   = $(PWR_PATCHES) $(sort $(wildcard grade/*.patch))
 GRD_DESIGN   := $(GRD)/design.json
 GRD_BUILD    := $(CURDIR)/$(GRD)
-GRD_MAKE      = $(MAKE) --no-print-directory -C $(GRD_SRC) BUILD=$(GRD_BUILD)
+GRD_MAKE      = $(MAKE) --no-print-directory -C $(GRD_SRC) BUILD=$(GRD_BUILD) PIN_SOURCE_DEF=$(PWR_PINS)
 GRD_PERIOD   := +period_ns=0.8
 GRD_SDC      := $(GRD_SRC)/constraints/txpe_func.sdc
 GRD_SDC_SHIFT := $(GRD_SRC)/constraints/txpe_shift.sdc
@@ -54,13 +54,15 @@ $(GRD_DESIGN): $(GRD)/src.sha
 grade-synth: $(GRD_DESIGN)
 	$(GRD_MAKE) synth
 
-grade-place: $(GRD_DESIGN)
+# The floorplan takes the pin order and spacing of release 1.2, whose pins are
+# those of the 1.1 route DEF, and moves each pin with its edge's group
+grade-place: $(GRD_DESIGN) build/txpe-eco/route/route.odb
 	$(GRD_MAKE) place
 
-grade-route: $(GRD_DESIGN)
+grade-route: $(GRD_DESIGN) build/txpe-eco/route/route.odb
 	$(GRD_MAKE) route
 
-grade-gds: $(GRD_DESIGN)
+grade-gds: $(GRD_DESIGN) build/txpe-eco/route/route.odb
 	$(GRD_MAKE) gds
 
 grade-picture: grade-gds
