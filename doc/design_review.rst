@@ -366,3 +366,59 @@ gives the plan as fixed.
 DR-45 and DR-46 were found by the bench runs at 800 ps, not by the review,
 and DR-45 was confirmed edge by edge in simulation before the fix was
 written.
+
+6. Review of the status reset fix
+=================================
+
+The fix of DR-45 changes the reset of the status link, so a reviewer who had
+no part in it and got only the requirements, the specification, the
+interface description and the patch worked a core reset alone of the
+minimum length at every phase and at ``clk`` periods of 0.5 to 1.9 ns, a
+reset that ends while the return is still asserted, a fabric reset alone,
+both resets at power-up from unknown states, a core reset during a status
+event, back-to-back core resets, scan shift and capture, and the timing of
+the return. In a harness of the reset and register units and in a model of
+the flops with crossing delays, the 1.2 wiring set false sticky bits at
+0.5, 0.65 and 0.8 ns and the fixed one none, no event that 1.2 reported was
+lost and none was counted twice. The findings are listed in the following
+table.
+
+.. table:: Findings on the status reset fix
+
+   ===== ======== ================================== ================================== ===================================
+   ID    Severity Failing case                       Fix                                Covered by
+   ===== ======== ================================== ================================== ===================================
+   DR-47 medium   The return was a bare pair of      It uses the synchronizer wrapper   sign-off's crossings check on the
+                  flops in the top level, outside    with its reset tied low            1.3 database
+                  the synchronizer wrapper that the  (``grade/06``).
+                  requirements ask for.
+   DR-48 medium   With a return slower than one      The reason is given with the bound the ``fab_clk`` to ``clk`` class
+                  ``fab_clk`` period, a second core  (specification, sections 4.5 and   of ``make grade-paths``, and
+                  reset clears a toggle that the     9.7, and the SDC's comment).       sign-off's constrained check
+                  fabric has already taken, and its
+                  sticky bit is set again. The bound
+                  of 800 ps that prevents it had no
+                  written reason of this kind.
+   DR-49 medium   Only a sweep of reset phases       ``make grade-reset-sweep`` runs    ``make grade-reset-sweep`` in CI
+                  reaches the fault, and the patch   ``core_reset`` and                 and ``make grade-checks``
+                  added no test.                     ``fabric_reset`` at 25 periods
+                                                     from 0.78 to 0.90 ns on the 1.3
+                                                     RTL, where every run must pass,
+                                                     and on the 1.2 RTL, where core
+                                                     reset runs must fail.
+   DR-50 medium   The interface said nothing of what A core reset sets no sticky bit,   interface description, section 7.2
+                  a core reset does to the sticky    and events in its last two cycles
+                  bits, or which events around it    may be lost (interface
+                  are lost.                          description, section 7.2).
+   DR-51 low      The specification left out the     Reworded (sections 4.5 and 6).     specification, sections 4.5 and 6
+                  AND with the core's own reset and
+                  the return's need of the eight-
+                  cycle reset.
+   DR-52 low      The comment on the return gave the Reworded in ``grade/06``.          ``grade/06``
+                  wrong reason.
+   ===== ======== ================================== ================================== ===================================
+
+The review also reasoned, from the interface alone, that two framing errors
+less than one ``fab_clk`` period apart could return the toggle to its old
+value between two ``fab_clk`` edges and set no bit. That case was not run,
+and it is listed as open in the README.

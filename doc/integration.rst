@@ -140,9 +140,9 @@ following table gives.
    ``txpe.lef``         yes         box 227.34 by 151.74 um, notch 90.936 by 68.31 um,
                                     every pin on its edge and in its order but at a new
                                     coordinate, supply straps on the grown grid
-   ``txpe.v``,          yes         the new netlist (60,857 placed cells against
+   ``txpe.v``,          yes         the new netlist (59,810 placed cells against
    ``txpe_pg.v``                    58,616), with the same ports
-   ``txpe_ss.spef``,    yes         the new wires (66,702 nets)
+   ``txpe_ss.spef``,    yes         the new wires (65,548 nets)
    ``txpe_ff.spef``
    ``txpe_func.sdc``    yes         ``clk`` at 800 ps, the crossing and reset bounds
                                     at one core cycle of 800 ps, the ``clk`` test
@@ -157,7 +157,7 @@ following table gives.
 A top level must close timing again with ``clk`` at 800 ps and the 1.3
 models. The ``blk_*`` and ``smp_*`` budgets are the same absolute values
 as in 1.2 (445 and 310 ps), so the top's share of each cycle is 89 ps
-shorter. The workload power rises to 58.5 mW and the static drop to 2.13%
+shorter. The workload power rises to 57.8 mW and the static drop to 2.13%
 (section 3). The top's floorplan must make room for the larger box and
 the moved pins.
 
@@ -214,8 +214,10 @@ wire or strap in the notch, and every metal carries a blockage over it.
 Every signal pin is 0.084 by 0.024 um on M4 or 0.024 by 0.084 um on M5 and
 ends on the die edge. The pins are listed by interface in the following
 table (``make pins`` in the 1.3 copy, on the routed database of run R30).
-Release 1.3 places them on the same edges and in the same order as release
-1.2, at new coordinates. Positions are the pin centres along their edge,
+Release 1.3 keeps the order and spacing of release 1.2 on every edge and
+moves the pins by whole tracks: the west pins 3.792 um north with the input
+banks, the pins under the foot of the L 3.264 um east and the ``smp_*``
+pins 2.16 um north with the notch. The test pins keep their places. Positions are the pin centres along their edge,
 from the die's southwest corner.
 
 .. table:: Pin map
@@ -223,20 +225,20 @@ from the die's southwest corner.
    ================== ============ ===== ===== ================ ============= =================================
    Interface          Edge         Layer Pins  Position (um)    Pitch (um)    Order
    ================== ============ ===== ===== ================ ============= =================================
-   ``clk``, ``rst_n`` west         M4    2     y 62.80, 62.89   0.096         ``rst_n`` below ``clk``
-   blocks in          west         M4    132   y 81.90 to       0.096 to      ``blk_in_*``, ordered by
-                                                 106.76           0.672         the pin placer
+   ``clk``, ``rst_n`` west         M4    2     y 62.84, 62.94   0.096         ``rst_n`` below ``clk``
+   blocks in          west         M4    132   y 88.00 to       0.096 to      ``blk_in_*``, in the order of
+                                                 111.61           0.576         release 1.2
    samples out        notch, east  M4    129   y 85.45 to       0.480         ``smp_out_valid`` lowest, then
                       x = 136.404              146.89                         ``smp_out_data[0]`` to ``[127]``
                                                                               upward
-   reports            south        M5    34    x 170.41 to      0.096 to      ``fab_rpt_*``
-                                                 196.43           4.512
-   control            south        M5    94    x 138.54 to      0.096 to      ``fab_h*``, ``fab_irq``
-                                                 225.23           70.752
-   ``fab_clk``,       south        M5    2     x 138.44, 179.92 41.472        ``fab_rst_n`` west of
+   reports            south        M5    34    x 163.21 to      0.096 to      ``fab_rpt_*``
+                                                 189.71           3.072
+   control            south        M5    94    x 138.44 to      0.096 to      ``fab_h*``, ``fab_irq``
+                                                 223.12           67.584
+   ``fab_clk``,       south        M5    2     x 141.90, 169.55 27.648        ``fab_rst_n`` west of
    ``fab_rst_n``                                                              ``fab_clk``
-   test               south        M5    34    x 4.04 to 134.32 0.096 to      ``scan_in[*]``, ``scan_out[*]``,
-                                                                63.840        ``scan_en``, ``test_mode``
+   test               south        M5    34    x 4.04 to 131.15 0.096 to      ``scan_in[*]``, ``scan_out[*]``,
+                                                                61.536        ``scan_en``, ``test_mode``
    ================== ============ ===== ===== ================ ============= =================================
 
 The top reaches each ``smp_*`` pin from the notch along its M4 track. The
@@ -270,7 +272,7 @@ are listed in the following table.
 
 The SRAMs connect to the grid through their M4 pins and M5 straps in a
 macro grid. The block's own static drop is 2.13% (14.9 mV) on its worst
-rail at the workload's power of 58.5 mW at 800 ps, with the SRAM powers of
+rail at the workload's power of 57.8 mW at 800 ps, with the SRAM powers of
 the specification (sign-off check ``ir``, run R30; 1.98% at 53.8 mW in
 release 1.2). The top's grid therefore has about 0.87% of the supply left
 within the 3% of the specification. Both figures are estimates, because the SRAMs'
@@ -290,15 +292,15 @@ arrivals within an interface.
    Interface    Clock    SS mean   SS latest SS skew  FF mean   FF latest FF skew
                          offset    ps        ps       offset    ps        ps
    ============ ======== ========= ========= ======== ========= ========= ========
-   blocks in    clk      +14.1     356.5     20.2     +3.3      199.5     12.8
-   blocks out   clk      +9.1      354.6     22.8     +1.0      197.5     14.8
-   samples out  clk      +2.2      337.7     2.6      -1.1      189.4     2.9
-   reports      fab_clk  +0.2      199.8     3.6      +0.1      107.3     4.0
-   control      fab_clk  -0.5      199.0     1.8      +0.3      107.2     2.9
+   blocks in    clk      +12.8     286.9     4.5      -0.7      157.0     6.1
+   blocks out   clk      +3.0      283.9     19.5     -1.0      152.7     1.7
+   samples out  clk      +0.9      273.7     3.9      +4.0      158.9     5.1
+   reports      fab_clk  +0.1      148.5     2.0      +0.1      78.5      3.0
+   control      fab_clk  -0.6      147.5     1.3      -0.1      77.9      3.3
    ============ ======== ========= ========= ======== ========= ========= ========
 
-The mean late arrival over every register is 334.1 ps for ``clk`` and 198.5
-ps for ``fab_clk`` at SS, and 189.2 ps and 105.6 ps at FF (304.0 and 159.5
+The mean late arrival over every register is 271.2 ps for ``clk`` and 147.5
+ps for ``fab_clk`` at SS, and 152.8 ps and 77.0 ps at FF (304.0 and 159.5
 ps at SS in release 1.2). The offset is an interface's mean against that
 figure. The port budgets of the specification
 count from the mean clock arrival at the registers, so a top that balances
@@ -400,48 +402,47 @@ one port, positive where the model is pessimistic.
    Interface    Arc      SS flat SS      SS     FF flat FF      FF
                                  model   diff           model   diff
    ============ ======== ======= ======= ====== ======= ======= ======
-   blocks in    setup    -28.3   -28.2   +0.1   -39.8   -39.8   0.0
-   blocks in    hold     187.2   187.2   -0.1   114.9   114.9   +0.1
-   blocks out   latest   520.8   521.2   +0.4   298.8   299.0   +0.2
-   blocks out   earliest 432.2   432.1   +0.2   238.0   238.0   0.0
-   samples out  latest   534.7   535.2   +0.7   281.3   281.3   +0.3
-   samples out  earliest 397.8   397.5   +0.5   218.6   218.4   +0.2
-   reports in   setup    312.3   312.2   +0.1   143.9   143.9   0.0
-   reports in   hold     114.0   114.1   0.0    68.2    68.2    0.0
-   reports out  latest   726.0   726.3   +0.3   361.5   361.6   +0.1
-   reports out  earliest 389.5   388.9   +0.6   196.9   196.8   +0.1
-   control in   setup    212.6   212.6   +0.1   86.3    86.3    0.0
-   control in   hold     99.4    99.4    0.0    60.5    60.4    0.0
-   control out  latest   672.6   673.0   +0.4   333.3   333.5   +0.2
-   control out  earliest 313.3   312.8   +0.5   160.5   160.3   +0.2
-   interrupt    latest   359.9   360.1   +0.2   179.3   179.3   0.0
-   interrupt    earliest 303.7   303.5   +0.2   154.9   154.8   0.0
-   scan in      setup    67.1    66.9    +0.1   39.1    39.1    +0.1
-   scan in      hold     205.6   205.5   -0.2   129.3   129.3   +0.1
-   scan out     latest   565.5   566.2   +0.7   322.6   322.9   +0.3
-   scan out     earliest 394.0   393.8   +0.6   208.5   208.5   +0.2
-   resets       setup    -26.7   -26.7   -0.1   -19.7   -19.7   +0.1
+   blocks in    setup    5.7     5.8     +0.1   -19.1   -19.1   0.0
+   blocks in    hold     134.7   134.7   -0.1   85.1    85.2    +0.1
+   blocks out   latest   444.8   444.9   +0.1   263.2   263.3   +0.1
+   blocks out   earliest 348.9   348.6   +0.3   193.0   192.9   +0.1
+   samples out  latest   498.1   498.7   +0.6   259.7   260.0   +0.4
+   samples out  earliest 344.0   343.7   +0.4   190.5   190.4   +0.2
+   reports in   setup    349.4   349.3   -0.1   163.6   163.7   +0.1
+   reports in   hold     39.0    39.1    +0.1   30.0    30.0    +0.1
+   reports out  latest   622.7   623.2   +0.6   305.4   305.7   +0.3
+   reports out  earliest 328.2   328.1   0.0    163.8   163.7   +0.1
+   control in   setup    253.4   253.4   +0.7   106.8   106.9   +0.3
+   control in   hold     40.7    40.7    0.0    26.7    26.7    0.0
+   control out  latest   596.5   597.0   +0.6   293.4   293.7   +0.4
+   control out  earliest 239.4   239.3   +0.1   122.9   122.9   +0.1
+   interrupt    latest   285.8   286.2   +0.4   140.2   140.2   0.0
+   interrupt    earliest 240.4   240.4   +0.1   120.9   120.9   0.0
+   scan in      setup    123.6   123.6   +0.1   68.1    68.0    +0.1
+   scan in      hold     157.3   157.3   +0.1   96.5    96.5    +0.1
+   scan out     latest   511.9   512.2   +0.6   288.0   288.3   +0.4
+   scan out     earliest 323.6   323.5   +0.4   163.3   163.3   +0.2
+   resets       setup    35.5    35.4    0.0    13.9    13.8    -0.1
    resets       hold     -       -       -      -       -       -
    ============ ======== ======= ======= ====== ======= ======= ======
 
-The largest difference is +0.7 ps and the largest optimistic one 0.2 ps.
+The largest difference is +0.7 ps and the largest optimistic one 0.1 ps.
 The model sessions time the inputs of a gate that share a net one at a
 time, as the open timer and the sign-off command do. Timed as switching
-together, the SS model asked up to 17.6 ps more hold than flat timing at
-``fab_hwdata[18]``, ``[24]`` to ``[26]``, ``fab_htrans[1]`` and
-``fab_hsel``, whose shortest paths run through AO332 gates with two inputs
-on one net, and failed the comparison. Real gates switch such inputs
-together and then fall faster: a circuit simulation of one of these gates
-at SS, in a deck that is not kept, gave 8 ps less delay than one input
-alone. Hold at those six inputs
-may therefore be about 8 ps optimistic in the models and in sign-off. Flat
-timing leaves them at least 65 ps of hold slack at SS and 60 ps at FF.
+together on an earlier build of 1.3, the SS model asked up to 17.6 ps more
+hold than flat timing at six fabric inputs whose shortest paths ran through
+AO332 gates with two inputs on one net, and failed the comparison (run
+R30). Real gates switch such inputs together and then fall faster: a
+circuit simulation of one of these gates at SS, in a deck that is not kept,
+gave 8 ps less delay than one input alone. Hold through such gates may
+therefore be about 8 ps optimistic in the models and in sign-off. Flat
+timing leaves every fabric input at least 14.0 ps of hold at FF.
 
-The hold constraints of the report and control inputs rose from 68.7 and
-74.2 ps at SS in release 1.2 to 114.0 and 99.4 ps, because the ``fab_clk``
-tree of the larger outline reaches its registers 198.5 ps after the clock
-port on the mean, 39 ps later than in release 1.2. A top that met hold at
-these ports with release 1.2 must check them again.
+The hold constraints of the report and control inputs fell from 68.7 and
+74.2 ps at SS in release 1.2 to 39.0 and 40.7 ps, and the ``fab_clk`` tree
+reaches its registers 147.5 ps after the clock port on the mean, 12 ps
+earlier than in release 1.2. The top must time these ports again with the
+1.3 models.
 
 No port path starts or ends at an SRAM, so none of these figures rests on
 the SRAMs' typical-only views. The TT model is read back but not compared
@@ -460,7 +461,7 @@ The limits of this release are the following:
 - The router reports 258 markers at the ``smp_*`` pins, which stand against
   its own model of the notch (section 2).
 - The scan chains were proven by shift simulation alone.
-- The power figure of 58.5 mW rests on the macro views' fixed energy for
+- The power figure of 57.8 mW rests on the macro views' fixed energy for
   every clock edge and on zero-delay activity, so it leaves out glitches
   and would fall further with a compiled SRAM (run R30).
 - Hold at six fabric inputs may be about 8 ps optimistic, because the

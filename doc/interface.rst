@@ -340,6 +340,12 @@ The effect of each reset alone is given in the following table.
                  active set, configuration sent again once the reset ends
    ============= ========================================================================
 
+A core reset alone sets no bit of ``STATUS`` and leaves the sticky bits 2
+to 0 as they were, at any ratio of the clocks from release 1.3 on (in
+releases 1.0 to 1.2 it could set one, specification, section 4.5). A status
+event in the last two ``clk`` cycles before ``rst_n`` falls, or later, may
+be lost. An earlier event is reported once.
+
 7.3 Ports in reset
 ------------------
 

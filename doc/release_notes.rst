@@ -6,10 +6,121 @@
 txpe release notes
 ======================
 
-1. Release 1.2
+1. Release 1.3
 ==============
 
 1.1 Release
+-----------
+
+Release 1.3 of ``txpe`` is the 1.25 GHz speed grade of release 1.2, with
+the same function, ports, test modes, power levers and latency of 884
+cycles, on an outline grown to the specification's utilization. Releases
+1.0, 1.1 and 1.2 stay buildable as released: ``rtl/``, ``eco/``,
+``power/``, the scripts of every stage and their sign-off configurations
+are unchanged, and ``make signoff`` rebuilds and signs off all four. The
+release commit and the release run are given in the following table.
+
+.. table:: Release run
+
+   ======================== =================================================
+   Step                     Result
+   ======================== =================================================
+   commit                   RELEASE_COMMIT
+   ``.ci/run``              RELEASE_CI
+   ``make signoff``         RELEASE_SIGNOFF
+   hand-off read-back       RELEASE_HANDOFF
+   timing models            RELEASE_MODELS
+   ======================== =================================================
+
+1.2 Change
+----------
+
+``clk`` runs at 800 ps (1.25 GHz) at SS, 0.63 V and 100 C, against 889 ps,
+and every stage keeps at least 25 ps (specification, section 9, and run
+R30). Seven changes make it, each a patch of ``grade/`` that ``make grade``
+applies to a copy of the project after those of ``eco/`` and ``power/``:
+
+- the 800 ps constraints, with the crossing and reset bounds at one core
+  cycle of 800 ps (``grade/01``);
+- a bound of 1,200 ps on ``scan_en`` into the ``fab_clk`` registers in
+  place of one core cycle, whose paths had taken repair's effort first and
+  sized 478 report FIFO flops to x4 in 1.2 (``grade/02``);
+- the bin multiply re-cut across its existing registers, with no cycle
+  added (``grade/03``);
+- the outline derived again at 54% (227.34 by 151.74 um), with the macros
+  placed from the notch on their 1.0 columns and the pins in the order of
+  1.2 (``grade/04``);
+- a repair margin of 35 ps (``grade/05``);
+- the core's status toggles cleared only after the core reset has returned
+  from the fabric side, which fixes a false sticky ``STATUS`` bit after a
+  core reset that every earlier release has (``grade/06``, design review
+  DR-45);
+- a bank gate assertion that skips a clock edge that the two-state
+  simulator drops (``grade/07``, DR-46).
+
+The plan was reviewed before any RTL (DR-35 to DR-44), and the status
+fix after it was written (DR-47 to DR-52). The sign-off configuration
+``signoff/txpe_1g25.toml`` includes the locked limits of the speed grade,
+sets the power goal of 63.3 mW and the outline's die area as a goal.
+
+1.3 Views to take again
+-----------------------
+
+Every view must be taken again (integration notes, section 1.3): the
+outline, the pin coordinates and the supply straps move, ``clk`` runs at
+800 ps, and the models' arcs are those of the new layout. Pin edges and
+order are those of release 1.2. Software on any earlier release should
+clear the sticky ``STATUS`` bits after a core reset before it waits on
+them.
+
+1.4 Figures
+-----------
+
+The main figures of releases 1.2 and 1.3 are given in the following table.
+
+.. table:: Release figures
+
+   ================================== ================ ================
+   Figure                             1.2 (R23)        1.3 (R30)
+   ================================== ================ ================
+   clock period                       889 ps           800 ps
+   workload power                     53.8 mW          57.8 mW
+   setup slack, SS, ``func``          +31.6 ps         +59.5 ps
+   hold slack, FF                     +11.8 ps         +9.6 ps
+   worst pipeline stage               +27.4 ps         +48.5 ps
+   latency                            884 cycles       884 cycles
+   throughput                         0.75 samples     0.75 samples
+                                      per cycle        per cycle
+   die box                            221.94 x 147.96  227.34 x 151.74
+                                      um               um
+   placed cells                       58,616           59,810
+   SLVT share                         17.8%            18.5%
+   utilization of the L               56.0%            53.7%
+   static drop, worst rail            1.98%            2.13%
+   largest control-register fanout    32               32
+   ================================== ================ ================
+
+Power, static drop and every timing figure on a path into or out of an SRAM
+are estimates, as in the earlier releases.
+
+1.5 Open at this release
+------------------------
+
+The items below are open, as the README lists them:
+
+- Hold through gates with two inputs on one net may be about 8 ps
+  optimistic, because the timers time such inputs one at a time.
+- ``scan_en`` must settle within 40% of the period of each clock whose
+  registers capture with it.
+- Two framing errors less than one ``fab_clk`` period apart may set no
+  status bit; this was reasoned in review and not run.
+- The items open at release 1.2 stay open, except its thin margins and the
+  x4 report FIFO flops.
+
+2. Release 1.2
+==============
+
+2.1 Release
 -----------
 
 Release 1.2 of ``txpe`` is commit e9c0bcc. It is a drop-in
@@ -33,7 +144,7 @@ off the three releases from a clean checkout of that commit.
    timing models            SS and FF within -2 to +15 ps of flat timing
    ======================== =================================================
 
-1.2 Change
+2.2 Change
 ----------
 
 The workload power falls from 63.3 mW to 53.8 mW, below the 56.0 mW of the
@@ -58,7 +169,7 @@ pin order and outline against the 1.1 route database and sets the power
 goal. Every new gate has RTL assertions that it clocks every access and
 nothing else, each seen to fire on a mutant.
 
-1.3 Views to take again
+2.3 Views to take again
 -----------------------
 
 The integration notes, section 1.2, compare each view with that of release
@@ -68,7 +179,7 @@ taken again. The LEF abstract is identical to that of release 1.1. The
 fabric inputs' hold constraints rose by up to 66 ps, so a top must check
 hold there again.
 
-1.4 Figures
+2.4 Figures
 -----------
 
 The main figures of releases 1.1 and 1.2 are given in the following table.
@@ -95,7 +206,7 @@ The main figures of releases 1.1 and 1.2 are given in the following table.
 Power, static drop and every timing figure on a path into or out of an SRAM
 are estimates, as in the earlier releases.
 
-1.5 Open at this release
+2.5 Open at this release
 ------------------------
 
 The items below are open, as the README lists them:
@@ -109,10 +220,10 @@ The items below are open, as the README lists them:
 - The items open at release 1.1 stay open, except the CT0 hazard, which 1.1
   closed.
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.1 of ``txpe`` is commit a1c2e4c. It is a functional ECO on the
@@ -135,7 +246,7 @@ and signed off both releases from a clean checkout of that commit.
    timing models            SS and FF within -2 to +15 ps of flat timing
    ======================== =================================================
 
-2.2 Change
+3.2 Change
 ----------
 
 CT0 stores slot s of a block in word {s[7:5], s[4] ^ s[0], s[3:1]} of its
@@ -159,7 +270,7 @@ The 1.1 bench runs with the collision mode for CT0, CT1 and the mirror
 buffer in every run, and every register-file wrapper asserts that no word
 is read and written in one cycle.
 
-2.3 Views to take again
+3.3 Views to take again
 -----------------------
 
 The integration notes, section 1.1, compare each view with that of release
@@ -168,7 +279,7 @@ must be taken again. The LEF abstract and both constraint files are
 identical to those of release 1.0. No arc of the timing models moved by more
 than 0.01 ps.
 
-2.4 Figures
+3.4 Figures
 -----------
 
 The main figures of both releases are given in the following table.
@@ -200,7 +311,7 @@ The main figures of both releases are given in the following table.
 Power, static drop and every timing figure on a path into or out of an SRAM
 are estimates, as in release 1.0.
 
-2.5 Open at this release
+3.5 Open at this release
 ------------------------
 
 The items below are open, as the README lists them:
@@ -220,10 +331,10 @@ The items below are open, as the README lists them:
   in one case only.
 - The scan chains are proven by shift simulation, and no ATPG was run.
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.0 of ``txpe`` is commit f676c5f. It is the block
@@ -245,7 +356,7 @@ commits after it changed documents only, up to the work of release 1.1.
    timing models            SS and FF within -2 to +15 ps of flat timing
    ======================== =================================================
 
-3.2 Contents
+4.2 Contents
 ------------
 
 The hand-off views are listed in the integration notes, section 1. Those of
@@ -253,7 +364,7 @@ release 1.0 are rebuilt by ``make handoff HANDOFF_FROM=build/txpe/final
 HANDOFF=build/txpe/handoff``. No view is committed. The results report
 (``doc/results.rst``) is copied into the same folder.
 
-3.3 Figures
+4.3 Figures
 -----------
 
 The main figures of the release run are given in the following table.
@@ -284,7 +395,7 @@ Power, static drop and every timing figure on a path into or out of an SRAM
 rest on the SRAMs' typical-only views and specified powers, so they are
 estimates. No port path of the timing models starts or ends at an SRAM.
 
-3.4 Closed in release 1.0
+4.4 Closed in release 1.0
 -------------------------
 
 Since the signed-off layout of run R15, this release closes the following:
@@ -308,7 +419,7 @@ Since the signed-off layout of run R15, this release closes the following:
   compared with flat timing, and the integration notes cover pins,
   supplies, clocks, resets, test and the known limits.
 
-3.5 Open at release 1.0
+4.5 Open at release 1.0
 -----------------------
 
 The items below are open, as the README lists them:

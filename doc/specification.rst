@@ -364,11 +364,14 @@ of that word 0, whatever the delay of the crossing (design review DR-13).
 
 The status synchronizers and their edge detectors are reset by the core
 reset alone, so a fabric reset makes no false status event. From release
-1.3 on, the core's status toggles are cleared only while the core reset,
-as the fabric side sees it, has returned to ``clk`` through a two-flop
-synchronizer. The edge detectors are then held before a cleared toggle can
-reach them, so a core reset makes no false status event either (design
-review DR-45). In releases 1.0 to 1.2 the toggles were cleared on the third
+1.3 on, the core's status toggles are cleared only while the core reset is
+asserted in the core domain and its copy on the fabric side has also
+returned to ``clk`` through a two-flop synchronizer. The edge detectors are
+then held before a cleared toggle can reach them, so a core reset makes no
+false status event either (design review DR-45). The return must arrive
+within one ``fab_clk`` period, or a second core reset can clear a toggle
+that the fabric has already taken and set its sticky bit again, so it is
+bounded with the other crossings (section 9.7). In releases 1.0 to 1.2 the toggles were cleared on the third
 ``clk`` edge after the reset port fell, and where the first ``fab_clk``
 edge came later, a toggle left at 1 by an odd number of events set its
 sticky bit with no event.
@@ -471,7 +474,9 @@ A reset must last at least eight cycles of ``fab_clk``. A core reset then
 reaches the fabric side of the report FIFO while the core side is still
 held, and a fabric reset reaches the core side while the fabric side is
 still held, so neither side leaves reset while the other still shows an old
-pointer.
+pointer. From release 1.3 a core reset also returns to ``clk`` from the
+fabric synchronizer while the core is still held, which clears the status
+toggles (section 4.5).
 
 Domain crossings use a Gray-coded FIFO for reports, two-flop synchronizers
 for single status bits and a request and acknowledge handshake for the
@@ -989,6 +994,12 @@ is fixed at the derived numbers once the RTL is frozen, and its area
 becomes the goal on ``die_area_um2`` in the 1.3 sign-off configuration.
 The estimate is a box of about 228 by 152 um.
 
+The pins keep the order and spacing that they have in release 1.2, on the
+same edges, and move by whole tracks with the part of the floorplan that
+places their group: the west pins with the input banks, which hang from
+the north edge, and the pins under the foot of the L and on the notch with
+the notch. The test pins keep their places.
+
 The macros that are placed from the notch (the coefficient banks, the
 mirror buffer and CT1) keep the columns that they have in the 1.0 outline,
 up to whole pitches of the M5 straps (5.4 um), so the straps cross their
@@ -1047,6 +1058,8 @@ that the following table gives.
 The report FIFO's pointers are Gray-coded and the handshake and status
 signals cross one bit each, so a bound of one core cycle on the skew
 between bits keeps every pointer within one step at the destination edge.
+The same bound from ``fab_clk`` to ``clk`` keeps the core reset's return
+(section 4.5) within one ``fab_clk`` period, with 1,200 ps to spare.
 The two-flop synchronizers into ``clk`` keep one cycle of resolution, 800
 ps less the flop's delay and setup. Neither the FIFO nor the handshake
 assumes a ratio of the clocks, so no depth or protocol changes. A reset of
@@ -1071,7 +1084,7 @@ enable must therefore settle within 40% of either clock's period before
 the edges that use it. The port budget stays 40% of the ``clk`` period,
 the other crossings keep one core cycle, and hold stays unchecked across
 the clocks. No port budget is looser than in 1.2. With the bound every
-report FIFO flop is x1 (R26), and the budget no longer follows the ``clk``
+report FIFO flop is x1 (R30), and the budget no longer follows the ``clk``
 tree.
 
 ``test_mode`` is held at 0 by case analysis in ``func``, so it has no timed

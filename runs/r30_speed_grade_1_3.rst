@@ -8,10 +8,10 @@ R30 Release 1.3: the 1.25 GHz speed grade
 
 The copy of the project in ``build/txpe-1g25`` got the patches of ``eco/``,
 ``power/`` and ``grade/``, and ``make grade-gds`` ran the project's flow in
-it from synthesis to GDS on the grown outline in 2 min 39 s. The database
-was judged with ``signoff/txpe_1g25.toml``: every check passed but
-``record``, which had no row yet, and the recording run then wrote the
-1.3 rows of ``runs/signoff.csv``. Every own check of ``make grade-checks``
+it from synthesis to GDS on the grown outline in 4 min 7 s (commit
+d98fd43). The database was judged with ``signoff/txpe_1g25.toml`` in a
+recording run, which passed every check and wrote the 1.3 rows of
+``runs/signoff.csv``. Every own check of ``make grade-checks``
 passed, and so did the hand-off's read-back and model comparison once the
 model sessions timed shared inputs as sign-off does (section 7). R29 gives
 the failures of the first 1.3 database and their fixes.
@@ -27,14 +27,14 @@ specification, section 9.1.
 .. code-block:: text
 
    Stage             1.2 (R22)  1.3 (R30)  1.3 needs
-   S1                27.7       50.6       749.4
-   forward twiddle   35.4       50.9       749.1
-   S2                43.8       48.7       751.3
-   S3                33.7       51.5       748.5
-   inverse twiddle   30.1       47.3       752.7
-   S4                28.1       47.6       752.4
-   bin multiply      27.4       46.4       753.6
-   reciprocal        33.6       52.1       747.9
+   S1                27.7       56.4       743.6
+   forward twiddle   35.4       56.6       743.4
+   S2                43.8       55.3       744.7
+   S3                33.7       59.4       740.6
+   inverse twiddle   30.1       65.1       734.9
+   S4                28.1       48.5       751.5
+   bin multiply      27.4       57.9       742.1
+   reciprocal        33.6       69.7       730.3
 
 The plan expected every stage to reach 25 ps without a cut that adds a
 cycle, and the bin multiply cut to leave at least 35 ps in each of its
@@ -49,10 +49,10 @@ trials R24 to R28 took apart (``r24_speed_grade_trials.rst``):
    repair margin 35 ps (R27)         42.3                     +11.9
    bin multiply cut (R28)            52.6                     +10.3
 
-In R30 the bin multiply's product, sum and round stages keep 46.4, 59.1
-and 51.6 ps. Placement, with scan, gates, OCV and uncertainty in, ended at
-+14.7 ps (+20.9 ps before repair), within 5% of the period before the
-first route.
+In R30 the bin multiply's product, sum and round stages keep 59.4, 57.9
+and 68.7 ps, and S4 is the worst stage. Placement, with scan, gates, OCV
+and uncertainty in, ended at +20.0 ps (-19.9 ps before repair), within 5%
+of the period before the first route.
 
 2. Worst paths by class
 =======================
@@ -64,24 +64,25 @@ hold at FF, in ps.
 .. code-block:: text
 
    Class                          Setup SS   Hold FF   Worst setup path
-   register to register, clk      46.4       11.8      u_mirror.x_im[10] -> u_mirror.product_high[1][0][20]
-   register to register, fab_clk  1,021.7    13.9
-   into a macro (worst)           119.3      17.1      u_inv.u_lines.odd (copy) -> u_ct1 wdata_in
-   out of a macro (worst)         191.9      195.5     u_inbuf bank 0 rd_out[38] -> spare word
-   clock gate enables             79.6       59.1      scan_en -> gate test enable
-   blk_* inputs                   49.4       28.3      blk_in_data[36] -> u_inbuf.beat_data
-   blk_* outputs                  61.9       57.7      u_rst_sync.stage2 -> blk_in_ready
-   smp_* outputs                  182.9      38.2
-   fab_* inputs                   462.8      12.7
-   fab_* outputs                  486.8      49.3
-   test inputs                    79.6       13.9
-   scan outputs                   142.2      42.9
-   resets                         308.4      -
-   clk to fab_clk                 244.8      -         scan_en -> u_regs.resp_q, bound 1,200
-   fab_clk to clk                 415.4      -         report FIFO word -> fifo_data, bound 800
+   register to register, clk      48.5       9.9       u_column_rotate.u_twiddle.w_re[11] -> u_multiply.re_re_high[23]
+   register to register, fab_clk  1,078.2    15.1
+   into a macro (worst)           166.6      15.6      u_fwd.ct_write_high (copy) -> u_ct0 wmask_in[63]
+   out of a macro (worst)         214.9      184.2     u_inbuf bank 0 rd_out[33] -> spare word
+   clock gate enables             93.2       55.3      scan_en -> u_fwd.u_clock_gate test enable
+   blk_* inputs                   79.1       21.0      blk_in_data[106] -> u_inbuf.beat_data[106]
+   blk_* outputs                  84.9       55.2      u_rst_sync.stage2 -> blk_in_ready
+   smp_* outputs                  166.3      52.7
+   fab_* inputs                   517.8      14.0
+   fab_* outputs                  512.4      58.6
+   test inputs                    80.9       13.5
+   scan outputs                   142.7      58.9
+   resets                         332.5      -
+   clk to fab_clk                 278.3      -         scan_en -> u_rpt_fifo.storage, bound 1,200
+   fab_clk to clk                 418.4      -         report FIFO word -> fifo_start, bound 800
 
-Sign-off gives +48.993 ps setup at SS and +11.371 ps hold at FF in
-``func``, and +1,087.2 ps setup and +27.1 ps hold at SS in ``shift``.
+Sign-off gives +59.496 ps setup at SS and +9.558 ps hold at FF in
+``func``, and +1,101.3 ps setup and +26.2 ps hold at SS in ``shift``. Its
+extraction gives more setup slack than the flow's, as in 1.2.
 
 3. Clock trees
 ==============
@@ -92,24 +93,26 @@ The following figures are from ``scripts/report_port_clocks.tcl`` and
 .. code-block:: text
 
    Figure                                   1.2 (R22)   1.3 (R30)
-   clk mean insertion at the registers      304.0       334.1
-   fab_clk mean insertion                   159.5       198.5
-   blocks in, skew of the port registers    31.0        20.2
-   samples out, skew                        6.4         2.6
-   macro clock pins, late arrival           325.0-351.4 356.6-379.4
-   macro pins less the register mean        30.9-57.4   31.7-54.5
-   sign-off clock skew / port skew          -           28.3 / 19.7
-   sign-off clock slew at TT                -           26.1 ps
+   clk mean insertion at the registers      304.0       271.2
+   fab_clk mean insertion                   159.5       147.5
+   blocks in, skew of the port registers    31.0        4.5
+   samples out, skew                        6.4         3.9
+   macro clock pins, late arrival           325.0-351.4 283.9-305.5
+   macro pins less the register mean        30.9-57.4   21.1-42.7
+   sign-off clock skew / port skew          -           41.3 / 31.8
+   sign-off clock slew at TT                -           30.8 ps
 
-The deeper ``clk`` tree follows the larger L. The ``fab_clk`` tree is 39 ps
-deeper than in 1.2, and every report FIFO flop is x1 (528 flops, 478 of
-them x4 in 1.2), because the scan enable bound no longer ties their enable
-paths to the ``clk`` tree.
+Every report FIFO flop is x1 (528 flops, 478 of them x4 in 1.2), because
+the scan enable bound no longer ties their enable paths to the ``clk``
+tree. The trees vary between builds of the same configuration: the two
+builds before the last two fixes had ``clk`` means of 334.1 and 305.3 ps.
+The port skew of 31.8 ps is the sign-off figure closest to its limit (40
+ps, 5% of the period).
 
 4. Power
 ========
 
-Sign-off gives 58.51 mW on the workload at 800 ps, against the goal of
+Sign-off gives 57.78 mW on the workload at 800 ps, against the goal of
 63.3 mW and the plan's estimate of 58.9 mW with an error of 1 mW. The
 following table sums the check's instances by class
 (``scripts/power_breakdown.py``), with release 1.2 (R23), its dynamic
@@ -119,21 +122,21 @@ classes scaled by 889 / 800, and the design's own change apart, in mW.
 
    Class                   1.2      1.2 scaled   1.3      Design change
    fixed macro power       11.30    11.30        11.30    0.00
-   macro pins              16.28    18.09        17.89    -0.20
+   macro pins              16.28    18.09        17.90    -0.19
    macro leakage           0.90     0.90         0.90     0.00
-   flip-flops              10.03    11.15        11.24    +0.09
-   clock tree buffers      3.69     4.10         4.44     +0.34
-   clock gates             0.33     0.37         0.33     -0.04
-   combinational logic     11.14    12.38        12.23    -0.15
+   flip-flops              10.03    11.15        11.29    +0.14
+   clock tree buffers      3.69     4.10         3.79     -0.31
+   clock gates             0.33     0.37         0.36     -0.01
+   combinational logic     11.14    12.38        12.08    -0.30
    leakage of cells        0.15     0.15         0.16     +0.01
-   total                   53.82    58.44        58.51    +0.07
+   total                   53.82    58.44        57.78    -0.66
 
-The cut's 116 flops and the larger SLVT share cost little, and the deeper
-``clk`` tree 0.34 mW. Macro pins and gates come out under the scaled
-figure because the workload's clocked share of each macro is not the same
-at both periods. The figure rests on typical-only macro views and
-zero-delay activity, as in 1.2. Static drop is 2.13% (14.9 mV), against
-2.1% estimated.
+The cut's flops cost 0.14 mW, and the shallower ``clk`` tree and the smaller
+repair gave back more. Macro pins come out under the scaled figure because
+the workload's clocked share of each macro is not the same at both
+periods. The figure rests on typical-only macro views and zero-delay
+activity, as in 1.2. Static drop is 2.13% (14.9 mV), against 2.1%
+estimated.
 
 5. Area and outline
 ===================
@@ -143,38 +146,47 @@ with the repair growth of 7% gives the box that the outline fixes:
 
 .. code-block:: text
 
-   cells (synthesis)                7629.8 um2
-   repair growth                     534.1 um2
+   cells (synthesis)                7656.3 um2
+   repair growth                     535.9 um2
    scan flops over plain ones        716.6 um2
    hold buffers at macros            312.0 um2
    macros                           5056.1 um2
-   core of the L needed            26682.9 um2
+   core of the L needed            26735.9 um2
    box needed                      227.340 x 151.740 um
    notch needed                     90.936 x 68.310 um
 
 The die's box is 227.34 by 151.74 um (34,496.6 um2, the goal of the 1.3
-configuration), 5.7% more than 1.0's. The routed block has 60,857 cells
-(65,629 with the taps), 9,231.6 um2 of cell area by sign-off's count and
-9,370.8 um2 with the taps, fills 54.0% of the L, and has 18.4% SLVT cells.
+configuration), 5.0% more than 1.0's. The routed block has 59,810 cells
+(64,582 with the taps), 9,136.3 um2 of cell area by sign-off's count and
+9,275.5 um2 with the taps, fills 53.7% of the L, and has 18.5% SLVT cells.
+The pins keep the order and spacing of release 1.2 on every edge, moved by
+whole tracks with their groups (specification, section 9.5).
 
 6. Checks
 =========
 
-Sign-off passed 28 checks with the record run's row written, among them
-the bench in all twelve runs at 800 ps (latency 884 in every block, 0.75
-samples per cycle), the gate-level runs, equivalence, crossings with the
-new synchronizer, routing with no violation, DRC, LVS and the drop. The
-mutant score is 29 of 30 and 19 of 20. ``make grade-checks`` passed: stage
-slack with 25 ps, control-register fanout 32, SLVT 18.4%, utilization
-54.0%, pins, notch markers, port clocks at SS and FF, the four-state reset
-check on the RTL and the netlist, scan shift through 16 chains (9,950 scan
-flops), the nine unit benches, the nine assertion mutants and all twelve
-runs in four states on the routed netlist with the collision mode.
+Sign-off passed 28 checks in the recording run, among them the bench in
+all twelve runs at 800 ps (latency 884 in every block, 0.75 samples per
+cycle), the gate-level runs, equivalence, crossings with the new
+synchronizer, routing with no violation, DRC, LVS and the drop. The mutant
+score is 29 of 30 and 19 of 20. ``make grade-checks`` passed: stage slack
+with 25 ps, control-register fanout 32, SLVT 18.5%, utilization 53.7%,
+pins, notch markers, port clocks at SS and FF, the four-state reset check
+on the RTL and the netlist, scan shift through 16 chains (9,949 scan
+flops), the nine unit benches, the nine assertion mutants, all twelve runs
+in four states on the routed netlist with the collision mode, and both
+reset runs over 25 periods (``make grade-reset-sweep``).
+
+Two earlier recording runs of the same configuration, on the builds before
+the changes of DR-47 and of the pin order, passed the same checks with
++49.0 and +50.3 ps setup, +11.4 and +12.1 ps hold, and 58.51 and 57.89 mW;
+their rows were replaced.
 
 7. Hand-off views
 =================
 
-``make handoff model-accuracy`` first failed on the SS model:
+On the build before the change of DR-47, ``make handoff model-accuracy``
+first failed on the SS model:
 
 .. code-block:: text
 
@@ -187,9 +199,10 @@ shortest paths pass AO332 gates with two inputs on one net. The model's
 session timed those inputs as switching together, which gave an arc 17.1
 ps faster than the open timer's (20.2 against 37.2 ps at ``_085679_``),
 while flat timing and sign-off time each arc alone. The model sessions now
-time them alone too (``tools/view_setup.tcl``), and both models are within
--0.2 to +0.7 ps of flat timing at every port. A circuit simulation of one
+time them alone too (``tools/view_setup.tcl``). On the R30 database both
+models are within -0.1 to +0.7 ps of flat timing at every port. A circuit simulation of one
 of these gates at SS, in a deck that is not kept, gave 8 ps less fall delay
 with both inputs switching,
-so hold at these six inputs may be about 8 ps optimistic in sign-off and
-in the models; flat timing leaves them at least 65 ps at SS.
+so hold through such gates may be about 8 ps optimistic in sign-off and
+in the models. On the R30 database the fabric inputs keep at least 14.0 ps
+of hold at FF.

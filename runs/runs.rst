@@ -48,7 +48,7 @@ the standard-cell area without macros (5,056 um2 of macros in every run).
    R27    none      routing        65,897   +42.3  0      +12.1    0        n/a   9,397     ``r24_speed_grade_trials.rst``
    R28    none      routing        64,613   +52.6  0      +12.0    0        n/a   9,261     ``r24_speed_grade_trials.rst``
    R29    none      sign-off       59,974   +56.6  0      +11.5    1        339   9,162     ``r29_first_signoff_1_3.rst``
-   R30    6e0336d   sign-off       60,857   +49.0  0      +11.4    1        0     9,232     ``r30_speed_grade_1_3.rst``
+   R30    d98fd43   sign-off       59,810   +59.5  0      +9.6     3        0     9,136     ``r30_speed_grade_1_3.rst``
    ====== ========= ============== ======== ====== ====== ======== ======== ===== ========= ======================================
 
 In R05 and R06 the DRC column is the router's own marker count, and in R07

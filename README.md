@@ -9,9 +9,9 @@ back and sends the 192 kept samples to the DAC interface (overlap-save
 filtering with 64 samples of overlap). The coefficients are computed on
 chip from response estimates that the far-end receiver reports, by
 regularized division with a table-seeded reciprocal and two Newton-Raphson
-steps. In release 1.3 the block has one pipe, seven SRAM macros, 60,857
-placed cells (65,629 with the well taps) and a fixed latency of 884 cycles,
-and draws 58.5 mW on the workload.
+steps. In release 1.3 the block has one pipe, seven SRAM macros, 59,810
+placed cells (64,582 with the well taps) and a fixed latency of 884 cycles,
+and draws 57.8 mW on the workload.
 
 ![txpe layout](doc/layout_1_3.png)
 
@@ -29,26 +29,27 @@ and the run that gave it. Runs are described in
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS, `func` | 800 ps, 27 ps uncertainty, 5% OCV, at least +25 ps | +49.0 ps worst slack | R30, 6e0336d |
-| Every transform, multiply and reciprocal stage | at least +25 ps | worst stage +46.4 ps (bin multiply) | R30, [doc/results.rst](doc/results.rst) |
-| Hold at FF | 8 ps uncertainty, met in both modes | +11.4 ps worst slack | R30, 6e0336d |
-| Fabric clock | 2.0 ns, 50 ps uncertainty | met (in the slack above) | R30, 6e0336d |
-| Scan shift mode | 100 MHz | +1,087 ps setup, +27.1 ps hold at SS | R30, 6e0336d |
-| Throughput | 0.75 samples per cycle | 0.75 (`FIGURE samples_per_cycle`) | R30, 6e0336d |
-| Latency | one fixed value, at most 1,072 cycles | 884 in every block of every run | R30, 6e0336d |
-| Workload power | at most 63.3 mW | 58.51 mW (53.82 mW in 1.2 at 889 ps), estimate | R30, 6e0336d |
-| Utilization of the L | 54% +- 2.5 | 54.0% | R30, 6e0336d |
-| Outline | 3:2 box with the notch, at 54% | 227.34 x 151.74 um, 34,496.6 um2 (goal at most 34,497) | R30, 6e0336d |
-| SLVT share | at most 32% | 18.4% of cells | R30, 6e0336d |
-| Signal layers | M1 to M7 | M1 to M7 | R30, 6e0336d |
-| Static IR drop | 3% per rail | 2.13% (14.9 mV), estimate | R30, 6e0336d |
-| Control-register fanout | at most 32 | 32 | R30, 6e0336d |
-| Cells | at most 100,000 | 60,857 placed | R30, 6e0336d |
-| Mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | R30, 6e0336d |
-| Coverage | 90% lines and branches | passed | R30, 6e0336d |
+| Core clock, setup at SS, `func` | 800 ps, 27 ps uncertainty, 5% OCV, at least +25 ps | +59.5 ps worst slack | R30, d98fd43 |
+| Every transform, multiply and reciprocal stage | at least +25 ps | worst stage +48.5 ps (S4) | R30, [doc/results.rst](doc/results.rst) |
+| Hold at FF | 8 ps uncertainty, met in both modes | +9.6 ps worst slack | R30, d98fd43 |
+| Fabric clock | 2.0 ns, 50 ps uncertainty | met (in the slack above) | R30, d98fd43 |
+| Scan shift mode | 100 MHz | +1,101 ps setup, +26.2 ps hold at SS | R30, d98fd43 |
+| Throughput | 0.75 samples per cycle | 0.75 (`FIGURE samples_per_cycle`) | R30, d98fd43 |
+| Latency | one fixed value, at most 1,072 cycles | 884 in every block of every run | R30, d98fd43 |
+| Workload power | at most 63.3 mW | 57.78 mW (53.82 mW in 1.2 at 889 ps), estimate | R30, d98fd43 |
+| Utilization of the L | 54% +- 2.5 | 53.7% | R30, d98fd43 |
+| Outline | 3:2 box with the notch, at 54% | 227.34 x 151.74 um, 34,496.6 um2 (goal at most 34,497) | R30, d98fd43 |
+| Pins | the edges and order of 1.2 | same edges and order on every edge, moved by whole tracks | R30, d98fd43 |
+| SLVT share | at most 32% | 18.5% of cells | R30, d98fd43 |
+| Signal layers | M1 to M7 | M1 to M7 | R30, d98fd43 |
+| Static IR drop | 3% per rail | 2.13% (14.9 mV), estimate | R30, d98fd43 |
+| Control-register fanout | at most 32 | 32 | R30, d98fd43 |
+| Cells | at most 100,000 | 59,810 placed | R30, d98fd43 |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | R30, d98fd43 |
+| Coverage | 90% lines and branches | passed | R30, d98fd43 |
 
 Every figure comes from run R30, the sign-off of the 1.3 database built by
-`make grade-gds` from the patches of commit 6e0336d. Paths into and out of
+`make grade-gds` from the patches of commit d98fd43. Paths into and out of
 the SRAMs, power and drop rest on the SRAMs' typical-only views and
 specified powers, so those figures are estimates. Release 1.2's figures at
 889 ps are in [doc/release_notes.rst](doc/release_notes.rst).
@@ -142,9 +143,9 @@ Closed at 1.3:
 - the speed grade plan (specification, section 9) and its review before any
   RTL (DR-35 to DR-44), with a test or run for each finding, and the two
   findings of the 800 ps bench runs (DR-45, DR-46);
-- every stage of the stage-slack report at +46.4 ps or more and the block's
-  worst setup slack at +49.0 ps at SS, hold at FF +11.4 ps, 58.5 mW, 54.0% of
-  the L (R30);
+- every stage of the stage-slack report at +48.5 ps or more and the block's
+  worst setup slack at +59.5 ps at SS, hold at FF +9.6 ps, 57.8 mW, 53.7% of
+  the L, with the pins in the order of 1.2 (R30);
 - the trials R24 to R28, which showed that the 1.2 RTL re-synthesized at 800
   ps misses only in the bin multiply, and why;
 - every bench run passes at 800 ps in four states with the collision mode on
@@ -163,6 +164,10 @@ Open at 1.3:
   the tester drives the enable against each clock's own budget;
 - the power figure rests on the SRAMs' fixed energy per clock edge and on
   zero-delay activity, as in 1.2;
+- two framing errors less than one `fab_clk` period apart may return the
+  status toggle to its old value between two `fab_clk` edges and set no
+  bit; this was reasoned from the interface in the review of the reset fix
+  and was not run;
 - the items open at 1.2 stay open, except the thin margins and the x4 report
   FIFO flops, which 1.3 does not have.
 
