@@ -25,11 +25,13 @@ release commit and the release run are given in the following table.
    ======================== =================================================
    Step                     Result
    ======================== =================================================
-   commit                   RELEASE_COMMIT
-   ``.ci/run``              RELEASE_CI
-   ``make signoff``         RELEASE_SIGNOFF
-   hand-off read-back       RELEASE_HANDOFF
-   timing models            RELEASE_MODELS
+   commit                   ed2a0d5, run R31 from a clean checkout
+   ``.ci/run``              CI PASSED in 14 min 20 s
+   ``make signoff``         SIGNOFF PASS with the release bars for 1.0,
+                            the 1.1 ECO, 1.2 and 1.3, every own check of the
+                            four passed, 71 min 6 s
+   hand-off read-back       12 views of the 1.3 database, no FAIL line
+   timing models            SS and FF within -0.1 to +0.7 ps of flat timing
    ======================== =================================================
 
 1.2 Change
@@ -81,7 +83,7 @@ The main figures of releases 1.2 and 1.3 are given in the following table.
 .. table:: Release figures
 
    ================================== ================ ================
-   Figure                             1.2 (R23)        1.3 (R30)
+   Figure                             1.2 (R23)        1.3 (R31)
    ================================== ================ ================
    clock period                       889 ps           800 ps
    workload power                     53.8 mW          57.8 mW

@@ -200,9 +200,8 @@ session timed those inputs as switching together, which gave an arc 17.1
 ps faster than the open timer's (20.2 against 37.2 ps at ``_085679_``),
 while flat timing and sign-off time each arc alone. The model sessions now
 time them alone too (``tools/view_setup.tcl``). On the R30 database both
-models are within -0.1 to +0.7 ps of flat timing at every port. A circuit simulation of one
-of these gates at SS, in a deck that is not kept, gave 8 ps less fall delay
-with both inputs switching,
-so hold through such gates may be about 8 ps optimistic in sign-off and
-in the models. On the R30 database the fabric inputs keep at least 14.0 ps
-of hold at FF.
+models are within -0.1 to +0.7 ps of flat timing at every port. A circuit
+simulation of one of these gates at SS, in a deck that is not kept, gave 8
+ps less fall delay with both inputs switching, so hold through such gates
+may be about 8 ps optimistic in sign-off and in the models. On the R30
+database the fabric inputs keep at least 14.0 ps of hold at FF.

@@ -49,6 +49,7 @@ the standard-cell area without macros (5,056 um2 of macros in every run).
    R28    none      routing        64,613   +52.6  0      +12.0    0        n/a   9,261     ``r24_speed_grade_trials.rst``
    R29    none      sign-off       59,974   +56.6  0      +11.5    1        339   9,162     ``r29_first_signoff_1_3.rst``
    R30    d98fd43   sign-off       59,810   +59.5  0      +9.6     3        0     9,136     ``r30_speed_grade_1_3.rst``
+   R31    ed2a0d5   make signoff   59,810   +59.5  0      +9.6     3        0     9,136     ``r31_release_1_3.rst``
    ====== ========= ============== ======== ====== ====== ======== ======== ===== ========= ======================================
 
 In R05 and R06 the DRC column is the router's own marker count, and in R07
@@ -70,4 +71,5 @@ patches of ``grade/``; their slack is the flow's at routing and their cells
 and area count the taps. R29 and R30 judge the 1.3 database at 800 ps in
 the patched copy: R29 the first one, from patches that were fixed before
 they were committed and whose 339 routing violations lay at the mirror
-buffer's pins, and R30 the one signed off.
+buffer's pins, and R30 the one signed off. R31 rebuilt all four releases
+from a clean checkout with the figures of R18, R21, R22 and R30.

@@ -29,39 +29,42 @@ and the run that gave it. Runs are described in
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS, `func` | 800 ps, 27 ps uncertainty, 5% OCV, at least +25 ps | +59.5 ps worst slack | R30, d98fd43 |
-| Every transform, multiply and reciprocal stage | at least +25 ps | worst stage +48.5 ps (S4) | R30, [doc/results.rst](doc/results.rst) |
-| Hold at FF | 8 ps uncertainty, met in both modes | +9.6 ps worst slack | R30, d98fd43 |
-| Fabric clock | 2.0 ns, 50 ps uncertainty | met (in the slack above) | R30, d98fd43 |
-| Scan shift mode | 100 MHz | +1,101 ps setup, +26.2 ps hold at SS | R30, d98fd43 |
-| Throughput | 0.75 samples per cycle | 0.75 (`FIGURE samples_per_cycle`) | R30, d98fd43 |
-| Latency | one fixed value, at most 1,072 cycles | 884 in every block of every run | R30, d98fd43 |
-| Workload power | at most 63.3 mW | 57.78 mW (53.82 mW in 1.2 at 889 ps), estimate | R30, d98fd43 |
-| Utilization of the L | 54% +- 2.5 | 53.7% | R30, d98fd43 |
-| Outline | 3:2 box with the notch, at 54% | 227.34 x 151.74 um, 34,496.6 um2 (goal at most 34,497) | R30, d98fd43 |
-| Pins | the edges and order of 1.2 | same edges and order on every edge, moved by whole tracks | R30, d98fd43 |
-| SLVT share | at most 32% | 18.5% of cells | R30, d98fd43 |
-| Signal layers | M1 to M7 | M1 to M7 | R30, d98fd43 |
-| Static IR drop | 3% per rail | 2.13% (14.9 mV), estimate | R30, d98fd43 |
-| Control-register fanout | at most 32 | 32 | R30, d98fd43 |
-| Cells | at most 100,000 | 59,810 placed | R30, d98fd43 |
-| Mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | R30, d98fd43 |
-| Coverage | 90% lines and branches | passed | R30, d98fd43 |
+| Core clock, setup at SS, `func` | 800 ps, 27 ps uncertainty, 5% OCV, at least +25 ps | +59.5 ps worst slack | R31, ed2a0d5 |
+| Every transform, multiply and reciprocal stage | at least +25 ps | worst stage +48.5 ps (S4) | R31, [doc/results.rst](doc/results.rst) |
+| Hold at FF | 8 ps uncertainty, met in both modes | +9.6 ps worst slack | R31, ed2a0d5 |
+| Fabric clock | 2.0 ns, 50 ps uncertainty | met (in the slack above) | R31, ed2a0d5 |
+| Scan shift mode | 100 MHz | +1,101 ps setup, +26.2 ps hold at SS | R31, ed2a0d5 |
+| Throughput | 0.75 samples per cycle | 0.75 (`FIGURE samples_per_cycle`) | R31, ed2a0d5 |
+| Latency | one fixed value, at most 1,072 cycles | 884 in every block of every run | R31, ed2a0d5 |
+| Workload power | at most 63.3 mW | 57.78 mW (53.82 mW in 1.2 at 889 ps), estimate | R31, ed2a0d5 |
+| Utilization of the L | 54% +- 2.5 | 53.7% | R31, ed2a0d5 |
+| Outline | 3:2 box with the notch, at 54% | 227.34 x 151.74 um, 34,496.6 um2 (goal at most 34,497) | R31, ed2a0d5 |
+| Pins | the edges and order of 1.2 | same edges and order on every edge, moved by whole tracks | R31, ed2a0d5 |
+| SLVT share | at most 32% | 18.5% of cells | R31, ed2a0d5 |
+| Signal layers | M1 to M7 | M1 to M7 | R31, ed2a0d5 |
+| Static IR drop | 3% per rail | 2.13% (14.9 mV), estimate | R31, ed2a0d5 |
+| Control-register fanout | at most 32 | 32 | R31, ed2a0d5 |
+| Cells | at most 100,000 | 59,810 placed | R31, ed2a0d5 |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | R31, ed2a0d5 |
+| Coverage | 90% lines and branches | passed | R31, ed2a0d5 |
 
-Every figure comes from run R30, the sign-off of the 1.3 database built by
-`make grade-gds` from the patches of commit d98fd43. Paths into and out of
+Every figure comes from run R31, the release run of release 1.3: `.ci/run`
+and then `make signoff` in a clean checkout of commit ed2a0d5. It rebuilt
+the 1.0 database, the 1.1 ECO, the 1.2 database and the 1.3 database, and
+its 1.3 figures equal those of run R30. Paths into and out of
 the SRAMs, power and drop rest on the SRAMs' typical-only views and
 specified powers, so those figures are estimates. Release 1.2's figures at
 889 ps are in [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Status
 
-Release 1.2 is commit e9c0bcc, release 1.1 is commit a1c2e4c and release 1.0
-is commit f676c5f. Their release notes are in
-[doc/release_notes.rst](doc/release_notes.rst). Release 1.3, the 1.25 GHz
-speed grade of release 1.2 (specification, section 9), gives SIGNOFF PASS
-with its own configuration `signoff/txpe_1g25.toml` in run R30, and every
-own check of its database passes. Nothing stands in `signoff/pending`.
+Release 1.3 is commit ed2a0d5, release 1.2 is commit e9c0bcc, release 1.1 is
+commit a1c2e4c and release 1.0 is commit f676c5f. Their release notes are in
+[doc/release_notes.rst](doc/release_notes.rst). The block is signed off at
+`PIPES` = 1: from a clean checkout of ed2a0d5, `.ci/run` passes and `make
+signoff` gives SIGNOFF PASS with the release bars for the four releases,
+and the own checks pass (run R31). Nothing stands in `signoff/pending`.
+The commits after ed2a0d5 change documents only.
 
 Release 1.3 closes release 1.2 at 800 ps with the same function, ports,
 test modes, power levers and latency. Its RTL, constraint and flow changes
@@ -264,6 +267,7 @@ Other targets:
 | `make power-picture` | `doc/layout_1_2.png` from the 1.2 routed DEF |
 | `make grade` | release 1.3: the patched copy of the project and its flow at 800 ps to GDS in `build/txpe-1g25` |
 | `make grade-checks` | the reports (25 ps per stage), four-state check, scan shift, unit benches and assertion mutants on the 1.3 copy and database, every bench run on its routed netlist with the collision mode, and the worst path of each class at SS and FF |
+| `make grade-reset-sweep` | the core and fabric reset runs over 25 clock periods on the 1.3 RTL (all must pass) and the 1.2 RTL (core resets must fail, DR-45) |
 | `make grade-ci` | every bench run of the 1.3 RTL in four states with the collision mode, the assertion mutants, and the copy's lock, design, bench, coverage and mutants |
 | `make grade-picture` | `doc/layout_1_3.png` from the 1.3 routed DEF |
 | `make grade-report` | the 1.3 workload power by class, unit, macro and gate against 1.2 |
