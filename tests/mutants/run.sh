@@ -56,6 +56,8 @@ run_mutant() {
 status=0
 for ((i = 0; i < ${#mutants[@]}; i += 4)); do
   run_mutant "${mutants[@]:i:4}" || status=1
+  # Each bench build takes about 190 MB; its logs stay
+  rm -rf "$out/${mutants[i]}/obj"
 done
 if [ $status -eq 0 ]; then
   echo PASS
