@@ -14,6 +14,8 @@ GRD_MAKE      = $(MAKE) --no-print-directory -C $(GRD_SRC) BUILD=$(GRD_BUILD) PI
 GRD_PERIOD   := +period_ns=0.8
 GRD_SDC      := $(GRD_SRC)/constraints/txpe_func.sdc
 GRD_SDC_SHIFT := $(GRD_SRC)/constraints/txpe_shift.sdc
+# The 1.2 copy's design file, named here since power.mk is read after this file
+GRD_BASE     := build/txpe-power/design.json
 
 # The release build hands off the 1.3 database, with the 1.3 constraints
 HANDOFF_FROM      ?= $(GRD)/final
@@ -24,7 +26,7 @@ HANDOFF_SDC_SHIFT ?= $(GRD_SDC_SHIFT)
 grd_list = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] if sys.argv[2] == "files" else d["bench"]["files"]))' $(GRD_DESIGN) $(1) 2>/dev/null)
 
 .PHONY: grade grade-src grade-synth grade-place grade-route grade-gds grade-picture grade-collision grade-mutants \
-        grade-reset-sweep grade-ci grade-checks grade-netlist-collision grade-paths grade-paths-ss grade-paths-ff grade-report \
+        grade-reset-sweep grade-status-proof grade-status-bench grade-ci grade-checks grade-netlist-collision grade-paths grade-paths-ss grade-paths-ff grade-report \
         grade-handoff grade-signoff
 
 grade: grade-gds
@@ -101,7 +103,7 @@ grade-collision: $(GRD_DESIGN)
 # the 1.2 RTL must fail on its false status event (design review DR-45).
 GRD_SWEEP := $(shell python3 -c 'print(" ".join("%.3f" % (0.78 + 0.005 * i) for i in range(25)))')
 
-grade-reset-sweep: $(GRD_DESIGN) $(PWR_DESIGN)
+grade-reset-sweep: $(GRD_DESIGN) $(GRD_BASE)
 	rm -rf $(GRD)/reset-sweep
 	mkdir -p $(GRD)/reset-sweep
 	printf '%s\n' $(call grd_list,files) $(addprefix $(GRD_SRC)/,$(ECO_MODELS)) $(call grd_list,bench) \
@@ -126,6 +128,51 @@ grade-reset-sweep: $(GRD_DESIGN) $(PWR_DESIGN)
 	@echo "PASS every reset run of the 1.3 RTL passes over the sweep, and the 1.2 RTL fails" \
 	    "$$(grep -c '^1_2 core_reset .* fail$$' $(GRD)/reset-sweep/summary.txt) core reset runs"
 
+# The core side's status toggles, proved by k-induction for any input: each
+# flip holds for four core cycles and follows every event within four edges
+# (design review DR-53). The 1.3 RTL must pass, and the 1.2 RTL must fail the
+# hold, because two framing errors can come two cycles apart.
+GRD_PROOF        := $(GRD)/status-proof
+GRD_PROOF_HOLD    = $(shell grep -n 'since_flip\[index\] >= ' tests/formal/status_hold.sv | cut -d: -f1)
+
+define run_status_proof
+rm -rf $(GRD_PROOF)/$(1)
+mkdir -p $(GRD_PROOF)/$(1)
+sed 's|^RTL/|$(CURDIR)/$(2)/|' tests/formal/status_hold.sby > $(GRD_PROOF)/$(1)/status_hold.sby
+cp tests/formal/status_hold.sv $(GRD_PROOF)/$(1)/
+cd $(GRD_PROOF)/$(1) && { sby -f status_hold.sby > proof.log 2>&1; echo $$? > status; }
+endef
+
+grade-status-proof: $(GRD_DESIGN) $(GRD_BASE)
+	@test -n "$(GRD_PROOF_HOLD)" || { echo "FAIL the hold assertion is not found in tests/formal/status_hold.sv"; exit 1; }
+	$(call run_status_proof,1_3,$(GRD_SRC)/rtl)
+	$(call run_status_proof,1_2,$(PWR_SRC)/rtl)
+	@test "$$(cat $(GRD_PROOF)/1_3/status)" -eq 0 && grep -q 'DONE (PASS' $(GRD_PROOF)/1_3/proof.log || \
+	    { tail -n 20 $(GRD_PROOF)/1_3/proof.log; echo "FAIL the status proof of the 1.3 RTL did not pass"; exit 1; }
+	@test "$$(cat $(GRD_PROOF)/1_2/status)" -eq 2 && \
+	    grep -q 'failed assertion .*status_hold.sv:$(GRD_PROOF_HOLD)\.' $(GRD_PROOF)/1_2/proof.log || \
+	    { tail -n 20 $(GRD_PROOF)/1_2/proof.log; echo "FAIL the status proof of the 1.2 RTL did not fail on the hold"; exit 1; }
+	@echo "PASS the status toggles of the 1.3 RTL hold and lose no event, and the 1.2 RTL fails the hold"
+
+# The status unit bench sweeps the phase of fab_clk against pulses two to
+# eight cycles apart. The 1.3 RTL must pass at 800 ps. With the core side of
+# the status link of 1.2 in its place, it must fail at 889 ps on framing
+# errors two cycles apart (DR-53); the 1.2 reset network lacks the return
+# that the bench builds.
+grade-status-bench: $(GRD_DESIGN) $(GRD_BASE)
+	rm -rf $(GRD)/status-bench
+	mkdir -p $(GRD)/status-bench/rtl_1_2
+	cp $(GRD_SRC)/rtl/*.sv $(GRD)/status-bench/rtl_1_2/
+	cp $(PWR_SRC)/rtl/txpe_regs_core.sv $(GRD)/status-bench/rtl_1_2/
+	CORE_PERIOD_NS=0.8 bash $(GRD_SRC)/tests/unit/status/run.sh > $(GRD)/status-bench/1_3.log 2>&1 || \
+	    { tail -n 20 $(GRD)/status-bench/1_3.log; echo "FAIL the status bench fails on the 1.3 RTL"; exit 1; }
+	RTL_DIR=$(CURDIR)/$(GRD)/status-bench/rtl_1_2 CORE_PERIOD_NS=0.889 bash $(GRD_SRC)/tests/unit/status/run.sh \
+	    > $(GRD)/status-bench/1_2.log 2>&1; test $$? -ne 0
+	@grep -q '^FAIL case .*gap 2' $(GRD)/status-bench/1_2.log || \
+	    { tail -n 20 $(GRD)/status-bench/1_2.log; echo "FAIL the status bench did not find the 1.2 miss at gap 2"; exit 1; }
+	@echo "PASS the status bench passes on the 1.3 RTL, and the 1.2 RTL misses" \
+	    "$$(grep -c '^FAIL case' $(GRD)/status-bench/1_2.log) framing error pairs"
+
 # The assertions of the gates and of the cut against mutants of the copy
 grade-mutants: $(GRD_DESIGN)
 	$(GRD_MAKE) mutant-asserts
@@ -133,7 +180,7 @@ grade-mutants: $(GRD_DESIGN)
 # ------------------------------------------------------------------------------
 # CI of the copy
 # ------------------------------------------------------------------------------
-grade-ci: grade-collision grade-reset-sweep grade-mutants
+grade-ci: grade-collision grade-reset-sweep grade-status-proof grade-status-bench grade-mutants
 	rm -rf build/signoff-1g25-ci
 	signoff run signoff/txpe_1g25.toml --only $(CI_SIGNOFF) --out build/signoff-1g25-ci
 
