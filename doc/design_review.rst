@@ -420,5 +420,57 @@ table.
 
 The review also reasoned, from the interface alone, that two framing errors
 less than one ``fab_clk`` period apart could return the toggle to its old
-value between two ``fab_clk`` edges and set no bit. That case was not run,
-and it is listed as open in the README.
+value between two ``fab_clk`` edges and set no bit. That case is DR-53
+(section 7).
+
+7. Fix of the status events
+===========================
+
+The case that section 6 reasoned was then run. A k-induction proof that each
+flip of a status toggle holds for four ``clk`` cycles gave a counterexample
+on the 1.2 RTL: two framing errors two cycles apart. A unit bench of the
+status link, which takes each case at 50 phases of ``fab_clk`` against
+``clk``, then missed such a pair at 5 of the 50 phases at 889 ps with the
+core side of 1.2. The fix is ``grade/08``. A reviewer who had no part in it
+read the patch with the specification and the interface description, and
+its findings are DR-54 to DR-58 in the following table.
+
+.. table:: Findings on the status event fix
+
+   ===== ======== ================================== ================================== ===================================
+   ID    Severity Failing case                       Fix                                Covered by
+   ===== ======== ================================== ================================== ===================================
+   DR-53 medium   Two framing errors on beats taken  Each toggle holds for four ``clk`` ``make grade-status-proof``:
+                  two ``clk`` cycles apart flip the  cycles after a flip, and an event  k-induction proof of the hold and
+                  ``FRAMING_ERROR`` toggle twice     in that time flips it when the     of every event's flip, which the
+                  within 1.78 ns at 889 ps. Where no hold ends (``grade/08``).          1.2 RTL fails; ``make
+                  ``fab_clk`` edge falls between the                                    grade-status-bench``: the status
+                  flips, the bit stays clear.                                           bench at 50 ``fab_clk`` phases,
+                  Releases 1.0 to 1.2 have this                                         where the 1.2 core side misses
+                  fault.                                                                gap-2 pairs
+   DR-54 medium   The first wording of the fix said  Reworded: a toggle flips at most   specification, section 4.5;
+                  that events of one kind less than  once every four cycles, and events interface description, section 6
+                  four cycles apart set their bit    in the three cycles after a flip
+                  once. A bit that a write cleared   share one flip (specification,
+                  during the hold is set again by    section 4.5; interface
+                  the deferred flip.                 description, section 6).
+   DR-55 low      The four cycles had no written     The inequality with the 800 ps     specification, section 4.5
+                  derivation against the crossing    bound, the uncertainties and the
+                  bounds.                            flop's setup and hold is given;
+                                                     three cycles fail it, and four do
+                                                     not hold below about 700 ps
+                                                     (specification, section 4.5).
+   DR-56 low      The hold counter was two bits wide The counter is sized from the hold elaboration of ``grade/08``, seen
+                  whatever the hold length, and the  length, and elaboration stops      to stop with a hold of three
+                  assertion is written for four      unless it is four (``grade/08``).
+                  cycles.
+   DR-57 low      The assertion ``a_toggle_hold``    None. The project's benches and    open: no run from a random state
+                  compares four past samples, which  the proof start with the reset     without reset
+                  after a start from random state    asserted.
+                  can hold values that no reset
+                  gave.
+   DR-58 low      The interface said nothing of an   Such an event is lost (interface   interface description, section 7.2
+                  event that reaches ``STATUS``      description, section 7.2).
+                  during a fabric reset.
+   ===== ======== ================================== ================================== ===================================
+

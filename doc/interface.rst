@@ -292,8 +292,15 @@ Reserved bits of every register read 0.
 
 ``fab_irq`` is 1 while any of ``STATUS`` bits 2 to 0 is set with its enable
 bit. Addresses 0x020 to 0xFFC are unmapped. ``fab_hrdata`` is 0 outside the
-data phase of a read. Status from the core domain reaches ``STATUS`` a few ``fab_clk`` cycles
-after the event.
+data phase of a read. In release 1.3, status from the core domain reaches
+``STATUS`` at most 9.2 ns after the event, or 11.2 ns where a synchronizer
+flop goes metastable (specification, section 4.5). From release 1.3 on, the
+toggle that carries a status bit flips at most once every four ``clk``
+cycles. An event in the three cycles after a flip reaches ``STATUS`` when
+those cycles end, and other events of its kind in those same cycles set the
+bit only once. A bit that a write has cleared is set again by the next
+event. In releases 1.0 to 1.2, two framing errors two ``clk`` cycles apart
+could leave ``FRAMING_ERROR`` clear.
 
 7. Resets
 =========
@@ -342,9 +349,13 @@ The effect of each reset alone is given in the following table.
 
 A core reset alone sets no bit of ``STATUS`` and leaves the sticky bits 2
 to 0 as they were, at any ratio of the clocks from release 1.3 on (in
-releases 1.0 to 1.2 it could set one, specification, section 4.5). A status
-event in the last two ``clk`` cycles before ``rst_n`` falls, or later, may
-be lost. An earlier event is reported once.
+releases 1.0 to 1.2 it could set one, specification, section 4.5). In
+release 1.3, a status event in the last five ``clk`` cycles before
+``rst_n`` falls, or later, may be lost, since it can wait three cycles for
+its toggle's hold to end (section 6); in releases 1.0 to 1.2 this held for
+the last two cycles. An earlier event is reported once. An event that
+reaches ``STATUS`` while the fabric reset is asserted is lost, since the
+registers are then held at their reset values.
 
 7.3 Ports in reset
 ------------------

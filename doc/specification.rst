@@ -376,6 +376,39 @@ bounded with the other crossings (section 9.7). In releases 1.0 to 1.2 the toggl
 edge came later, a toggle left at 1 by an odd number of events set its
 sticky bit with no event.
 
+Each status event flips its toggle, and the fabric side takes the toggle
+through a two-flop synchronizer, so a toggle must hold still for more than
+one ``fab_clk`` period. From release 1.3 on, a toggle flips at most once
+every four ``clk`` cycles. An event in the three cycles after a flip is kept
+and flips the toggle when those cycles end, and other events of its kind in
+those same cycles share that flip, so they set their bit once. A bit that a
+write has cleared is set again by the next flip.
+
+The four cycles follow from the crossing bounds (section 9.7). A flip
+reaches the first synchronizer flop at most 800 ps after its ``clk`` edge,
+with 27 ps of uncertainty, and it must then hold for one ``fab_clk`` period
+with its 50 ps of uncertainty and the flop's setup and hold time:
+
+.. code-block:: text
+
+   4 T(clk) - 800 - 27  >  2000 + 50 + t(setup) + t(hold)      (ps)
+
+At 800 ps the left side is 2,373 ps. Three cycles give 1,573 ps and fail.
+Four cycles also hold at 889 ps, but not with a ``clk`` period below about
+700 ps.
+
+In release 1.3 an event reaches ``STATUS`` at most 9.2 ns after its
+``clk`` edge: three cycles of hold (2.4 ns), the 800 ps bound, and three
+``fab_clk`` periods for the first capturing edge, the second synchronizer
+flop and the sticky bit. Where the first flop resolves a metastable value
+only at the next edge, this becomes 11.2 ns.
+
+In releases 1.0 to 1.2 each event flipped its toggle at once. Two framing
+errors can come on two beats taken two cycles apart (interface description,
+section 3.2). The toggle then flipped twice within 1.78 ns, and where no
+``fab_clk`` edge fell between the flips, ``FRAMING_ERROR`` stayed clear
+(design review DR-53).
+
 5. Latency
 ==========
 
