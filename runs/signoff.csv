@@ -17,20 +17,20 @@ txpe,timed_endpoints,48383
 txpe,wire_length_um,246474
 txpe_1g25,bench_latency_cycles,884
 txpe_1g25,bench_samples_per_cycle,0.75
-txpe_1g25,cell_area_um2,9136.34
+txpe_1g25,cell_area_um2,9129.5
 txpe_1g25,core_area_um2,32909.5
 txpe_1g25,die_area_um2,34496.6
 txpe_1g25,excepted_endpoints,3759
 txpe_1g25,exceptions,15
-txpe_1g25,hold_slack_ns,0.009558
+txpe_1g25,hold_slack_ns,0.012658
 txpe_1g25,latency_spread_cycles,0
 txpe_1g25,max_delays_ns,13.7
 txpe_1g25,period_ns,0.8
-txpe_1g25,power_mw,57.7834
-txpe_1g25,setup_slack_ns,0.059496
-txpe_1g25,synth_cells,52931
-txpe_1g25,timed_endpoints,51970
-txpe_1g25,wire_length_um,277032
+txpe_1g25,power_mw,58.172
+txpe_1g25,setup_slack_ns,0.05027
+txpe_1g25,synth_cells,52657
+txpe_1g25,timed_endpoints,52020
+txpe_1g25,wire_length_um,277288
 txpe_eco,bench_latency_cycles,884
 txpe_eco,bench_samples_per_cycle,0.75
 txpe_eco,cell_area_um2,8406.7
