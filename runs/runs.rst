@@ -50,6 +50,9 @@ the standard-cell area without macros (5,056 um2 of macros in every run).
    R29    none      sign-off       59,974   +56.6  0      +11.5    1        339   9,162     ``r29_first_signoff_1_3.rst``
    R30    d98fd43   sign-off       59,810   +59.5  0      +9.6     3        0     9,136     ``r30_speed_grade_1_3.rst``
    R31    ed2a0d5   make signoff   59,810   +59.5  0      +9.6     3        0     9,136     ``r31_release_1_3.rst``
+   R32    875f449   make signoff   59,810   +59.5  0      +9.6     3        0     9,136     ``r32_clean_run_disk.rst``
+   R33    cf0ee35   sign-off       59,699   +50.3  0      +12.7    2        0     9,130     ``r33_status_event_fix.rst``
+   R34    a82ef66   make signoff   59,699   +50.3  0      +12.7    2        0     9,130     ``r34_release_1_3.rst``
    ====== ========= ============== ======== ====== ====== ======== ======== ===== ========= ======================================
 
 In R05 and R06 the DRC column is the router's own marker count, and in R07
@@ -72,4 +75,9 @@ and area count the taps. R29 and R30 judge the 1.3 database at 800 ps in
 the patched copy: R29 the first one, from patches that were fixed before
 they were committed and whose 339 routing violations lay at the mirror
 buffer's pins, and R30 the one signed off. R31 rebuilt all four releases
-from a clean checkout with the figures of R18, R21, R22 and R30.
+from a clean checkout with the figures of R18, R21, R22 and R30. R32 did
+the same after the CI build folder was cut, with the same figures. R33
+judges the 1.3 database with the status event fix and the SRAM gate
+buffers, and R34, the release run of release 1.3, rebuilt all four
+releases from a clean checkout with the figures of R18, R21, R22 and
+R33.
