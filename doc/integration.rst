@@ -18,7 +18,7 @@ release 1.2 come from ``make power-handoff`` into
 HANDOFF_FROM=build/txpe-eco/final HANDOFF=build/txpe-eco/handoff
 HANDOFF_SDC=constraints/txpe_func.sdc
 HANDOFF_SDC_SHIFT=constraints/txpe_shift.sdc``, and those of release 1.0
-likewise from ``build/txpe``. The figures in these notes come from run R30
+likewise from ``build/txpe``. The figures in these notes come from run R33
 on the 1.3 database, except where a section names another run.
 
 .. table:: Hand-off views
@@ -124,7 +124,7 @@ static drop of the block fell with its power (section 3).
 ----------------------------
 
 Release 1.3 is the 1.25 GHz speed grade of release 1.2 (specification,
-section 9, and run R30). ``clk`` runs at 800 ps in place of 889 ps, and
+section 9, and run R33). ``clk`` runs at 800 ps in place of 889 ps, and
 ``fab_clk`` stays at 2.0 ns. The function at the ports, the latency of 884
 cycles, the test modes, the pin edges and pin order are those of release
 1.2. The outline grows to 227.34 by 151.74 um with the same L, and every
@@ -140,9 +140,9 @@ following table gives.
    ``txpe.lef``         yes         box 227.34 by 151.74 um, notch 90.936 by 68.31 um,
                                     every pin on its edge and in its order but at a new
                                     coordinate, supply straps on the grown grid
-   ``txpe.v``,          yes         the new netlist (59,810 placed cells against
+   ``txpe.v``,          yes         the new netlist (59,699 placed cells against
    ``txpe_pg.v``                    58,616), with the same ports
-   ``txpe_ss.spef``,    yes         the new wires (65,548 nets)
+   ``txpe_ss.spef``,    yes         the new wires (65,574 nets)
    ``txpe_ff.spef``
    ``txpe_func.sdc``    yes         ``clk`` at 800 ps, the crossing and reset bounds
                                     at one core cycle of 800 ps, the ``clk`` test
@@ -157,7 +157,7 @@ following table gives.
 A top level must close timing again with ``clk`` at 800 ps and the 1.3
 models. The ``blk_*`` and ``smp_*`` budgets are the same absolute values
 as in 1.2 (445 and 310 ps), so the top's share of each cycle is 89 ps
-shorter. The workload power rises to 57.8 mW and the static drop to 2.13%
+shorter. The workload power rises to 58.2 mW and the static drop to 2.17%
 (section 3). The top's floorplan must make room for the larger box and
 the moved pins.
 
@@ -166,6 +166,17 @@ port fell more than two ``clk`` cycles before the next ``fab_clk`` edge
 could set a sticky ``STATUS`` bit, such as ``SET_ARMED``, with no event
 (design review DR-45). Software on a release up to 1.2 should clear the
 sticky bits after every core reset before it waits on them.
+
+It fixes a second fault of releases 1.0 to 1.2: two framing errors on beats
+two ``clk`` cycles apart flipped the ``FRAMING_ERROR`` toggle twice within
+one ``fab_clk`` period, so the sticky bit could stay clear (DR-53). In
+release 1.3 each status toggle flips at most once every four ``clk``
+cycles, and an event in the three cycles after a flip flips it when they
+end (interface description, section 6). An event reaches ``STATUS`` at
+most 9.2 ns after its ``clk`` edge, or 11.2 ns where a synchronizer flop
+goes metastable (specification, section 4.5). Software
+on a release up to 1.2 should not take a clear ``FRAMING_ERROR`` as proof
+that no beat broke the framing.
 
 1.4 View contents
 -----------------
@@ -213,7 +224,7 @@ in a 221.94 by 147.96 um box up to release 1.2). The layout holds no cell,
 wire or strap in the notch, and every metal carries a blockage over it.
 Every signal pin is 0.084 by 0.024 um on M4 or 0.024 by 0.084 um on M5 and
 ends on the die edge. The pins are listed by interface in the following
-table (``make pins`` in the 1.3 copy, on the routed database of run R30).
+table (``make pins`` in the 1.3 copy, on the routed database of run R33).
 Release 1.3 keeps the order and spacing of release 1.2 on every edge and
 moves the pins by whole tracks: the west pins 3.792 um north with the input
 banks, the pins under the foot of the L 3.264 um east and the ``smp_*``
@@ -271,10 +282,10 @@ are listed in the following table.
    ===== ============ ========= =========== =============================
 
 The SRAMs connect to the grid through their M4 pins and M5 straps in a
-macro grid. The block's own static drop is 2.13% (14.9 mV) on its worst
-rail at the workload's power of 57.8 mW at 800 ps, with the SRAM powers of
-the specification (sign-off check ``ir``, run R30; 1.98% at 53.8 mW in
-release 1.2). The top's grid therefore has about 0.87% of the supply left
+macro grid. The block's own static drop is 2.17% (15.2 mV) on its worst
+rail at the workload's power of 58.2 mW at 800 ps, with the SRAM powers of
+the specification (sign-off check ``ir``, run R33; 1.98% at 53.8 mW in
+release 1.2). The top's grid therefore has about 0.83% of the supply left
 within the 3% of the specification. Both figures are estimates, because the SRAMs'
 power is specified, not modelled.
 
@@ -283,7 +294,7 @@ power is specified, not modelled.
 
 ``clk`` and ``fab_clk`` are asynchronous. The insertion delay of each clock
 at its port registers is given in the following table, at SS and FF in
-``func`` (``make grade-checks``, run R30). Skew is the spread of the late
+``func`` (``make grade-checks``, run R33). Skew is the spread of the late
 arrivals within an interface.
 
 .. table:: Clock arrival at the port registers
@@ -292,15 +303,15 @@ arrivals within an interface.
    Interface    Clock    SS mean   SS latest SS skew  FF mean   FF latest FF skew
                          offset    ps        ps       offset    ps        ps
    ============ ======== ========= ========= ======== ========= ========= ========
-   blocks in    clk      +12.8     286.9     4.5      -0.7      157.0     6.1
-   blocks out   clk      +3.0      283.9     19.5     -1.0      152.7     1.7
-   samples out  clk      +0.9      273.7     3.9      +4.0      158.9     5.1
-   reports      fab_clk  +0.1      148.5     2.0      +0.1      78.5      3.0
-   control      fab_clk  -0.6      147.5     1.3      -0.1      77.9      3.3
+   blocks in    clk      -0.3      291.1     2.3      -3.9      159.4     3.2
+   blocks out   clk      -4.9      289.0     7.1      -6.3      157.9     3.9
+   samples out  clk      +1.4      293.6     3.7      0.0       164.1     4.3
+   reports      fab_clk  0.0       134.3     3.0      -0.1      72.4      2.9
+   control      fab_clk  +0.4      133.8     0.9      +1.8      73.6      2.3
    ============ ======== ========= ========= ======== ========= ========= ========
 
-The mean late arrival over every register is 271.2 ps for ``clk`` and 147.5
-ps for ``fab_clk`` at SS, and 152.8 ps and 77.0 ps at FF (304.0 and 159.5
+The mean late arrival over every register is 290.3 ps for ``clk`` and 133.1
+ps for ``fab_clk`` at SS, and 162.2 ps and 71.1 ps at FF (304.0 and 159.5
 ps at SS in release 1.2). The offset is an interface's mean against that
 figure. The port budgets of the specification
 count from the mean clock arrival at the registers, so a top that balances
@@ -338,7 +349,7 @@ X block (interface description, sections 5 and 6).
 
 There are 16 scan chains, and every scan flop is in one of them, the copies
 of control registers included. Chains 0 to 14 shift on ``clk`` (618 or 619 flops
-each) and chain 15 on ``fab_clk`` (676 flops), run R30. Each chain passes
+each) and chain 15 on ``fab_clk`` (676 flops), run R33. Each chain passes
 ``scan_in[n]`` to ``scan_out[n]`` without inversion after its length in
 shift cycles. ``scan_en`` and ``test_mode`` are 1 in shift mode, where both
 clocks run at 100 MHz, the reset synchronizers are bypassed by the reset
@@ -391,7 +402,7 @@ It was seen to fail on an FF model whose hold table at ``blk_in_first`` was
 lowered by 3 ps, and on one without the arcs of ``fab_irq``.
 
 The results are given in the following table, from ``make handoff
-model-accuracy`` on the routed database of run R30. Times are in ps from
+model-accuracy`` on the routed database of run R34. Times are in ps from
 the clock edge at the clock port, without uncertainty. Each figure is the
 worst over the interface's ports, and the difference is the largest at any
 one port, positive where the model is pessimistic.
@@ -402,31 +413,31 @@ one port, positive where the model is pessimistic.
    Interface    Arc      SS flat SS      SS     FF flat FF      FF
                                  model   diff           model   diff
    ============ ======== ======= ======= ====== ======= ======= ======
-   blocks in    setup    5.7     5.8     +0.1   -19.1   -19.1   0.0
-   blocks in    hold     134.7   134.7   -0.1   85.1    85.2    +0.1
-   blocks out   latest   444.8   444.9   +0.1   263.2   263.3   +0.1
-   blocks out   earliest 348.9   348.6   +0.3   193.0   192.9   +0.1
-   samples out  latest   498.1   498.7   +0.6   259.7   260.0   +0.4
-   samples out  earliest 344.0   343.7   +0.4   190.5   190.4   +0.2
-   reports in   setup    349.4   349.3   -0.1   163.6   163.7   +0.1
-   reports in   hold     39.0    39.1    +0.1   30.0    30.0    +0.1
-   reports out  latest   622.7   623.2   +0.6   305.4   305.7   +0.3
-   reports out  earliest 328.2   328.1   0.0    163.8   163.7   +0.1
-   control in   setup    253.4   253.4   +0.7   106.8   106.9   +0.3
-   control in   hold     40.7    40.7    0.0    26.7    26.7    0.0
-   control out  latest   596.5   597.0   +0.6   293.4   293.7   +0.4
-   control out  earliest 239.4   239.3   +0.1   122.9   122.9   +0.1
-   interrupt    latest   285.8   286.2   +0.4   140.2   140.2   0.0
-   interrupt    earliest 240.4   240.4   +0.1   120.9   120.9   0.0
-   scan in      setup    123.6   123.6   +0.1   68.1    68.0    +0.1
-   scan in      hold     157.3   157.3   +0.1   96.5    96.5    +0.1
-   scan out     latest   511.9   512.2   +0.6   288.0   288.3   +0.4
-   scan out     earliest 323.6   323.5   +0.4   163.3   163.3   +0.2
-   resets       setup    35.5    35.4    0.0    13.9    13.8    -0.1
+   blocks in    setup    -28.7   -28.7   0.0    -36.9   -36.9   -0.1
+   blocks in    hold     158.7   158.6   -0.1   99.9    99.9    +0.1
+   blocks out   latest   469.7   469.8   0.0    272.3   272.4   +0.1
+   blocks out   earliest 354.1   353.8   +0.2   198.1   198.0   +0.1
+   samples out  latest   505.7   506.1   +0.6   262.7   263.0   +0.3
+   samples out  earliest 360.9   360.5   +0.5   196.1   196.0   +0.2
+   reports in   setup    351.5   351.6   -0.1   168.0   168.1   +0.1
+   reports in   hold     55.9    56.0    +0.1   37.0    37.0    0.0
+   reports out  latest   668.2   668.6   +0.4   327.3   327.5   +0.2
+   reports out  earliest 338.5   338.2   +0.3   169.2   169.1   +0.1
+   control in   setup    245.5   245.4   -0.1   106.1   106.1   0.0
+   control in   hold     50.2    50.2    0.0    33.6    33.5    0.0
+   control out  latest   611.0   611.5   +0.5   301.0   301.1   +0.2
+   control out  earliest 254.6   254.5   0.0    130.3   130.3   +0.2
+   interrupt    latest   300.6   300.8   +0.2   147.8   147.9   0.0
+   interrupt    earliest 249.3   249.3   0.0    125.9   125.9   +0.1
+   scan in      setup    93.4    93.3    -0.2   55.4    55.3    -0.1
+   scan in      hold     177.9   177.9   -0.1   106.8   106.8   -0.1
+   scan out     latest   535.9   536.3   +0.8   289.3   289.6   +0.4
+   scan out     earliest 350.2   349.9   +0.4   180.4   180.4   +0.2
+   resets       setup    21.3    21.2    -0.1   5.3     5.3     0.0
    resets       hold     -       -       -      -       -       -
    ============ ======== ======= ======= ====== ======= ======= ======
 
-The largest difference is +0.7 ps and the largest optimistic one 0.1 ps.
+The largest difference is +0.8 ps and the largest optimistic one 0.2 ps.
 The model sessions time the inputs of a gate that share a net one at a
 time, as the open timer and the sign-off command do. Timed as switching
 together on an earlier build of 1.3, the SS model asked up to 17.6 ps more
@@ -439,10 +450,13 @@ therefore be about 8 ps optimistic in the models and in sign-off. Flat
 timing leaves every fabric input at least 14.0 ps of hold at FF.
 
 The hold constraints of the report and control inputs fell from 68.7 and
-74.2 ps at SS in release 1.2 to 39.0 and 40.7 ps, and the ``fab_clk`` tree
-reaches its registers 147.5 ps after the clock port on the mean, 12 ps
-earlier than in release 1.2. The top must time these ports again with the
-1.3 models.
+74.2 ps at SS in release 1.2 to 55.9 and 50.2 ps, and the ``fab_clk`` tree
+reaches its registers 133.1 ps after the clock port on the mean, 26 ps
+earlier than in release 1.2. The hold constraint of the ``blk_*`` inputs
+is 158.7 ps at SS and 99.9 ps at FF after the ``clk`` edge at the clock
+port (134.7 and 85.1 ps in run R30, before the fixes of DR-53 and of the
+SRAM gate feeds). The top must time these ports again with the 1.3
+models.
 
 No port path starts or ends at an SRAM, so none of these figures rests on
 the SRAMs' typical-only views. The TT model is read back but not compared
@@ -461,9 +475,9 @@ The limits of this release are the following:
 - The router reports 258 markers at the ``smp_*`` pins, which stand against
   its own model of the notch (section 2).
 - The scan chains were proven by shift simulation alone.
-- The power figure of 57.8 mW rests on the macro views' fixed energy for
+- The power figure of 58.2 mW rests on the macro views' fixed energy for
   every clock edge and on zero-delay activity, so it leaves out glitches
-  and would fall further with a compiled SRAM (run R30).
+  and would fall further with a compiled SRAM (run R33).
 - Hold at six fabric inputs may be about 8 ps optimistic, because the
   timers time the inputs of a gate that share a net one at a time
   (section 6).

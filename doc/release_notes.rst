@@ -25,21 +25,25 @@ release commit and the release run are given in the following table.
    ======================== =================================================
    Step                     Result
    ======================== =================================================
-   commit                   ed2a0d5, run R31 from a clean checkout
-   ``.ci/run``              CI PASSED in 14 min 20 s
+   commit                   a82ef66, run R34 from a clean checkout
+   ``.ci/run``              CI PASSED in 20 min 23 s, beside another
+                            build for most of it (R34)
    ``make signoff``         SIGNOFF PASS with the release bars for 1.0,
                             the 1.1 ECO, 1.2 and 1.3, every own check of the
-                            four passed, 71 min 6 s
+                            four passed, 83 min 27 s
    hand-off read-back       12 views of the 1.3 database, no FAIL line
-   timing models            SS and FF within -0.1 to +0.7 ps of flat timing
+   timing models            SS and FF within -0.2 to +0.8 ps of flat timing
    ======================== =================================================
+
+An earlier release run, R31 on commit ed2a0d5, passed before the fixes of
+``grade/08`` and ``grade/09``. Commit a82ef66 replaces it as release 1.3.
 
 1.2 Change
 ----------
 
 ``clk`` runs at 800 ps (1.25 GHz) at SS, 0.63 V and 100 C, against 889 ps,
 and every stage keeps at least 25 ps (specification, section 9, and run
-R30). Seven changes make it, each a patch of ``grade/`` that ``make grade``
+R33). Nine changes make it, each a patch of ``grade/`` that ``make grade``
 applies to a copy of the project after those of ``eco/`` and ``power/``:
 
 - the 800 ps constraints, with the crossing and reset bounds at one core
@@ -58,10 +62,18 @@ applies to a copy of the project after those of ``eco/`` and ``power/``:
   core reset that every earlier release has (``grade/06``, design review
   DR-45);
 - a bank gate assertion that skips a clock edge that the two-state
-  simulator drops (``grade/07``, DR-46).
+  simulator drops (``grade/07``, DR-46);
+- each status toggle holds for four ``clk`` cycles after a flip, and an
+  event in that time flips it when the hold ends, which fixes a fault of
+  every earlier release: two framing errors two ``clk`` cycles apart could
+  leave ``FRAMING_ERROR`` clear (``grade/08``, DR-53);
+- in the clock tree step, each SRAM pin's gate is fed by a copy of the
+  buffer above its leaf, not from that buffer's input net, which cut the
+  port skew at SS from 60.3 ps to 12.3 ps (``grade/09``).
 
-The plan was reviewed before any RTL (DR-35 to DR-44), and the status
-fix after it was written (DR-47 to DR-52). The sign-off configuration
+The plan was reviewed before any RTL (DR-35 to DR-44), the status reset
+fix after it was written (DR-47 to DR-52), and the status event fix after
+it was written (DR-54 to DR-58). The sign-off configuration
 ``signoff/txpe_1g25.toml`` includes the locked limits of the speed grade,
 sets the power goal of 63.3 mW and the outline's die area as a goal.
 
@@ -73,7 +85,8 @@ outline, the pin coordinates and the supply straps move, ``clk`` runs at
 800 ps, and the models' arcs are those of the new layout. Pin edges and
 order are those of release 1.2. Software on any earlier release should
 clear the sticky ``STATUS`` bits after a core reset before it waits on
-them.
+them, and should not take a clear ``FRAMING_ERROR`` as proof that no beat
+broke the framing.
 
 1.4 Figures
 -----------
@@ -83,22 +96,22 @@ The main figures of releases 1.2 and 1.3 are given in the following table.
 .. table:: Release figures
 
    ================================== ================ ================
-   Figure                             1.2 (R23)        1.3 (R31)
+   Figure                             1.2 (R23)        1.3 (R34)
    ================================== ================ ================
    clock period                       889 ps           800 ps
-   workload power                     53.8 mW          57.8 mW
-   setup slack, SS, ``func``          +31.6 ps         +59.5 ps
-   hold slack, FF                     +11.8 ps         +9.6 ps
-   worst pipeline stage               +27.4 ps         +48.5 ps
+   workload power                     53.8 mW          58.2 mW
+   setup slack, SS, ``func``          +31.6 ps         +50.3 ps
+   hold slack, FF                     +11.8 ps         +12.7 ps
+   worst pipeline stage               +27.4 ps         +50.6 ps
    latency                            884 cycles       884 cycles
    throughput                         0.75 samples     0.75 samples
                                       per cycle        per cycle
    die box                            221.94 x 147.96  227.34 x 151.74
                                       um               um
-   placed cells                       58,616           59,810
-   SLVT share                         17.8%            18.5%
+   placed cells                       58,616           59,699
+   SLVT share                         17.8%            21.1%
    utilization of the L               56.0%            53.7%
-   static drop, worst rail            1.98%            2.13%
+   static drop, worst rail            1.98%            2.17%
    largest control-register fanout    32               32
    ================================== ================ ================
 
@@ -114,8 +127,12 @@ The items below are open, as the README lists them:
   optimistic, because the timers time such inputs one at a time.
 - ``scan_en`` must settle within 40% of the period of each clock whose
   registers capture with it.
-- Two framing errors less than one ``fab_clk`` period apart may set no
-  status bit; this was reasoned in review and not run.
+- The hold assertion of the status toggles was run only from a reset,
+  never from a random start (DR-57).
+- The input bank 0 clock pin is reached 74.1 ps after the mean of the
+  ``clk`` registers at SS, where its gate stands at the macro's clock pin
+  about 55 um from the copy that feeds it; the macro paths keep 101.2 ps
+  of setup or more (R33).
 - The items open at release 1.2 stay open, except its thin margins and the
   x4 report FIFO flops.
 

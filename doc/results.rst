@@ -9,7 +9,7 @@ txpe routed results
 1. Stage slack
 ==============
 
-These are the results of release 1.3, the database of run R30, release 1.2
+These are the results of release 1.3, the database of run R33, release 1.2
 closed at 800 ps (1.25 GHz) with the changes of the specification, section
 9. Figures of release 1.2 (run R22, at 889 ps) are given where the text
 compares.
@@ -17,7 +17,7 @@ compares.
 The routed setup slack of each pipeline stage of the transforms, the bin
 multiply and the reciprocal is given in the following table, at SS in
 ``func`` with extracted parasitics and propagated clocks (``make
-grade-checks`` on the database of run R30). Every register, clock gate and
+grade-checks`` on the database of run R33). Every register, clock gate and
 memory of the forward and inverse transforms, the mirror multiply and the
 reciprocal belongs to exactly one stage, and every stage must keep 25 ps.
 
@@ -26,20 +26,20 @@ reciprocal belongs to exactly one stage, and every stage must keep 25 ps.
    ================ ========= ========== ========= ========= ==================================================
    Stage            Registers Endpoints  1.3 ps    1.2 ps    Worst endpoint of 1.3
    ================ ========= ========== ========= ========= ==================================================
-   S1               949       949        +56.4     +27.7     ``u_fwd.u_s1.u_w16_rotate.sine_re[27]``
-   forward twiddle  394       537        +56.6     +35.4     ``u_fwd.u_twiddle_multiply.re_re_high[15]``
-   S2               968       968        +55.3     +43.8     ``u_fwd.u_s2.u_stage_c.g_shift.delay_line[0][13]``
-   S3               1,061     1,061      +59.4     +33.7     ``u_inv.u_row_rotate.u_multiply.im_re_low[23]``
-   inverse twiddle  372       372        +65.1     +30.1     ``u_inv.u_twiddle.u_multiply.im_im_low[22]``
-   S4               2,413     2,556      +48.5     +28.1     ``u_inv.u_column_rotate.u_multiply.re_re_high[23]``
-   bin multiply     555       698        +57.9     +27.4     ``u_mirror.sum_low_zero[1]``
-   reciprocal       589       589        +69.7     +33.6     ``u_coef.u_engine.u_reciprocal.correction_high[15]``
+   S1               949       949        +56.0     +27.7     ``u_fwd.u_s1.u_w16_rotate.sine_im[21]``
+   forward twiddle  394       537        +60.9     +35.4     ``u_fwd.u_twiddle_multiply.im_im_low[13]``
+   S2               968       968        +55.9     +43.8     ``u_fwd.u_s2.u_w16_rotate.sum_im[31]``
+   S3               1,061     1,061      +62.8     +33.7     ``u_inv.u_row_rotate.u_multiply.im_im_low[19]``
+   inverse twiddle  372       372        +51.8     +30.1     ``u_inv.u_twiddle.u_multiply.re_im_high[18]``
+   S4               2,413     2,556      +54.0     +28.1     ``u_inv.u_column_stage2.u_butterfly.line_data[18]``
+   bin multiply     555       698        +50.6     +27.4     ``u_mirror.product_low[1][0][21]``
+   reciprocal       589       589        +56.4     +33.6     ``u_coef.u_engine.u_reciprocal.correction_high[20]``
    ================ ========= ========== ========= ========= ==================================================
 
 Every stage keeps its 25 ps. The bin multiply has 116 more registers than
 in 1.2, from its re-cut (specification, section 9.2). The sign-off
-command's own worst setup slack over the whole block is +59.5 ps at SS, and
-its worst hold slack +9.6 ps at FF (run R30).
+command's own worst setup slack over the whole block is +50.3 ps at SS, and
+its worst hold slack +12.7 ps at FF (run R33).
 
 2. Control-register fanout
 ==========================
@@ -48,14 +48,14 @@ The stage-control, twiddle-address and bank-select registers are cloned
 after placement, and again after each repair, until none drives more than
 32 loads (counted through buffers and inverters). The largest fanout left
 on any datapath control register is 32, on the registers listed in the
-following table (``make control-fanout`` in the copy, run R30).
+following table (``make control-fanout`` in the copy, run R33).
 
 .. table:: Largest remaining control-register fanout
 
    ====================================================== =====
    Register                                               Loads
    ====================================================== =====
-   ``g_pipe[0].u_inv.u_lines.odd``, copies 2, 4, 8 and 12  32
+   ``u_inv.u_lines.odd``, copies 2, 4, 6, 8, 10 and 11     32
    ====================================================== =====
 
 3. Clocks at the ports
@@ -63,8 +63,8 @@ following table (``make control-fanout`` in the copy, run R30).
 
 The insertion delay and skew of the registers at each port interface are
 given in the following table, at SS in ``func`` (``make port-clocks`` in
-the copy, run R30). The offset is the interface's mean arrival against the
-mean over every register of its clock (271.2 ps for ``clk``, 147.5 ps for
+the copy, run R33). The offset is the interface's mean arrival against the
+mean over every register of its clock (290.3 ps for ``clk``, 133.1 ps for
 ``fab_clk``; 304.0 and 159.5 ps in 1.2). The integration notes give the
 same figures at FF.
 
@@ -73,29 +73,30 @@ same figures at FF.
    ============ ======== ========== ======== ======== ======= =======
    Interface    Clock    Registers  Earliest Latest   Skew    Offset
    ============ ======== ========== ======== ======== ======= =======
-   blocks in    clk      144        239.4    286.9    4.5     +12.8
-   blocks out   clk      2          225.9    283.9    19.5    +3.0
-   samples out  clk      129        226.7    273.7    3.9     +0.9
-   reports in   fab_clk  548        123.8    148.5    2.0     +0.1
-   reports out  fab_clk  26         124.1    147.7    1.3     -0.3
-   control in   fab_clk  55         121.6    147.5    1.3     -0.6
-   control out  fab_clk  61         121.6    147.7    1.4     -0.6
+   blocks in    clk      144        245.9    291.1    2.3     -0.3
+   blocks out   clk      2          240.9    289.0    7.1     -4.9
+   samples out  clk      129        245.8    293.6    3.7     +1.4
+   reports in   fab_clk  548        110.7    134.3    3.0     0.0
+   reports out  fab_clk  26         110.4    133.4    1.8     -0.6
+   control in   fab_clk  55         111.0    133.8    0.9     +0.4
+   control out  fab_clk  61         110.4    133.8    2.0     +0.3
    ============ ======== ========== ======== ======== ======= =======
 
 The sign-off command measures the spread of the port registers against
-their mean arrival, 31.8 ps at worst in run R30 (limit 40 ps at 800 ps).
+their mean arrival, 12.3 ps at worst in run R33 (limit 40 ps at 800 ps;
+31.8 ps in run R30, before the SRAM gates got buffers of their own).
 
 4. Other figures
 ================
 
-The remaining own figures of run R30 are listed in the following table.
+The remaining own figures of run R33 are listed in the following table.
 
 .. table:: Own figures
 
    ======================== =================== ======================
    Figure                   Value               Limit
    ======================== =================== ======================
-   SLVT share               18.5% of cells      at most 32%
+   SLVT share               21.1% of cells      at most 32%
    utilization of the L     53.7%               54% +- 2.5
    die box                  227.34 x 151.74 um  at most 34,497 um2
                             (34,496.6 um2)
@@ -104,6 +105,6 @@ The remaining own figures of run R30 are listed in the following table.
                             flop in a chain
    router markers           258, all at the     none unexplained
                             notch pins (R16)
-   workload power           57.78 mW            at most 63.3 mW
-   static drop              2.13% (14.9 mV)     at most 3%
+   workload power           58.17 mW            at most 63.3 mW
+   static drop              2.17% (15.2 mV)     at most 3%
    ======================== =================== ======================

@@ -604,7 +604,10 @@ The ``clk`` tree is built from the middle of the main body and the
 register tree, not on a tree of their own, so that the memories and the
 flops that feed them see the same insertion delay. In release 1.2 a gate
 that drives one macro clock pin alone takes the place of that pin's leaf
-buffer (section 8.3). The stage-control,
+buffer (section 8.3). In release 1.3 each such gate is fed by a copy of
+the buffer above its leaf, placed beside that buffer, because the gate's
+clock input (5.56 fF, about ten buffer inputs) on that buffer's input net
+delayed every leaf on the net (run R33). The stage-control,
 twiddle-address and bank-select registers fan out across the pipe and
 around the notch's inner corner, so they are cloned after placement until
 no datapath control register drives more than 32 loads.

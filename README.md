@@ -9,9 +9,9 @@ back and sends the 192 kept samples to the DAC interface (overlap-save
 filtering with 64 samples of overlap). The coefficients are computed on
 chip from response estimates that the far-end receiver reports, by
 regularized division with a table-seeded reciprocal and two Newton-Raphson
-steps. In release 1.3 the block has one pipe, seven SRAM macros, 59,810
-placed cells (64,582 with the well taps) and a fixed latency of 884 cycles,
-and draws 57.8 mW on the workload.
+steps. In release 1.3 the block has one pipe, seven SRAM macros, 59,699
+placed cells (64,471 with the well taps) and a fixed latency of 884 cycles,
+and draws 58.2 mW on the workload.
 
 ![txpe layout](doc/layout_1_3.png)
 
@@ -29,42 +29,42 @@ and the run that gave it. Runs are described in
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS, `func` | 800 ps, 27 ps uncertainty, 5% OCV, at least +25 ps | +59.5 ps worst slack | R31, ed2a0d5 |
-| Every transform, multiply and reciprocal stage | at least +25 ps | worst stage +48.5 ps (S4) | R31, [doc/results.rst](doc/results.rst) |
-| Hold at FF | 8 ps uncertainty, met in both modes | +9.6 ps worst slack | R31, ed2a0d5 |
-| Fabric clock | 2.0 ns, 50 ps uncertainty | met (in the slack above) | R31, ed2a0d5 |
-| Scan shift mode | 100 MHz | +1,101 ps setup, +26.2 ps hold at SS | R31, ed2a0d5 |
-| Throughput | 0.75 samples per cycle | 0.75 (`FIGURE samples_per_cycle`) | R31, ed2a0d5 |
-| Latency | one fixed value, at most 1,072 cycles | 884 in every block of every run | R31, ed2a0d5 |
-| Workload power | at most 63.3 mW | 57.78 mW (53.82 mW in 1.2 at 889 ps), estimate | R31, ed2a0d5 |
-| Utilization of the L | 54% +- 2.5 | 53.7% | R31, ed2a0d5 |
-| Outline | 3:2 box with the notch, at 54% | 227.34 x 151.74 um, 34,496.6 um2 (goal at most 34,497) | R31, ed2a0d5 |
-| Pins | the edges and order of 1.2 | same edges and order on every edge, moved by whole tracks | R31, ed2a0d5 |
-| SLVT share | at most 32% | 18.5% of cells | R31, ed2a0d5 |
-| Signal layers | M1 to M7 | M1 to M7 | R31, ed2a0d5 |
-| Static IR drop | 3% per rail | 2.13% (14.9 mV), estimate | R31, ed2a0d5 |
-| Control-register fanout | at most 32 | 32 | R31, ed2a0d5 |
-| Cells | at most 100,000 | 59,810 placed | R31, ed2a0d5 |
-| Mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | R31, ed2a0d5 |
-| Coverage | 90% lines and branches | passed | R31, ed2a0d5 |
+| Core clock, setup at SS, `func` | 800 ps, 27 ps uncertainty, 5% OCV, at least +25 ps | +50.3 ps worst slack | R34, a82ef66 |
+| Every transform, multiply and reciprocal stage | at least +25 ps | worst stage +50.6 ps (bin multiply) | R34, [doc/results.rst](doc/results.rst) |
+| Hold at FF | 8 ps uncertainty, met in both modes | +12.7 ps worst slack | R34, a82ef66 |
+| Fabric clock | 2.0 ns, 50 ps uncertainty | met (in the slack above) | R34, a82ef66 |
+| Scan shift mode | 100 MHz | +1,092 ps setup, +22.0 ps hold at SS | R34, a82ef66 |
+| Throughput | 0.75 samples per cycle | 0.75 (`FIGURE samples_per_cycle`) | R34, a82ef66 |
+| Latency | one fixed value, at most 1,072 cycles | 884 in every block of every run | R34, a82ef66 |
+| Workload power | at most 63.3 mW | 58.17 mW (53.82 mW in 1.2 at 889 ps), estimate | R34, a82ef66 |
+| Utilization of the L | 54% +- 2.5 | 53.7% | R34, a82ef66 |
+| Outline | 3:2 box with the notch, at 54% | 227.34 x 151.74 um, 34,496.6 um2 (goal at most 34,497) | R34, a82ef66 |
+| Pins | the edges and order of 1.2 | same edges and order on every edge, moved by whole tracks | R34, a82ef66 |
+| SLVT share | at most 32% | 21.1% of cells | R34, a82ef66 |
+| Signal layers | M1 to M7 | M1 to M7 | R34, a82ef66 |
+| Static IR drop | 3% per rail | 2.17% (15.2 mV), estimate | R34, a82ef66 |
+| Control-register fanout | at most 32 | 32 | R34, a82ef66 |
+| Cells | at most 100,000 | 59,699 placed | R34, a82ef66 |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | R34, a82ef66 |
+| Coverage | 90% lines and branches | passed | R34, a82ef66 |
 
-Every figure comes from run R31, the release run of release 1.3: `.ci/run`
-and then `make signoff` in a clean checkout of commit ed2a0d5. It rebuilt
+Every figure comes from run R34, the release run of release 1.3: `.ci/run`
+and then `make signoff` in a clean checkout of commit a82ef66. It rebuilt
 the 1.0 database, the 1.1 ECO, the 1.2 database and the 1.3 database, and
-its 1.3 figures equal those of run R30. Paths into and out of
+its 1.3 figures equal those of run R33. Paths into and out of
 the SRAMs, power and drop rest on the SRAMs' typical-only views and
 specified powers, so those figures are estimates. Release 1.2's figures at
 889 ps are in [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Status
 
-Release 1.3 is commit ed2a0d5, release 1.2 is commit e9c0bcc, release 1.1 is
+Release 1.3 is commit a82ef66, release 1.2 is commit e9c0bcc, release 1.1 is
 commit a1c2e4c and release 1.0 is commit f676c5f. Their release notes are in
 [doc/release_notes.rst](doc/release_notes.rst). The block is signed off at
-`PIPES` = 1: from a clean checkout of ed2a0d5, `.ci/run` passes and `make
+`PIPES` = 1: from a clean checkout of a82ef66, `.ci/run` passes and `make
 signoff` gives SIGNOFF PASS with the release bars for the four releases,
-and the own checks pass (run R31). Nothing stands in `signoff/pending`.
-The commits after ed2a0d5 change documents only.
+and the own checks pass (run R34). Nothing stands in `signoff/pending`.
+The commits after a82ef66 change documents only.
 
 Release 1.3 closes release 1.2 at 800 ps with the same function, ports,
 test modes, power levers and latency. Its RTL, constraint and flow changes
@@ -85,7 +85,13 @@ block on an outline grown to the specification's utilization:
   sticky `STATUS` bit with no event (`grade/06`, DR-45), found by the bench
   at 800 ps;
 - a bank gate assertion that skips an edge that the two-state simulator
-  drops (`grade/07`, DR-46).
+  drops (`grade/07`, DR-46);
+- a fix of another fault of every earlier release: two framing errors two
+  `clk` cycles apart could leave `FRAMING_ERROR` clear; each status toggle
+  now holds for four `clk` cycles after a flip and an event in that time
+  flips it when the hold ends (`grade/08`, DR-53);
+- each SRAM pin's clock gate fed by a copy of the buffer above its leaf,
+  which cut the port skew at SS from 60.3 ps to 12.3 ps (`grade/09`).
 
 Releases 1.0, 1.1 and 1.2 stay buildable as released, and `make signoff`
 signs off all four.
@@ -146,16 +152,23 @@ Closed at 1.3:
 - the speed grade plan (specification, section 9) and its review before any
   RTL (DR-35 to DR-44), with a test or run for each finding, and the two
   findings of the 800 ps bench runs (DR-45, DR-46);
-- every stage of the stage-slack report at +48.5 ps or more and the block's
-  worst setup slack at +59.5 ps at SS, hold at FF +9.6 ps, 57.8 mW, 53.7% of
-  the L, with the pins in the order of 1.2 (R30);
+- every stage of the stage-slack report at +50.6 ps or more and the block's
+  worst setup slack at +50.3 ps at SS, hold at FF +12.7 ps, 58.2 mW, 53.7% of
+  the L, with the pins in the order of 1.2 (R33, R34);
+- the status event fault (DR-53): a k-induction proof that each toggle
+  holds for four cycles and loses no event, which the 1.2 RTL fails, and a
+  status unit bench at 50 `fab_clk` phases, where the 1.2 core side misses
+  framing error pairs two cycles apart (`make grade-status-proof`, `make
+  grade-status-bench`), with the fix's review (DR-54 to DR-58);
+- CI stops at its start when its folder has less than 3 GB free, and each
+  mutant's bench objects are removed after its run (R32);
 - the trials R24 to R28, which showed that the 1.2 RTL re-synthesized at 800
   ps misses only in the bin multiply, and why;
 - every bench run passes at 800 ps in four states with the collision mode on
   the 1.3 RTL and on its routed netlist, and in the sign-off's two-state
   build, gate-level runs included;
 - the hand-off views of the 1.3 database with their read-back and both
-  models within 0.7 ps of flat timing, and `make signoff` and CI over the
+  models within 0.8 ps of flat timing, and `make signoff` and CI over the
   four releases.
 
 Open at 1.3:
@@ -167,10 +180,14 @@ Open at 1.3:
   the tester drives the enable against each clock's own budget;
 - the power figure rests on the SRAMs' fixed energy per clock edge and on
   zero-delay activity, as in 1.2;
-- two framing errors less than one `fab_clk` period apart may return the
-  status toggle to its old value between two `fab_clk` edges and set no
-  bit; this was reasoned from the interface in the review of the reset fix
-  and was not run;
+- the status toggles' hold assertion has run only from a reset, never from
+  a random start without one (DR-57);
+- the input bank 0 clock pin is reached 74.1 ps after the mean of the `clk`
+  registers at SS (42.7 ps at worst over the macros in R30): its gate stands
+  at the macro's clock pin, about 55 um from the BUFx3 copy that feeds it,
+  and a larger or nearer copy was not tried; the paths out of the
+  macros keep 226.0 ps of setup or more and those into them 101.2 ps or
+  more (R33);
 - the items open at 1.2 stay open, except the thin margins and the x4 report
   FIFO flops, which 1.3 does not have.
 
