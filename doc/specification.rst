@@ -1135,3 +1135,152 @@ slack is 11.9 ps, on a scan path in the input buffer, and 12.7 ps into a
 macro. Shift stays at 100 MHz with the 16 chains of section 6. Every flop
 that the cut adds is a scan flop, stitched by location like the others, and
 no clock gate is added.
+
+10. Test enable of release 1.4
+==============================
+
+10.1 Change
+-----------
+
+Release 1.4 is release 1.3 with one change. Every clock gate takes
+``scan_en`` alone as its test enable, in place of ``scan_en`` OR
+``test_mode``. In shift the gates stay open, and in capture (``scan_en`` 0,
+``test_mode`` 1) each gate follows its functional enable, as in ``func``.
+A capture pattern can then observe each gate's enable and the decode behind
+it, such as a line's pointer compare or a unit's work flags, which no
+pattern could see while every gate was open in capture (design review
+DR-24). ``test_mode`` keeps its other use, the bypass of the reset
+synchronizers. In ``func`` both test inputs are 0, so the test enable is 0
+before and after the change, and the function, the latency and every figure
+of section 9 stay as in release 1.3.
+
+The block has 101 clock gates, listed by kind in the following table. All
+are ICG cells with the test enable on the SE pin.
+
+.. table:: Clock gates by kind
+
+   ================= ====== ========= ===============================================
+   Kind              Gates  Clock     Instances
+   ================= ====== ========= ===============================================
+   unit              7      6 on      the gates of section 6; the register bank gate
+                            ``clk``,  is on ``fab_clk``
+                            1 on
+                            ``fab_clk``
+   macro             8      ``clk``   input banks 0 and 1, coefficient banks 0 and 1,
+                                      CT0 write and read, mirror buffer write and read
+   spare word        16     ``clk``   ``u_inbuf.g_spare[n]``, below the input buffer's
+                                      read gate
+   delay-line word   70     ``clk``   ``g_word[i]`` of the seven pointer-addressed
+                                      lines (30, 14 and 6 words in the inverse
+                                      transform, 7, 3, 7 and 3 in the forward), below
+                                      their unit's gate
+   ================= ====== ========= ===============================================
+
+10.2 Metal-only change
+----------------------
+
+The base layers of release 1.3 are kept as released: no cell is added,
+removed, moved or resized, and the fill stays. In the 1.3 database the
+test enable is one OR2 cell (an OR2x6) whose A pin is on the output net of
+the ``scan_en`` port buffer and whose B pin is on the ``test_mode`` port
+net. Its output feeds the 101 SE pins through a tree of 34 buffers and
+inverters that repair built. The change moves the OR2's B pin from the
+``test_mode`` net to the ``scan_en`` buffer's net, so that both inputs
+carry ``scan_en`` and the cell passes it. The tree and every SE pin keep
+their wires.
+
+Two nets are rerouted: the ``test_mode`` net, which loses one of its nine
+pins and keeps the eight inputs of the reset bypass, and the ``scan_en``
+buffer's net, which gains the B pin beside the A pin on the same cell. In
+1.3 the ``test_mode`` net reaches the OR2 by an M5 branch and an M4 stub,
+which go, and the new connection is a few tenths of a micron between two
+pins of one cell, on M1 and M2. Both nets lose their wires and are routed
+again by the router's incremental mode, and no other net is touched. The
+ECO stage finds the cell by query: it walks from the SE pins of the clock
+gates back through buffers and inverters to the first other cell, and
+requires that cell to be a two-input OR with the ``test_mode`` port on one
+input.
+
+10.3 Capture
+------------
+
+A capture cycle pulses one clock. Each pattern is loaded with both clocks
+shifting at 100 MHz, ``scan_en`` then falls, one edge of either ``clk`` or
+``fab_clk`` captures, and ``scan_en`` rises for the unload. The other
+clock stays low through the capture. No path between ``clk`` and
+``fab_clk`` then has its launch and its capture in the same capture cycle.
+Every crossing path is launched at the other clock's last shift edge, at
+least a shift period before the capture, so the crossings keep the bound
+of one shift period of ``shift`` and need no hold relation. The one
+``fab_clk`` gate, the register bank gate, is observed by patterns that
+capture on ``fab_clk``.
+
+Capture is timed in a third mode, ``capture``, with its own constraints:
+both clocks at 100 MHz with the uncertainties of ``shift``, ``scan_en`` at
+0 and ``test_mode`` at 1 by case analysis, the port budgets of ``shift``
+and the crossings bounded as in ``shift``. Setup is loose at 10 ns. Hold
+is checked within each clock at SS and FF with the 8 ps uncertainty, on
+the functional paths, the gates' enables and the reset bypass. The locked
+limits give the ``capture`` mode no entry, so its clocks and ports are held
+only to what the constraints set, and its slack is reported by the
+project's own timing report as well as by sign-off.
+
+The first capture after a load depends on the gate's latch. The latch is
+open while its clock is low, and it holds ENA OR SE from the rising edge.
+``scan_en`` falls after the last shift edge and must reach every SE pin
+before the next rising edge of the capturing clock, less the latch's
+setup. That is the clock gating check from the ``scan_en`` port to the SE
+pins, which ``func`` times against an 800 ps cycle with the port's 320 ps
+budget. The tester's interval of at least one shift period is far longer,
+so a path that meets ``func`` meets the tester's interval. A gate whose
+latch still held SE at 1 would pass the capture edge, and the pattern
+would then see a stuck-at-1 enable that is not there. ``scan_en`` rises
+while the clock is high after the capture, with the latch closed, so no
+gate glitches, and the unload's first edge passes every gate.
+
+In a test-mode reset the reset ports act directly through the bypass. A
+capture with ``rst_n`` or ``fab_rst_n`` low therefore opens every unit
+gate of that domain, because each unit gate is enabled in reset (section
+6), and resets its registers. The macro, spare-word and line-word gates
+follow their access alone (section 8.3), so in such a capture they pass
+the edge only if the loaded state decodes an access.
+
+The macros are in no chain. In capture a macro is clocked only if the
+loaded state enables its port, and a write then stores data that no
+pattern reads back in the same test. A read returns its word after the
+capture edge, which no register takes before the unload starts, so the
+captured response holds only the macro's read data from before the
+capture. The testbench's models return unknown data for a word that was
+never written, and such bits are left out of the comparison. One capture
+cannot tell whether a macro was clocked, so a stuck enable of a macro gate
+is not observed by a single-capture pattern. A pattern with a second
+capture, or a read-back of a written word, would be needed for those 16
+faults.
+
+10.4 Timing of the changed nets
+-------------------------------
+
+In ``func`` ``test_mode`` is held at 0, so the ``test_mode`` net has no
+timed path before or after the change. ``scan_en`` is timed in ``func``
+into every scan flop's SE pin and, through the OR2 and its tree, into every
+clock gate's SE pin. After the change it reaches the OR2 by both pins. The
+extra load is the B pin's input capacitance and a short wire, under 1 fF,
+on a net that the port buffer (a BUFx6f) drives, so the slack of the
+``scan_en`` paths may fall by a fraction of a picosecond, and the OR2's
+B-to-Y arc takes the place of the A-to-Y arc where it is slower. In
+``shift`` both test inputs are constants, so neither net has a timed path.
+Hold at FF is affected on the same paths and by the same amount. The run
+record compares the worst paths through both nets in ``func`` and
+``shift`` at SS and FF before and after the change.
+
+10.5 Later metal-only changes
+-----------------------------
+
+The layout holds no spare cells, and its fill is plain filler cells, which
+contain no logic and cannot be wired as gates. A later change that needs
+logic and keeps the base layers could use only cells that the change itself
+frees, for example a gate whose function a rewiring makes redundant. The
+OR2 of this change is not freed, because it still drives the gates' test
+enable. Any other logic change needs new cells, so it changes the base
+layers, as the 1.1 ECO did. The next full implementation should reserve
+spare gates spread over the rows for such changes.
