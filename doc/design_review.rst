@@ -474,3 +474,95 @@ its findings are DR-54 to DR-58 in the following table.
                   during a fabric reset.
    ===== ======== ================================== ================================== ===================================
 
+
+8. Review of the 1.4 test enable change
+=======================================
+
+Section 10 of the specification was written before any change of release
+1.4. A reviewer who had no part in it was given only the requirements, the
+specification and the plan, and worked through the change, the metal-only
+route, the gate count, capture clocking and timing, the gate latch after
+shift, a test-mode reset, the macros in capture, the timing of the changed
+nets and later metal-only changes. None of the findings is high, because
+``func`` and ``shift`` are the same in both releases. The findings are
+DR-59 to DR-69 in the following table, and section 10 gives each fix.
+
+.. table:: Findings on the test enable change
+
+   ===== ======== ================================== ================================== ===================================
+   ID    Severity Failing case                       Fix                                Covered by
+   ===== ======== ================================== ================================== ===================================
+   DR-59 medium   The plan timed the scan_en edges   A timeplate: clocks rise at the    capture mode of the 1.4 sign-off
+                  only against the port clock and    start of the 10 ns cycle and fall  and of the final stage at SS and FF
+                  for setup. A change of scan_en     at 5 ns, and scan_en and every     (R35); timeplate in the integration
+                  within a gate's insertion delay    other input change at 5 ns. The    notes
+                  after an edge could let the        capture mode times scan_en as an
+                  capture edge through a shut gate,  input at 5,000 ps against both
+                  block the last shift edge or cut a clocks, with setup and hold into
+                  pulse, and nothing checked hold    every scan flop and SE pin
+                  into the fab_clk register bank     (section 10.3).
+                  gate.
+   DR-60 medium   The capture mode had no pass       Capture is a mode of the 1.4 sign- sign-off of txpe_dft; the ECO
+                  criterion, it is the first to time off configuration, whose slack     stage's summary before the change
+                  the test-only paths, and a metal-  checks apply to it, and it is      (R35)
+                  only change cannot add a hold      timed on the 1.3 database before
+                  buffer.                            the ECO with the same constraints.
+   DR-61 medium   Nothing checked that the base      The stage runs no placement, fill  [frozen] and goals of txpe_dft
+                  layers stay as released. An ECO    or repair step. The final stage's  (R35); the final log's 0 fillers
+                  stage taken from 1.1 could         fill step finds no gap. Sign-off   placed. A GDS comparison below M1
+                  legalize, fill or repair and move  freezes base layers, placement and was not run
+                  a cell or swap a filler.           clock tree against the 1.3 final
+                                                     DEF, fill included, with 0 cells
+                                                     added, removed, resized or moved.
+   DR-62 medium   The plan rerouted both nets but    Both nets are rerouted, because    goal nets_rerouted at most 2 in
+                  estimated the change as one pin's  the old test_mode branch ends on   sign-off, which compares every
+                  load, and it said that hold        the moved pin, and no other net.   net's wires with 1.3; the stage's
+                  changed by the same amount as      The ECO stage reports slack        net timing tables (R35)
+                  setup, where hold takes the faster through both nets in every mode at
+                  OR2 arc.                           SS and FF before and after;
+                                                     section 10.5 gives the arcs.
+   DR-63 medium   The plan named no RTL patch,       dft/01 changes the test enable and sign-off equiv and rtl of txpe_dft;
+                  equivalence check or sign-off      the two line assertions that       make dft-netlist-diff (one pin
+                  configuration, and sections 6, 8.3 compare with the edge before;      differs from the 1.3 netlist); make
+                  and 8.6 still said that the gates  dft/02 adds the capture            dft-mutants
+                  are open in capture.               constraints. txpe_dft has equiv
+                                                     and rtl against the patched copy.
+                                                     The sections are qualified by
+                                                     release.
+   DR-64 medium   func and shift are the same in     A capture test through the chains  make dft-capture (R35). A capture
+                  both releases, so no named run     of the routed netlist, with every  run with delays from SDF was not
+                  would fail if the ECO moved the    gate's ENA stuck at 0 and at 1,    run
+                  wrong pin, for example the one     which must detect the faults on
+                  already on scan_en.                1.4 and none on 1.3. The ECO stage
+                                                     checks after routing that both OR2
+                                                     pins are on the scan_en net.
+   DR-65 medium   The integration notes did not      The integration notes give one     integration notes, section on
+                  carry the capture protocol, so a   clock a capture, the timeplate,    release 1.4; make dft-handoff. An
+                  chip ATPG could pulse both clocks  the new test enable, the X         ATPG rule check at the top was not
+                  at once, or apply 1.3 patterns to  sources, that patterns are per     run
+                  1.4 dies, and the views had no     release and how one capture tells
+                  capture constraints.               the releases apart. The 1.4 views
+                                                     include the capture SDC.
+   DR-66 low      The plan said that a second        Section 10.4 classes the 8 stuck-  make dft-capture lists the 16
+                  capture or a read-back would       at-1 faults as redundant and the 8 faults with that cause (R35); open:
+                  detect the macro gates' faults. A  stuck-at-0 faults as untested by   no memory test in the block
+                  stuck-at-1 macro gate is redundant single-capture patterns, and says
+                  and a stuck-at-0 needs a write, a  that a top-level memory test must
+                  read and a capture, and no pattern cover the arrays.
+                  tests the macro arrays.
+   DR-67 low      The X sources were described for   Section 10.4 gives the 576 read-   specification, section 10.4; the
+                  the testbench's models, not for a  data bits as X sources in every    capture test compares only bits
+                  test program, which takes every    capture, to be masked where their  that the fault-free netlist gives
+                  macro output as unknown.           flops' clocks pass.                as known
+   DR-68 low      The query walked back from the     The stage checks the gates by      the stage's eco_pins.txt (R35); the
+                  gates only. A shared test enable,  kind, the single source, even      stage seen to stop on the 1.4
+                  swapped OR2 pins or a port buffer  inversion, that the tree reaches   database, where no pin is on
+                  on test_mode would have gone       only the 101 SE pins, and moves    test_mode
+                  unseen or stopped the stage.       the pin whose net comes from
+                                                     test_mode through any port
+                                                     buffers.
+   DR-69 low      Section 10.5 missed the OR2's free Section 10.6 names the B input and specification, section 10.6
+                  B input and that spare cells would requires spare gates to be a
+                  break the rule that every cell     stated exception of a later
+                  serves the function.               specification.
+   ===== ======== ================================== ================================== ===================================

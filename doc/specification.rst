@@ -473,8 +473,10 @@ Seven units run on gated clocks, and release 1.2 adds the gates of section
 8.3 for macro ports and storage words. Outside reset, each unit gate is
 enabled only
 while its unit has work, as the following table gives, so each of these
-clocks stops after a reset until its unit gets work. The test enable of every gate is ``scan_en`` OR ``test_mode``, so
-it is 0 in ``func`` and the gates follow the table exactly. The RTL asserts
+clocks stops after a reset until its unit gets work. Up to release 1.3 the
+test enable of every gate is ``scan_en`` OR ``test_mode``, and from release
+1.4 it is ``scan_en`` alone (section 10). Either way it is 0 in ``func``,
+and the gates follow the table exactly. The RTL asserts
 this at the top level in every testbench run.
 
 .. table:: Clock gates
@@ -515,7 +517,8 @@ Domain crossings use a Gray-coded FIFO for reports, two-flop synchronizers
 for single status bits and a request and acknowledge handshake for the
 configuration (``LAMBDA`` and ``BAND_EDGE``).
 
-The sign-off modes are ``func`` and ``shift``. In ``shift`` both clocks run
+The sign-off modes are ``func`` and ``shift``, and from release 1.4 also
+``capture`` (section 10.3). In ``shift`` both clocks run
 at 100 MHz, ``scan_en`` and ``test_mode`` are 1, the reset synchronizers are
 bypassed by the reset ports and the clock gates are open. There are 16 scan
 chains, none of which mixes clock domains.
@@ -737,9 +740,11 @@ source of a domain crossing.
 
 A gate passes the rising edge that ends a cycle only if its enable is 1 in
 that cycle, because its latch is open while the clock is low and holds the
-enable while the clock is high. Every new gate takes ``scan_en`` OR
-``test_mode`` as its test enable, like the unit gates of section 6, so every
-new gate is open in ``shift`` and in capture, and the top-level assertion
+enable while the clock is high. Every new gate takes the test enable of
+the unit gates of section 6. Up to release 1.3 that is ``scan_en`` OR
+``test_mode``, so every new gate is open in ``shift`` and in capture. From
+release 1.4 it is ``scan_en`` alone, so the gates are open in ``shift`` and
+follow their enables in capture (section 10). The top-level assertion
 that the test enable is 0 in ``func`` covers them too. The new gates drive
 storage with no reset (macro ports, spare words and line words), so they
 follow their access alone and are not opened by a reset. This is the one
@@ -834,8 +839,9 @@ because the enables are unknown before it.
                      input of the leaf buffer nearest to that pin, which is where release 1.1
                      put a copy of that leaf buffer. The macro's insertion delay and hold then
                      stay as in release 1.1, which the run record compares pin by pin.
-   P1   scan         Gates are open in ``shift`` and capture, so the macros are clocked in every
-                     test cycle as before. No flop is added.
+   P1   scan         Up to release 1.3 the gates are open in ``shift`` and capture, so the macros
+                     are clocked in every test cycle as before (section 10.4 for 1.4). No flop is
+                     added.
    P1   crossings    None. Every macro and its enable are on ``clk``.
    P2   function     A spare word read before its write, or loaded in the wrong cycle, gives a
                      wrong sample. The unit asserts that the output takes from each spare word the
@@ -852,9 +858,10 @@ because the enables are unknown before it.
                      line still leaves from a flop.
    P3   scan         The flop count of a line grows by its pointer alone, and the new gates are in
                      the test enable like the others.
-   all  test         Every gate is open in capture, so no capture pattern observes the enable logic
-                     of a new gate (a stuck word decode). This is so for the unit gates of release
-                     1.1 too, and no test pattern set is made for the block.
+   all  test         Up to release 1.3 every gate is open in capture, so no capture pattern
+                     observes the enable logic of a new gate (a stuck word decode). This is so for
+                     the unit gates of release 1.1 too. Release 1.4 closes it (section 10). No test
+                     pattern set is made for the block.
    all  reset        Before the first reset the enables are unknown, so the gated clocks are too.
                      No storage behind a new gate holds state that is read as valid after a reset
                      before it is written.
@@ -1146,35 +1153,46 @@ Release 1.4 is release 1.3 with one change. Every clock gate takes
 ``scan_en`` alone as its test enable, in place of ``scan_en`` OR
 ``test_mode``. In shift the gates stay open, and in capture (``scan_en`` 0,
 ``test_mode`` 1) each gate follows its functional enable, as in ``func``.
-A capture pattern can then observe each gate's enable and the decode behind
-it, such as a line's pointer compare or a unit's work flags, which no
-pattern could see while every gate was open in capture (design review
-DR-24). ``test_mode`` keeps its other use, the bypass of the reset
-synchronizers. In ``func`` both test inputs are 0, so the test enable is 0
-before and after the change, and the function, the latency and every figure
-of section 9 stay as in release 1.3.
+A capture pattern can then observe the enable of every unit, spare-word and
+line-word gate and the decode behind it, such as a line's pointer compare
+or a unit's work flags, which no pattern could see while every gate was
+open in capture (design review DR-24). The macro gates are the exception
+given in section 10.4. ``test_mode`` keeps its other use, the bypass of the
+reset synchronizers. In ``func`` both test inputs are 0, so the test enable
+is 0 before and after the change, and the function, the latency and every
+figure of section 9 stay as in release 1.3. With ``test_mode`` at 0, the
+OR of ``scan_en`` and ``test_mode`` equals ``scan_en``, so the two releases
+compute the same function for any value of ``scan_en``.
 
 The block has 101 clock gates, listed by kind in the following table. All
 are ICG cells with the test enable on the SE pin.
 
 .. table:: Clock gates by kind
 
-   ================= ====== ========= ===============================================
-   Kind              Gates  Clock     Instances
-   ================= ====== ========= ===============================================
-   unit              7      6 on      the gates of section 6; the register bank gate
-                            ``clk``,  is on ``fab_clk``
+   ================= ====== =========== ===============================================
+   Kind              Gates  Clock       Instances
+   ================= ====== =========== ===============================================
+   unit              7      6 on        the gates of section 6; the register bank gate
+                            ``clk``,    is on ``fab_clk``
                             1 on
                             ``fab_clk``
-   macro             8      ``clk``   input banks 0 and 1, coefficient banks 0 and 1,
-                                      CT0 write and read, mirror buffer write and read
-   spare word        16     ``clk``   ``u_inbuf.g_spare[n]``, below the input buffer's
-                                      read gate
-   delay-line word   70     ``clk``   ``g_word[i]`` of the seven pointer-addressed
-                                      lines (30, 14 and 6 words in the inverse
-                                      transform, 7, 3, 7 and 3 in the forward), below
-                                      their unit's gate
-   ================= ====== ========= ===============================================
+   macro             8      ``clk``     input banks 0 and 1, coefficient banks 0 and 1,
+                                        CT0 write and read, mirror buffer write and read
+   spare word        16     ``clk``     ``u_inbuf.g_spare[n]``, below the input buffer's
+                                        read gate
+   delay-line word   70     ``clk``     ``g_word[i]`` of the seven pointer-addressed
+                                        lines (30, 14 and 6 words in the inverse
+                                        transform, 7, 3, 7 and 3 in the forward), below
+                                        their unit's gate
+   ================= ====== =========== ===============================================
+
+The RTL change is the one assignment of the test enable in the top level
+(``dft/01``). Two assertions of the delay line compare a value with its
+value at the edge before, and that edge is a shift edge in the first cycle
+of a capture, so both skip a cycle that follows a shift edge. The gate
+assertions of section 8.6 hold in capture as they are, because each gate
+now follows its enable there. The capture constraints and the flow's third
+mode are ``dft/02``.
 
 10.2 Metal-only change
 ----------------------
@@ -1184,59 +1202,75 @@ removed, moved or resized, and the fill stays. In the 1.3 database the
 test enable is one OR2 cell (an OR2x6) whose A pin is on the output net of
 the ``scan_en`` port buffer and whose B pin is on the ``test_mode`` port
 net. Its output feeds the 101 SE pins through a tree of 34 buffers and
-inverters that repair built. The change moves the OR2's B pin from the
-``test_mode`` net to the ``scan_en`` buffer's net, so that both inputs
-carry ``scan_en`` and the cell passes it. The tree and every SE pin keep
-their wires.
+inverters that repair built, and feeds nothing else. The change moves the
+OR2's B pin from the ``test_mode`` net to the ``scan_en`` buffer's net, so
+that both inputs carry ``scan_en`` and the cell passes it. The tree and
+every SE pin keep their wires.
 
-Two nets are rerouted: the ``test_mode`` net, which loses one of its nine
-pins and keeps the eight inputs of the reset bypass, and the ``scan_en``
-buffer's net, which gains the B pin beside the A pin on the same cell. In
-1.3 the ``test_mode`` net reaches the OR2 by an M5 branch and an M4 stub,
-which go, and the new connection is a few tenths of a micron between two
-pins of one cell, on M1 and M2. Both nets lose their wires and are routed
-again by the router's incremental mode, and no other net is touched. The
-ECO stage finds the cell by query: it walks from the SE pins of the clock
-gates back through buffers and inverters to the first other cell, and
-requires that cell to be a two-input OR with the ``test_mode`` port on one
-input.
+Two nets are rerouted. The ``test_mode`` net has the port and eight cell
+inputs, and loses the OR2's pin; it keeps the port and the seven inputs of
+the reset bypass. The ``scan_en`` buffer's net gains the B pin beside the A
+pin of the same cell. In 1.3 the ``test_mode`` net reaches the OR2 by an M5
+branch and an M4 stub with their vias, which go, and the new connection
+joins two pins of one cell through M2. Both nets lose their wires and are
+routed again by the router's incremental mode, because the old branch of
+``test_mode`` ends on the moved pin. No other net is touched, and no
+placement, fill or repair step runs.
+
+The ECO stage finds the objects by query and checks them in both
+directions. It walks from the SE pin of each clock gate back through
+buffers and inverters, with an even number of inversions, to one common
+cell, which must be a two-input OR. It then walks forward from that cell
+and requires that the tree reach the 101 SE pins (7, 8, 16 and 70 by kind)
+and no other pin or port. Of the OR's two pins it moves the one whose net
+comes from the ``test_mode`` port, directly or through port buffers, onto
+the net of the pin that comes from ``scan_en``, whichever of A and B each
+is. After routing it checks that both pins are on the ``scan_en`` net and
+that the cell count is unchanged. Any other finding stops the stage.
 
 10.3 Capture
 ------------
 
-A capture cycle pulses one clock. Each pattern is loaded with both clocks
-shifting at 100 MHz, ``scan_en`` then falls, one edge of either ``clk`` or
-``fab_clk`` captures, and ``scan_en`` rises for the unload. The other
-clock stays low through the capture. No path between ``clk`` and
-``fab_clk`` then has its launch and its capture in the same capture cycle.
-Every crossing path is launched at the other clock's last shift edge, at
-least a shift period before the capture, so the crossings keep the bound
-of one shift period of ``shift`` and need no hold relation. The one
-``fab_clk`` gate, the register bank gate, is observed by patterns that
-capture on ``fab_clk``.
+A capture cycle pulses one clock. The tester's timeplate has a 10 ns
+cycle for both clocks. Each clock rises at the start of the cycle and falls
+at 5 ns, and ``scan_en``, the reset ports and every other input change only
+at 5 ns, while the clocks are low. Each pattern is loaded with both clocks
+shifting, ``scan_en`` falls in the middle of the last shift cycle, one edge
+of either ``clk`` or ``fab_clk`` captures in the next cycle, and
+``scan_en`` rises in the middle of that cycle for the unload. The other
+clock stays low through the capture cycle. No path between ``clk`` and
+``fab_clk`` then has its launch and its capture in the same cycle. Every
+crossing path is launched at the other clock's last shift edge, a full
+cycle before the capture edge, so the crossings keep the bound of one cycle
+of ``shift`` and need no hold relation. A capture of both clocks at once
+would need hold checks between the two trees, which the block does not
+time. The one ``fab_clk`` gate, the register bank gate, is observed by
+patterns that capture on ``fab_clk``.
 
-Capture is timed in a third mode, ``capture``, with its own constraints:
-both clocks at 100 MHz with the uncertainties of ``shift``, ``scan_en`` at
-0 and ``test_mode`` at 1 by case analysis, the port budgets of ``shift``
-and the crossings bounded as in ``shift``. Setup is loose at 10 ns. Hold
-is checked within each clock at SS and FF with the 8 ps uncertainty, on
-the functional paths, the gates' enables and the reset bypass. The locked
-limits give the ``capture`` mode no entry, so its clocks and ports are held
-only to what the constraints set, and its slack is reported by the
-project's own timing report as well as by sign-off.
+Capture is timed in a third mode, ``capture``, with constraints of its own:
+both clocks at 100 MHz with the uncertainties of ``shift``, ``test_mode``
+at 1 by case analysis, the port budgets of ``shift``, and the crossings
+bounded as in ``shift``. ``scan_en`` is not held by case analysis there.
+It is an input that changes 5,000 ps after an edge of either clock, given
+against both clocks, so setup and hold are checked from it into every scan
+flop and every gate's SE pin, the register bank gate included. Each gate's
+latch is open while its clock is low and holds ENA OR SE from the rising
+edge, so its checks are against the rising edge that follows the change and
+the one before it, both about 5 ns away at the port. With
+``scan_en`` free, the mode times the capture paths (D) and the shift paths
+(SI) together, and every gate's enable. Setup and hold must be met at SS
+and FF in ``capture`` as in the other modes. The locked limits give the
+``capture`` mode no entry, so its clocks and ports are held only to what
+its constraints set. The project's sign-off configuration of 1.4 times it,
+and so does the final stage of the flow.
 
-The first capture after a load depends on the gate's latch. The latch is
-open while its clock is low, and it holds ENA OR SE from the rising edge.
-``scan_en`` falls after the last shift edge and must reach every SE pin
-before the next rising edge of the capturing clock, less the latch's
-setup. That is the clock gating check from the ``scan_en`` port to the SE
-pins, which ``func`` times against an 800 ps cycle with the port's 320 ps
-budget. The tester's interval of at least one shift period is far longer,
-so a path that meets ``func`` meets the tester's interval. A gate whose
-latch still held SE at 1 would pass the capture edge, and the pattern
-would then see a stuck-at-1 enable that is not there. ``scan_en`` rises
-while the clock is high after the capture, with the latch closed, so no
-gate glitches, and the unload's first edge passes every gate.
+``scan_en`` falls while the clock is low, so the latch of a gate with its
+enable at 0 closes at the capture edge with 0 and the gate passes no edge.
+A gate whose latch still held SE at 1 would pass the capture edge, and a
+pattern would then see a stuck-at-1 enable that is not there. ``scan_en``
+rises after the capture edge while the clock is low again, the latch
+passes it, and the unload's first edge passes every gate. Neither change
+comes near a rising edge, so no gate glitches.
 
 In a test-mode reset the reset ports act directly through the bypass. A
 capture with ``rst_n`` or ``fab_rst_n`` low therefore opens every unit
@@ -1245,42 +1279,57 @@ gate of that domain, because each unit gate is enabled in reset (section
 follow their access alone (section 8.3), so in such a capture they pass
 the edge only if the loaded state decodes an access.
 
-The macros are in no chain. In capture a macro is clocked only if the
-loaded state enables its port, and a write then stores data that no
-pattern reads back in the same test. A read returns its word after the
-capture edge, which no register takes before the unload starts, so the
-captured response holds only the macro's read data from before the
-capture. The testbench's models return unknown data for a word that was
-never written, and such bits are left out of the comparison. One capture
-cannot tell whether a macro was clocked, so a stuck enable of a macro gate
-is not observed by a single-capture pattern. A pattern with a second
-capture, or a read-back of a written word, would be needed for those 16
-faults.
+10.4 Macros in capture
+----------------------
 
-10.4 Timing of the changed nets
+The macros are in no chain, and a test program treats them as black boxes.
+Their 576 read-data outputs are unknown in every capture: 2 x 64 bits of
+the input banks, 2 x 128 of the coefficient banks and 3 x 64 of the
+register files. That holds for a word written during the load too, because
+the gates are open in shift and the enables and addresses then come from
+the chains. Every flop that takes read data must be masked in each capture
+in which its clock passes. In 1.4 a flop behind a closed gate keeps its
+loaded value, so fewer bits are masked than in 1.3. For example, the spare
+words took the bank's unknown high half in every 1.3 capture and take it in
+1.4 only when enabled.
+
+In capture a macro is clocked only if the loaded state enables its port. A
+read returns its word after the capture edge, which no register takes
+before the unload, and a write is never read back in a single capture. A
+stuck-at-1 enable of a macro gate is redundant, because the macro's own
+enable pin carries the same access signal, so an extra clock edge with that
+pin low changes nothing but power. A stuck-at-0 enable shows only in a
+sequence of a write, a read of the same word and a capture of the read
+data, three ``clk`` captures with a model of the macro. The 8 stuck-at-1
+faults are therefore redundant and the 8 stuck-at-0 faults untested by
+single-capture patterns. The macro arrays themselves are tested by no
+block pattern. A memory test at the top level must cover them.
+
+10.5 Timing of the changed nets
 -------------------------------
 
 In ``func`` ``test_mode`` is held at 0, so the ``test_mode`` net has no
-timed path before or after the change. ``scan_en`` is timed in ``func``
-into every scan flop's SE pin and, through the OR2 and its tree, into every
-clock gate's SE pin. After the change it reaches the OR2 by both pins. The
-extra load is the B pin's input capacitance and a short wire, under 1 fF,
-on a net that the port buffer (a BUFx6f) drives, so the slack of the
-``scan_en`` paths may fall by a fraction of a picosecond, and the OR2's
-B-to-Y arc takes the place of the A-to-Y arc where it is slower. In
-``shift`` both test inputs are constants, so neither net has a timed path.
-Hold at FF is affected on the same paths and by the same amount. The run
-record compares the worst paths through both nets in ``func`` and
-``shift`` at SS and FF before and after the change.
+timed path before or after the change, and the same holds in ``shift`` and
+``capture``, where it is 1. ``scan_en`` is timed in ``func`` into every scan
+flop's SE pin and, through the OR2 and its tree, into every clock gate's SE
+pin, and in ``capture`` as section 10.3 gives. After the change it reaches
+the OR2 by both pins. The extra load is the B pin and the short connection
+on a net that the port buffer (a BUFx6f) drives, and the rerouted net can
+take other tracks than before. Setup through the OR2 takes the slower of
+its two input arcs and hold the faster, so the change in hold slack is the
+difference between the arcs rather than the change in setup. In ``shift``
+``scan_en`` is a constant, so neither net has a timed path. The ECO stage
+reports the worst setup and hold slack through both nets in every mode at
+SS and FF before and after the change.
 
-10.5 Later metal-only changes
+10.6 Later metal-only changes
 -----------------------------
 
 The layout holds no spare cells, and its fill is plain filler cells, which
-contain no logic and cannot be wired as gates. A later change that needs
-logic and keeps the base layers could use only cells that the change itself
-frees, for example a gate whose function a rewiring makes redundant. The
-OR2 of this change is not freed, because it still drives the gates' test
-enable. Any other logic change needs new cells, so it changes the base
-layers, as the 1.1 ECO did. The next full implementation should reserve
-spare gates spread over the rows for such changes.
+contain no logic and cannot be wired as gates. After this change the
+OR2's B input duplicates its A input, so a later change that needs one
+more term ORed into the test enable can move that input with metal alone.
+Any other logic change needs new cells, so it changes the base layers, as
+the 1.1 ECO did. Spare gates in a later implementation would be an
+exception to the rule that every cell serves the function, and would have
+to be given in its specification with their reason, number and spread.
