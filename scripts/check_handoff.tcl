@@ -125,7 +125,8 @@ if {$tag eq "views"} {
     # --------------------------------------------------------------------------
     # Views present
     # --------------------------------------------------------------------------
-    set views [list $top.gds $top.lef $top.v ${top}_pg.v ${top}_func.sdc ${top}_shift.sdc results.rst]
+    set views [list $top.gds $top.lef $top.v ${top}_pg.v results.rst]
+    foreach mode $env(HANDOFF_MODES) { lappend views ${top}_$mode.sdc }
     foreach spef_tag $env(HANDOFF_SPEF_TAGS) { lappend views ${top}_$spef_tag.spef }
     foreach model_tag $env(HANDOFF_MODEL_TAGS) { lappend views ${top}_$model_tag.lib }
     set absent [lmap view $views { if {[file exists $dir/$view] && [file size $dir/$view] > 0} continue; set view }]
@@ -330,7 +331,7 @@ if {$tag eq "views"} {
     # --------------------------------------------------------------------------
     # A hand-off SDC stands alone: it sources nothing, uses no variable outside
     # braced names, names no file and gives every budget as a number.
-    foreach mode {func shift} {
+    foreach mode $env(HANDOFF_MODES) {
         set file $dir/${top}_$mode.sdc
         if {![file exists $file]} {
             verdict 0 "constraints ${top}_$mode.sdc are present"

@@ -16,7 +16,7 @@ ECO_DESIGN  := $(ECO)/design.json
 ECO_BASE    := build/$(TOP)
 ECO_START   := $(ECO_BASE)/route/route.odb
 
-# The release build hands off the 1.2 database (scripts/power.mk). The 1.1
+# The release build hands off the 1.4 database (scripts/dft.mk). The 1.1
 # views come from make handoff HANDOFF_FROM=build/txpe-eco/final
 # HANDOFF=build/txpe-eco/handoff, and the 1.0 views likewise from build/txpe.
 

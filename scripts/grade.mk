@@ -17,11 +17,6 @@ GRD_SDC_SHIFT := $(GRD_SRC)/constraints/txpe_shift.sdc
 # The 1.2 copy's design file, named here since power.mk is read after this file
 GRD_BASE     := build/txpe-power/design.json
 
-# The release build hands off the 1.3 database, with the 1.3 constraints
-HANDOFF_FROM      ?= $(GRD)/final
-HANDOFF           ?= $(GRD)/handoff
-HANDOFF_SDC       ?= $(GRD_SDC)
-HANDOFF_SDC_SHIFT ?= $(GRD_SDC_SHIFT)
 
 grd_list = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] if sys.argv[2] == "files" else d["bench"]["files"]))' $(GRD_DESIGN) $(1) 2>/dev/null)
 
@@ -233,7 +228,10 @@ grade-report:
 power-handoff: power-gds
 	$(MAKE) handoff HANDOFF_FROM=$(PWR)/final HANDOFF=$(PWR)/handoff HANDOFF_SDC=$(SDC_FUNC) HANDOFF_SDC_SHIFT=$(SDC_SHIFT)
 
-grade-handoff: grade-gds handoff model-accuracy
+# The 1.3 views, with the 1.3 constraints
+grade-handoff: grade-gds
+	$(MAKE) handoff model-accuracy HANDOFF_FROM=$(GRD)/final HANDOFF=$(GRD)/handoff \
+	    HANDOFF_SDC=$(GRD_SDC) HANDOFF_SDC_SHIFT=$(GRD_SDC_SHIFT)
 
 # ------------------------------------------------------------------------------
 # Sign-off of the 1.3 configuration

@@ -11,12 +11,20 @@ HANDOFF_SPEF_TAGS    := ss ff
 
 # Views come from the final stage of BUILD, or from the final folder of
 # another run (HANDOFF_FROM), which is then only read. The release build sets
-# both to the ECO (scripts/eco.mk).
+# both to release 1.4 (scripts/dft.mk).
 HANDOFF_FROM ?= $(BUILD)/final
 
 # Constraints of the release that the views come from
-HANDOFF_SDC       ?= $(SDC_FUNC)
-HANDOFF_SDC_SHIFT ?= $(SDC_SHIFT)
+HANDOFF_SDC         ?= $(SDC_FUNC)
+HANDOFF_SDC_SHIFT   ?= $(SDC_SHIFT)
+HANDOFF_SDC_CAPTURE ?=
+HANDOFF_RESULTS     ?= doc/results.rst
+HANDOFF_MODES        = func shift $(if $(HANDOFF_SDC_CAPTURE),capture)
+
+# The views are written from the flow of the release's own copy where it has
+# one (HANDOFF_ROOT), so that its constraints and modes are read as it reads
+# them; paths given to it must then be absolute.
+HANDOFF_ROOT        ?= .
 
 .PHONY: handoff handoff-check model-accuracy
 
@@ -30,11 +38,11 @@ handoff: $(HANDOFF_FROM)/final.odb $(HANDOFF_FROM)/final.gds
 	mkdir -p $(HANDOFF_LOG)
 	$(PYTHON_EXE) flow/handoff_gds.py --platform $(PLATFORM_DIR) --gds $(HANDOFF_FROM)/final.gds \
 	    --out $(HANDOFF)/$(TOP).gds > $(HANDOFF_LOG)/gds.log 2>&1 || { cat $(HANDOFF_LOG)/gds.log; exit 1; }
-	cp doc/results.rst $(HANDOFF)/results.rst
+	cp $(HANDOFF_RESULTS) $(HANDOFF)/results.rst
 	sed '/^[[:space:]]*set_driving_cell/d' $(HANDOFF_SDC) > $(HANDOFF_LOG)/$(TOP)_func_model.sdc
 	! grep -n 'set_driving_cell' $(HANDOFF_LOG)/$(TOP)_func_model.sdc
-	SDC_SHIFT_FILE=$(HANDOFF_SDC_SHIFT) $(call run_view,flow/handoff.tcl,$(HANDOFF_FROM)/final.odb,$(HANDOFF),$(HANDOFF_SDC),$(HANDOFF_CORNERS),$(HANDOFF_LOG)/handoff.log)
-	for corner in $(HANDOFF_CORNERS); do \
+	cd $(HANDOFF_ROOT) && SDC_SHIFT_FILE=$(HANDOFF_SDC_SHIFT) SDC_CAPTURE_FILE=$(HANDOFF_SDC_CAPTURE) $(call run_view,flow/handoff.tcl,$(HANDOFF_FROM)/final.odb,$(HANDOFF),$(HANDOFF_SDC),$(HANDOFF_CORNERS),$(HANDOFF_LOG)/handoff.log)
+	cd $(HANDOFF_ROOT) && for corner in $(HANDOFF_CORNERS); do \
 	    VIEW_LOG=$(HANDOFF_LOG) VIEW_SPEF_CORNERS="$(HANDOFF_SPEF_CORNERS)" FLOW_HOOK_VIEW=tools/view_setup.tcl \
 	    $(call run_view,flow/timing_view.tcl,$(HANDOFF_FROM)/final.odb,$(HANDOFF),$(HANDOFF_LOG)/$(TOP)_func_model.sdc,$$corner,$(HANDOFF_LOG)/timing_$$corner.log); \
 	done
@@ -55,8 +63,8 @@ status=$$?; cat $(HANDOFF_LOG)/check_gds.txt; \
 test $$status -eq 0 || { echo "FAIL handoff_gds.py --check, see $(HANDOFF_LOG)/check_gds.txt"; exit 1; }
 @for tag in views $(HANDOFF_TAGS); do \
     HANDOFF_DIR=$(HANDOFF) HANDOFF_DEF=$(HANDOFF_FROM)/final.def HANDOFF_TAG=$$tag DESIGN_TOP=$(TOP) \
-    HANDOFF_TIMED=$(HANDOFF_LOG)/timed_$$tag.txt HANDOFF_RESULTS=doc/results.rst \
-    HANDOFF_SPEF_TAGS="$(HANDOFF_SPEF_TAGS)" HANDOFF_MODEL_TAGS="$(HANDOFF_TAGS)" \
+    HANDOFF_TIMED=$(HANDOFF_LOG)/timed_$$tag.txt HANDOFF_RESULTS=$(HANDOFF_RESULTS) \
+    HANDOFF_SPEF_TAGS="$(HANDOFF_SPEF_TAGS)" HANDOFF_MODEL_TAGS="$(HANDOFF_TAGS)" HANDOFF_MODES="$(HANDOFF_MODES)" \
     PLATFORM_DIR=$(PLATFORM_DIR) CHECK_REPORT=$(HANDOFF_LOG)/check_$$tag.txt \
         $(OPENROAD) -no_init -no_splash -exit scripts/check_handoff.tcl > $(HANDOFF_LOG)/check_$$tag.log 2>&1; \
     status=$$?; cat $(HANDOFF_LOG)/check_$$tag.txt 2>/dev/null; \
