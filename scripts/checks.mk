@@ -17,7 +17,7 @@ CI_SIGNOFF   := lock,design,bench,coverage,mutants
 # CI
 # ------------------------------------------------------------------------------
 # Cheap steps come first, so a broken flow fails in minutes.
-ci: ci-model placed-checks check equivalence early ci-signoff eco-ci power-ci grade-ci
+ci: ci-model placed-checks check equivalence early ci-signoff eco-ci power-ci grade-ci dft-ci
 	@echo "CI PASSED"
 
 ci-model:
@@ -94,14 +94,16 @@ control-fanout: $(REPORT_DB)
 	$(call run_report,scripts/report_control_fanout.tcl,$<,$(SDC_FUNC),$(REPORT_STAGE),$(REPORTS)/control_fanout.txt)
 
 # ------------------------------------------------------------------------------
-# Sign-off: the 1.0 base, the 1.1 ECO, the 1.2 re-implementation and the 1.3
-# speed grade, each to GDS, its whole run and its own checks
+# Sign-off: the 1.0 base, the 1.1 ECO, the 1.2 re-implementation, the 1.3
+# speed grade and the 1.4 test enable ECO, each to GDS, its whole run and its
+# own checks
 # ------------------------------------------------------------------------------
 # Every part runs before the verdict, so one report lists every miss. The
-# hand-off views are those of the 1.3 database.
+# hand-off views are those of the 1.4 database, whose abstract is compared
+# with that of 1.3.
 signoff:
 	$(MAKE) gds
-	rm -rf build/signoff build/signoff-eco build/signoff-power build/signoff-1g25
+	rm -rf build/signoff build/signoff-eco build/signoff-power build/signoff-1g25 build/signoff-dft
 	signoff run signoff/txpe.toml --release --out build/signoff; base=$$?; \
 	$(MAKE) -k reports xcheck scan-shift unit mutant-asserts REPORT_STAGE=final \
 	    SCAN_DB=$(BUILD)/final/final.odb; base_own=$$?; \
@@ -111,14 +113,20 @@ signoff:
 	$(MAKE) power-gds && signoff run signoff/txpe_power.toml --release --out build/signoff-power; power=$$?; \
 	$(MAKE) -k power-collision power-checks power-report; power_own=$$?; \
 	$(MAKE) grade-gds && signoff run signoff/txpe_1g25.toml --release --out build/signoff-1g25; grade=$$?; \
-	$(MAKE) -k grade-collision grade-checks grade-report handoff model-accuracy; grade_own=$$?; \
+	$(MAKE) -k grade-collision grade-checks grade-report grade-handoff; grade_own=$$?; \
+	$(MAKE) dft-gds && signoff run signoff/txpe_dft.toml --release --out build/signoff-dft; dft=$$?; \
+	$(MAKE) -k dft-collision dft-checks dft-report handoff model-accuracy dft-lef-compare; dft_own=$$?; \
 	echo "verdicts: 1.0 sign-off $$base, 1.0 own checks $$base_own, 1.1 sign-off $$eco, 1.1 own checks $$eco_own," \
-	    "1.2 sign-off $$power, 1.2 own checks $$power_own, 1.3 sign-off $$grade, 1.3 own checks $$grade_own"; \
+	    "1.2 sign-off $$power, 1.2 own checks $$power_own, 1.3 sign-off $$grade, 1.3 own checks $$grade_own," \
+	    "1.4 sign-off $$dft, 1.4 own checks $$dft_own"; \
 	test $$base -eq 0 && test $$base_own -eq 0 && test $$eco -eq 0 && test $$eco_own -eq 0 && \
-	    test $$power -eq 0 && test $$power_own -eq 0 && test $$grade -eq 0 && test $$grade_own -eq 0
+	    test $$power -eq 0 && test $$power_own -eq 0 && test $$grade -eq 0 && test $$grade_own -eq 0 && \
+	    test $$dft -eq 0 && test $$dft_own -eq 0
 
-# Release 1.3, release 1.2, then release 1.1; the first sets the hand-off
-# source
+# Releases 1.3, 1.2, 1.1 and 1.4. The 1.4 file sets the hand-off source,
+# which needs the variables of the others.
 include scripts/grade.mk
 include scripts/power.mk
 include scripts/eco.mk
+include scripts/dft.mk
+include scripts/capture.mk
