@@ -31,6 +31,22 @@ txpe_1g25,setup_slack_ns,0.05027
 txpe_1g25,synth_cells,52657
 txpe_1g25,timed_endpoints,52020
 txpe_1g25,wire_length_um,277288
+txpe_dft,bench_latency_cycles,884
+txpe_dft,bench_samples_per_cycle,0.75
+txpe_dft,cell_area_um2,9129.5
+txpe_dft,core_area_um2,32909.5
+txpe_dft,die_area_um2,34496.6
+txpe_dft,excepted_endpoints,25409
+txpe_dft,exceptions,20
+txpe_dft,hold_slack_ns,0.012658
+txpe_dft,latency_spread_cycles,0
+txpe_dft,max_delays_ns,13.7
+txpe_dft,period_ns,0.8
+txpe_dft,power_mw,58.172
+txpe_dft,setup_slack_ns,0.05027
+txpe_dft,synth_cells,52584
+txpe_dft,timed_endpoints,83059
+txpe_dft,wire_length_um,277270
 txpe_eco,bench_latency_cycles,884
 txpe_eco,bench_samples_per_cycle,0.75
 txpe_eco,cell_area_um2,8406.7
