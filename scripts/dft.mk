@@ -32,7 +32,7 @@ endif
 
 dft_list = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] if sys.argv[2] == "files" else d["bench"]["files"]))' $(DFT_DESIGN) $(1) 2>/dev/null)
 
-.PHONY: dft dft-src dft-synth dft-eco dft-gds dft-picture dft-collision dft-mutants dft-ci dft-checks \
+.PHONY: dft dft-src dft-synth dft-eco dft-gds dft-collision dft-mutants dft-ci dft-checks \
         dft-netlist-diff dft-netlist-collision dft-paths dft-paths-ss dft-paths-ff dft-report dft-handoff \
         dft-lef-compare dft-signoff
 
@@ -84,10 +84,6 @@ $(DFT)/route/route.odb: $(DFT)/route/inputs.sha
 # cell; sign-off's frozen base layers confirm it.
 dft-gds: dft-synth dft-eco
 	$(DFT_LATE) gds
-
-dft-picture: dft-gds
-	$(PYTHON_EXE) flow/picture.py --platform $(PLATFORM_DIR) --def $(DFT)/final/final.def --out doc/layout_1_4.png \
-	    > $(DFT)/final/picture.log 2>&1 || { tail -n 20 $(DFT)/final/picture.log; exit 1; }
 
 # ------------------------------------------------------------------------------
 # RTL checks of the copy
