@@ -10,16 +10,18 @@ txpe integration notes
 ========
 
 The block is handed over as the views listed in the following table. ``make
-handoff`` writes them from the routed database of release 1.3 into
-``build/txpe-1g25/handoff/`` with the 1.3 constraints and then reads every
+handoff`` writes them from the routed database of release 1.4 into
+``build/txpe-dft/handoff/`` with the 1.4 constraints and then reads every
 view back. Logs and check reports stay in its ``log/`` folder. The views of
-release 1.2 come from ``make power-handoff`` into
-``build/txpe-power/handoff/``, those of release 1.1 from ``make handoff
-HANDOFF_FROM=build/txpe-eco/final HANDOFF=build/txpe-eco/handoff
-HANDOFF_SDC=constraints/txpe_func.sdc
+release 1.3 come from ``make grade-handoff`` into
+``build/txpe-1g25/handoff/``, those of release 1.2 from ``make
+power-handoff`` into ``build/txpe-power/handoff/``, those of release 1.1
+from ``make handoff HANDOFF_FROM=build/txpe-eco/final
+HANDOFF=build/txpe-eco/handoff HANDOFF_SDC=constraints/txpe_func.sdc
 HANDOFF_SDC_SHIFT=constraints/txpe_shift.sdc``, and those of release 1.0
 likewise from ``build/txpe``. The figures in these notes come from run R33
-on the 1.3 database, except where a section names another run.
+on the 1.3 database, which release 1.4 keeps but for two nets, and from
+run R35 on the 1.4 database, except where a section names another run.
 
 .. table:: Hand-off views
 
@@ -36,6 +38,7 @@ on the 1.3 database, except where a section names another run.
    ``txpe_ff.spef``     parasitics for the fast corner
    ``txpe_func.sdc``    constraints of the ``func`` mode
    ``txpe_shift.sdc``   constraints of the ``shift`` mode
+   ``txpe_capture.sdc`` constraints of the ``capture`` mode, from release 1.4
    ``txpe_ss.lib``      timing model at SS
    ``txpe_tt.lib``      timing model at TT
    ``txpe_ff.lib``      timing model at FF
@@ -178,7 +181,50 @@ goes metastable (specification, section 4.5). Software
 on a release up to 1.2 should not take a clear ``FRAMING_ERROR`` as proof
 that no beat broke the framing.
 
-1.4 View contents
+1.4 Changes from release 1.3
+----------------------------
+
+Release 1.4 is a metal-only ECO on the routed database of release 1.3
+(specification, section 10, and run R35). Every clock gate takes
+``scan_en`` alone as its test enable, so the gates follow their enables in
+capture. One pin of the OR2 that drives the test enable tree moves from the
+``test_mode`` net to the ``scan_en`` buffer's net, and those two nets are
+routed again. Cells, places, fill, clock tree, ports, pins, outline,
+function in ``func``, latency and every timing and power figure of 1.3
+stay as they are. The following table gives, for each view, whether the
+top level must take it again. Each view but the GDS was compared with that
+of release 1.3, both written by ``make handoff``. The GDS rests on
+sign-off's frozen check of the routed DEF against 1.3.
+
+.. table:: Views of release 1.4 against release 1.3
+
+   ==================== =========== ====================================================
+   View                 Take again  Difference from release 1.3
+   ==================== =========== ====================================================
+   ``txpe.gds``         yes         the wires of ``test_mode`` and of the ``scan_en``
+                                    buffer's net; base layers unchanged
+   ``txpe.lef``         no          identical byte for byte
+   ``txpe.v``,          yes         one pin of the OR2 moved from ``test_mode`` to the
+   ``txpe_pg.v``                    ``scan_en`` buffer's net
+   ``txpe_ss.spef``,    yes         the two nets and the coupling of their neighbours
+   ``txpe_ff.spef``
+   ``txpe_func.sdc``,   no          identical
+   ``txpe_shift.sdc``
+   ``txpe_capture.sdc`` new         the ``capture`` mode (section 5)
+   ``txpe_ss.lib``,     yes         the arcs of ``scan_en`` and ``test_mode`` move by
+   ``txpe_tt.lib``,                 up to 3.1 ps, every other arc by at most 0.15 ps
+   ``txpe_ff.lib``
+   ==================== =========== ====================================================
+
+A top level that has closed timing on the 1.3 models needs no timing change
+for ``func``, and must take the 1.4 netlist and GDS for its LVS and DRC.
+Its test program changes (section 5): patterns made for 1.3 fail on good
+1.4 dies, and patterns made for 1.4 fail on good 1.3 dies, so the netlist
+of each release must be used for its own dies. One capture pattern that
+loads a gate's enable at 0 tells the releases apart: behind that gate the
+flops keep their loaded values on 1.4 and take new ones on 1.3.
+
+1.5 View contents
 -----------------
 
 The kit ships no layout for the SRAMs. Each of them is therefore the kit's
@@ -200,7 +246,7 @@ The constraint files are written from the routed database. Every port
 budget stands as a number against the clock pin of a register whose arrival
 is the mean of its clock at every corner (``-reference_pin``). The files
 source nothing, name no file, and give ``set_driving_cell`` without a
-library, so they read at any corner. Both files read on ``txpe.v`` alone in
+library, so they read at any corner. Each file reads on ``txpe.v`` alone in
 the open timer (``make model-accuracy``).
 
 The read-back fails on a missing view, on a port of the abstract, the
@@ -357,8 +403,35 @@ ports and the clock gates are open. Both must be 0 in functional operation.
 In release 1.3 ``scan_en`` must settle within 40% of the period of each
 clock whose registers capture with it: 320 ps of ``clk`` and 800 ps of
 ``fab_clk`` (specification, section 9.8).
-The chains were checked by a shift simulation of the routed netlist, not by
-test patterns, and no ATPG was run.
+
+In release 1.4 the clock gates take ``scan_en`` alone as their test
+enable. In capture (``scan_en`` 0, ``test_mode`` 1) each gate follows its
+functional enable, and ``test_mode`` only bypasses the reset synchronizers.
+A test program must keep to the following rules (specification, section
+10.3):
+
+- Each capture cycle pulses one clock, ``clk`` or ``fab_clk``, and holds
+  the other low. The block has no hold check between the two trees, so a
+  capture of both at once is not allowed.
+- The tester cycle is 10 ns for both clocks. Each clock rises at the start
+  of the cycle and falls at 5 ns, and ``scan_en``, the reset ports and every
+  other input change only at 5 ns. The ``capture`` constraints time
+  ``scan_en`` that way into every scan flop and every gate.
+- The 576 read-data outputs of the seven SRAMs are unknown in every
+  capture, and the flops that take them must be masked wherever their clock
+  passes (specification, section 10.4).
+- The macro arrays are tested by no block pattern, so the top level must
+  test them.
+
+The chains were checked by a shift simulation of the routed netlist. The
+capture test of ``make dft-capture`` loads 50 patterns through the chains
+of the 1.4 routed netlist, captures once and unloads. Of the 202 faults
+with a gate's enable stuck at 0 or 1 it detects 185: all of the unit,
+spare-word and line-word gates but the register bank gate stuck at 1, which
+no pattern can detect, and none of the macro gates, whose stuck-at-1 faults
+are redundant and whose stuck-at-0 faults need a write, a read and a
+capture (run R35). On the 1.3 netlist it detects none. No ATPG was run, and
+no pattern set is made for the block.
 
 6. Timing models
 ================
@@ -481,6 +554,10 @@ The limits of this release are the following:
 - Hold at six fabric inputs may be about 8 ps optimistic, because the
   timers time the inputs of a gate that share a net one at a time
   (section 6).
-- The clock gates of release 1.2 are open in every test mode, so their
-  enable logic is observed by no capture pattern.
+- Up to release 1.3 the clock gates are open in every test mode, so their
+  enable logic is observed by no capture pattern. Release 1.4 closes this,
+  but the macro gates' faults stay undetected by single-capture patterns,
+  and the macro arrays are tested by no block pattern (section 5).
+- The capture timing rests on the timer alone; no capture run with delays
+  was made.
 

@@ -59,13 +59,15 @@ that edge.
    ``fab_hresp``      out    1     fab_clk   ERROR, only after a fabric reset
    ``fab_hrdata``     out    32    fab_clk   read data
    ``fab_irq``        out    1     fab_clk   interrupt, active high, level
-   ``scan_en``        in     1     both      scan shift enable
-   ``test_mode``      in     1     both      test mode (reset bypass, gates open)
+   ``scan_en``        in     1     both      scan shift enable, opens the gates
+   ``test_mode``      in     1     both      test mode (reset bypass)
    ``scan_in``        in     16    both      scan chain inputs
    ``scan_out``       out    16    both      scan chain outputs
    ================== ====== ===== ========= =====================================
 
-``scan_en`` and ``test_mode`` must be 0 in functional operation.
+``scan_en`` and ``test_mode`` must be 0 in functional operation. Up to
+release 1.3 ``test_mode`` also opens every clock gate; from release 1.4
+only ``scan_en`` does, so in capture each gate follows its own enable.
 
 3. Blocks in
 ============

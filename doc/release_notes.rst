@@ -6,10 +6,90 @@
 txpe release notes
 ======================
 
-1. Release 1.3
+1. Release 1.4
 ==============
 
 1.1 Release
+-----------
+
+Release 1.4 of ``txpe`` is a metal-only ECO on the routed database of
+release 1.3. Every clock gate takes ``scan_en`` alone as its test enable,
+so in capture each gate follows its functional enable and a capture
+pattern can observe the enable logic (design review DR-24). The base
+layers, function, ports, latency and every figure of release 1.3 stay as
+they are. Releases 1.0 to 1.3 stay buildable as released, and ``make
+signoff`` rebuilds and signs off all five. The release commit and the
+release run are given in the following table.
+
+.. table:: Release run
+
+   ======================== =================================================
+   Step                     Result
+   ======================== =================================================
+   commit                   RELEASE_COMMIT, run R36 from a clean checkout
+   ``.ci/run``              RELEASE_CI
+   ``make signoff``         RELEASE_SIGNOFF
+   hand-off read-back       RELEASE_VIEWS
+   timing models            RELEASE_MODELS
+   ======================== =================================================
+
+1.2 Change
+----------
+
+The change is one pin: the OR2 that drives the test enable tree of the 101
+gates takes ``scan_en`` on both inputs, where its B pin had ``test_mode``
+(specification, section 10, and run R35). Two patches of ``dft/`` make the
+1.4 copy of the project after those of release 1.3:
+
+- the test enable is ``scan_en`` alone, two line assertions skip the cycle
+  after a shift edge, and the gate mutant follows the new line
+  (``dft/01``);
+- the ``capture`` constraints and the flow's third mode (``dft/02``).
+
+``flow/metal_eco.tcl`` finds the cell by query from both sides, moves the
+pin, and routes the two nets again on the 1.3 final database; no cell is
+added, removed, moved or resized, and the fill stays. The plan was reviewed
+before any change (DR-59 to DR-69). The sign-off configuration
+``signoff/txpe_dft.toml`` includes the locked limits of the speed grade,
+freezes base layers, placement, clock tree, ports, pins, pin order and
+outline against the 1.3 final DEF, and keeps the 1.3 goals on power and
+die area with goals of no cell changed and at most two nets rerouted. It
+adds the ``capture`` mode, to which the locked limits give no entry, with
+the values of ``shift``.
+
+1.3 Views to take again
+-----------------------
+
+The abstract and the ``func`` and ``shift`` constraints are identical to
+those of release 1.3. The GDS, both netlists, both SPEF files and the
+three timing models must be taken again, and the new ``capture``
+constraints added (integration notes, section 1.4). The test program must
+follow the capture rules of the integration notes, section 5, and patterns
+are per release.
+
+1.4 Figures
+-----------
+
+Every figure of release 1.3 holds for release 1.4 (R35): setup +50.3 ps at
+SS in ``func``, hold +12.7 ps at FF, 58.2 mW, 59,699 placed cells, SLVT
+21.1%, utilization 53.7%. ``capture`` adds +1,091.8 ps of setup and +22.0
+ps of hold at SS and +12.7 ps of hold at FF. The capture test detects 185
+of the 202 faults of the gates' enables on 1.4 and none on 1.3.
+
+1.5 Open at this release
+------------------------
+
+The items below are open, as the README lists them:
+
+- The 16 faults of the macro gates stay undetected by single-capture
+  patterns, and the macro arrays are tested by no block pattern.
+- No capture run with delays was made, and no ATPG was run.
+- The items open at release 1.3 stay open, except DR-24.
+
+2. Release 1.3
+==============
+
+2.1 Release
 -----------
 
 Release 1.3 of ``txpe`` is the 1.25 GHz speed grade of release 1.2, with
@@ -38,7 +118,7 @@ release commit and the release run are given in the following table.
 An earlier release run, R31 on commit ed2a0d5, passed before the fixes of
 ``grade/08`` and ``grade/09``. Commit a82ef66 replaces it as release 1.3.
 
-1.2 Change
+2.2 Change
 ----------
 
 ``clk`` runs at 800 ps (1.25 GHz) at SS, 0.63 V and 100 C, against 889 ps,
@@ -77,7 +157,7 @@ it was written (DR-54 to DR-58). The sign-off configuration
 ``signoff/txpe_1g25.toml`` includes the locked limits of the speed grade,
 sets the power goal of 63.3 mW and the outline's die area as a goal.
 
-1.3 Views to take again
+2.3 Views to take again
 -----------------------
 
 Every view must be taken again (integration notes, section 1.3): the
@@ -88,7 +168,7 @@ clear the sticky ``STATUS`` bits after a core reset before it waits on
 them, and should not take a clear ``FRAMING_ERROR`` as proof that no beat
 broke the framing.
 
-1.4 Figures
+2.4 Figures
 -----------
 
 The main figures of releases 1.2 and 1.3 are given in the following table.
@@ -118,7 +198,7 @@ The main figures of releases 1.2 and 1.3 are given in the following table.
 Power, static drop and every timing figure on a path into or out of an SRAM
 are estimates, as in the earlier releases.
 
-1.5 Open at this release
+2.5 Open at this release
 ------------------------
 
 The items below are open, as the README lists them:
@@ -136,10 +216,10 @@ The items below are open, as the README lists them:
 - The items open at release 1.2 stay open, except its thin margins and the
   x4 report FIFO flops.
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.2 of ``txpe`` is commit e9c0bcc. It is a drop-in
@@ -163,7 +243,7 @@ off the three releases from a clean checkout of that commit.
    timing models            SS and FF within -2 to +15 ps of flat timing
    ======================== =================================================
 
-2.2 Change
+3.2 Change
 ----------
 
 The workload power falls from 63.3 mW to 53.8 mW, below the 56.0 mW of the
@@ -188,7 +268,7 @@ pin order and outline against the 1.1 route database and sets the power
 goal. Every new gate has RTL assertions that it clocks every access and
 nothing else, each seen to fire on a mutant.
 
-2.3 Views to take again
+3.3 Views to take again
 -----------------------
 
 The integration notes, section 1.2, compare each view with that of release
@@ -198,7 +278,7 @@ taken again. The LEF abstract is identical to that of release 1.1. The
 fabric inputs' hold constraints rose by up to 66 ps, so a top must check
 hold there again.
 
-2.4 Figures
+3.4 Figures
 -----------
 
 The main figures of releases 1.1 and 1.2 are given in the following table.
@@ -225,13 +305,15 @@ The main figures of releases 1.1 and 1.2 are given in the following table.
 Power, static drop and every timing figure on a path into or out of an SRAM
 are estimates, as in the earlier releases.
 
-2.5 Open at this release
+3.5 Open at this release
 ------------------------
 
 The items below are open, as the README lists them:
 
 - The clock gates are open in every test mode, so no capture pattern
-  observes the enable logic of the new gates, and no ATPG was run.
+  observes the enable logic of the new gates, and no ATPG was run (design
+  review DR-24). Release 1.2 keeps this; release 1.4 closes it for the
+  unit, spare-word and line-word gates.
 - The power figure rests on the macro views' fixed energy for every clock
   edge and on zero-delay activity.
 - Setup keeps 1.6 ps over the specification's 30 ps, and the worst stage 2.4
@@ -239,10 +321,10 @@ The items below are open, as the README lists them:
 - The items open at release 1.1 stay open, except the CT0 hazard, which 1.1
   closed.
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.1 of ``txpe`` is commit a1c2e4c. It is a functional ECO on the
@@ -265,7 +347,7 @@ and signed off both releases from a clean checkout of that commit.
    timing models            SS and FF within -2 to +15 ps of flat timing
    ======================== =================================================
 
-3.2 Change
+4.2 Change
 ----------
 
 CT0 stores slot s of a block in word {s[7:5], s[4] ^ s[0], s[3:1]} of its
@@ -289,7 +371,7 @@ The 1.1 bench runs with the collision mode for CT0, CT1 and the mirror
 buffer in every run, and every register-file wrapper asserts that no word
 is read and written in one cycle.
 
-3.3 Views to take again
+4.3 Views to take again
 -----------------------
 
 The integration notes, section 1.1, compare each view with that of release
@@ -298,7 +380,7 @@ must be taken again. The LEF abstract and both constraint files are
 identical to those of release 1.0. No arc of the timing models moved by more
 than 0.01 ps.
 
-3.4 Figures
+4.4 Figures
 -----------
 
 The main figures of both releases are given in the following table.
@@ -330,7 +412,7 @@ The main figures of both releases are given in the following table.
 Power, static drop and every timing figure on a path into or out of an SRAM
 are estimates, as in release 1.0.
 
-3.5 Open at this release
+4.5 Open at this release
 ------------------------
 
 The items below are open, as the README lists them:
@@ -350,10 +432,10 @@ The items below are open, as the README lists them:
   in one case only.
 - The scan chains are proven by shift simulation, and no ATPG was run.
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.0 of ``txpe`` is commit f676c5f. It is the block
@@ -375,7 +457,7 @@ commits after it changed documents only, up to the work of release 1.1.
    timing models            SS and FF within -2 to +15 ps of flat timing
    ======================== =================================================
 
-4.2 Contents
+5.2 Contents
 ------------
 
 The hand-off views are listed in the integration notes, section 1. Those of
@@ -383,7 +465,7 @@ release 1.0 are rebuilt by ``make handoff HANDOFF_FROM=build/txpe/final
 HANDOFF=build/txpe/handoff``. No view is committed. The results report
 (``doc/results.rst``) is copied into the same folder.
 
-4.3 Figures
+5.3 Figures
 -----------
 
 The main figures of the release run are given in the following table.
@@ -414,7 +496,7 @@ Power, static drop and every timing figure on a path into or out of an SRAM
 rest on the SRAMs' typical-only views and specified powers, so they are
 estimates. No port path of the timing models starts or ends at an SRAM.
 
-4.4 Closed in release 1.0
+5.4 Closed in release 1.0
 -------------------------
 
 Since the signed-off layout of run R15, this release closes the following:
@@ -438,7 +520,7 @@ Since the signed-off layout of run R15, this release closes the following:
   compared with flat timing, and the integration notes cover pins,
   supplies, clocks, resets, test and the known limits.
 
-4.5 Open at release 1.0
+5.5 Open at release 1.0
 -----------------------
 
 The items below are open, as the README lists them:

@@ -11,8 +11,11 @@ txpe routed results
 
 These are the results of release 1.3, the database of run R33, release 1.2
 closed at 800 ps (1.25 GHz) with the changes of the specification, section
-9. Figures of release 1.2 (run R22, at 889 ps) are given where the text
-compares.
+9. Release 1.4 (run R35) is that database with one pin of the test enable
+moved and two nets routed again (specification, section 10), and every
+figure below holds for it: the stage slack of ``make dft-checks`` on the
+1.4 database equals that of 1.3 stage by stage. Figures of release 1.2
+(run R22, at 889 ps) are given where the text compares.
 
 The routed setup slack of each pipeline stage of the transforms, the bin
 multiply and the reciprocal is given in the following table, at SS in

@@ -1,21 +1,25 @@
 # Nantahala-TXPE transmit pre-equalizer slice
 
 `txpe` is the transmit adaptive pre-equalizer slice of a coherent transponder
-DSP, hardened as one flat ASAP7 block. Release 1.3 runs at 1.25 GHz, and
-releases 1.0 to 1.2 at 1.125 GHz. It takes 256-sample blocks of the X and Y
+DSP, hardened as one flat ASAP7 block. Releases 1.3 and 1.4 run at 1.25
+GHz, and releases 1.0 to 1.2 at 1.125 GHz. It takes 256-sample blocks of the X and Y
 polarizations in turn, transforms each block with a 16 x 16 FFT, multiplies
 every bin together with its mirror bin by per-bin coefficients, transforms
 back and sends the 192 kept samples to the DAC interface (overlap-save
 filtering with 64 samples of overlap). The coefficients are computed on
 chip from response estimates that the far-end receiver reports, by
 regularized division with a table-seeded reciprocal and two Newton-Raphson
-steps. In release 1.3 the block has one pipe, seven SRAM macros, 59,699
+steps. In release 1.4 the block has one pipe, seven SRAM macros, 59,699
 placed cells (64,471 with the well taps) and a fixed latency of 884 cycles,
-and draws 58.2 mW on the workload.
+and draws 58.2 mW on the workload. Release 1.4 is release 1.3 with every
+clock gate's test enable taken from `scan_en` alone, by a change of one pin
+in the metal of the 1.3 layout, so that capture patterns observe the gates'
+enables.
 
 ![txpe layout](doc/layout_1_3.png)
 
-The picture is drawn from the 1.3 layout by `make grade-picture`. The 1.2
+The picture is drawn from the 1.3 layout by `make grade-picture`, and the
+1.4 layout differs from it in the wires of two nets. The 1.2
 layout is [doc/layout_1_2.png](doc/layout_1_2.png), the 1.0 layout
 [doc/layout.png](doc/layout.png), and release 1.1 differs from 1.0 by 5
 added and 2 removed cells, shown close up in
@@ -23,48 +27,70 @@ added and 2 removed cells, shown close up in
 
 ## Targets and results
 
-The following table compares each target of release 1.3 with its figure
+The following table compares each target of release 1.4 with its figure
 and the run that gave it. Runs are described in
 [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS, `func` | 800 ps, 27 ps uncertainty, 5% OCV, at least +25 ps | +50.3 ps worst slack | R34, a82ef66 |
-| Every transform, multiply and reciprocal stage | at least +25 ps | worst stage +50.6 ps (bin multiply) | R34, [doc/results.rst](doc/results.rst) |
-| Hold at FF | 8 ps uncertainty, met in both modes | +12.7 ps worst slack | R34, a82ef66 |
-| Fabric clock | 2.0 ns, 50 ps uncertainty | met (in the slack above) | R34, a82ef66 |
-| Scan shift mode | 100 MHz | +1,092 ps setup, +22.0 ps hold at SS | R34, a82ef66 |
-| Throughput | 0.75 samples per cycle | 0.75 (`FIGURE samples_per_cycle`) | R34, a82ef66 |
-| Latency | one fixed value, at most 1,072 cycles | 884 in every block of every run | R34, a82ef66 |
-| Workload power | at most 63.3 mW | 58.17 mW (53.82 mW in 1.2 at 889 ps), estimate | R34, a82ef66 |
-| Utilization of the L | 54% +- 2.5 | 53.7% | R34, a82ef66 |
-| Outline | 3:2 box with the notch, at 54% | 227.34 x 151.74 um, 34,496.6 um2 (goal at most 34,497) | R34, a82ef66 |
-| Pins | the edges and order of 1.2 | same edges and order on every edge, moved by whole tracks | R34, a82ef66 |
-| SLVT share | at most 32% | 21.1% of cells | R34, a82ef66 |
-| Signal layers | M1 to M7 | M1 to M7 | R34, a82ef66 |
-| Static IR drop | 3% per rail | 2.17% (15.2 mV), estimate | R34, a82ef66 |
-| Control-register fanout | at most 32 | 32 | R34, a82ef66 |
-| Cells | at most 100,000 | 59,699 placed | R34, a82ef66 |
-| Mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | R34, a82ef66 |
-| Coverage | 90% lines and branches | passed | R34, a82ef66 |
+| Core clock, setup at SS, `func` | 800 ps, 27 ps uncertainty, 5% OCV, at least +25 ps | +50.3 ps worst slack | R36, 4f72506 |
+| Every transform, multiply and reciprocal stage | at least +25 ps | worst stage +50.6 ps (bin multiply) | R36, [doc/results.rst](doc/results.rst) |
+| Hold at FF | 8 ps uncertainty, met in both modes | +12.7 ps worst slack | R36, 4f72506 |
+| Fabric clock | 2.0 ns, 50 ps uncertainty | met (in the slack above) | R36, 4f72506 |
+| Scan shift mode | 100 MHz | +1,092 ps setup, +22.0 ps hold at SS | R36, 4f72506 |
+| Throughput | 0.75 samples per cycle | 0.75 (`FIGURE samples_per_cycle`) | R36, 4f72506 |
+| Latency | one fixed value, at most 1,072 cycles | 884 in every block of every run | R36, 4f72506 |
+| Workload power | at most 63.3 mW | 58.17 mW (53.82 mW in 1.2 at 889 ps), estimate | R36, 4f72506 |
+| Utilization of the L | 54% +- 2.5 | 53.7% | R36, 4f72506 |
+| Outline | 3:2 box with the notch, at 54% | 227.34 x 151.74 um, 34,496.6 um2 (goal at most 34,497) | R36, 4f72506 |
+| Pins | the edges and order of 1.2 | same edges and order on every edge, moved by whole tracks | R36, 4f72506 |
+| SLVT share | at most 32% | 21.1% of cells | R36, 4f72506 |
+| Signal layers | M1 to M7 | M1 to M7 | R36, 4f72506 |
+| Static IR drop | 3% per rail | 2.17% (15.2 mV), estimate | R36, 4f72506 |
+| Control-register fanout | at most 32 | 32 | R36, 4f72506 |
+| Cells | at most 100,000 | 59,699 placed | R36, 4f72506 |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | R36, 4f72506 |
+| Coverage | 90% lines and branches | passed | R36, 4f72506 |
+| Metal-only ECO | no cell added, removed, resized or moved, base layers as in 1.3 | 0, 0, 0, 0; 2 nets rerouted (goal at most 2) | R36, 4f72506 |
+| Capture mode | setup and hold met at SS and FF | +1,092 ps setup, +22.0 ps hold at SS, +12.7 ps hold at FF | R36, 4f72506 |
+| Capture test | every gate enable stuck at 0 and 1 | 185 of 202 detected on 1.4 (the 17 others redundant or needing a memory sequence), 0 on 1.3 | R36, 4f72506 |
 
-Every figure comes from run R34, the release run of release 1.3: `.ci/run`
-and then `make signoff` in a clean checkout of commit a82ef66. It rebuilt
-the 1.0 database, the 1.1 ECO, the 1.2 database and the 1.3 database, and
-its 1.3 figures equal those of run R33. Paths into and out of
+Every figure comes from run R36, the release run of release 1.4: `.ci/run`
+and then `make signoff` in a clean checkout of commit 4f72506. It rebuilt
+the 1.0 database, the 1.1 ECO, the 1.2 database, the 1.3 database and the
+1.4 ECO, and its 1.4 figures equal those of run R35. The timing and power
+figures of 1.4 equal those of 1.3 (R33, R34). Paths into and out of
 the SRAMs, power and drop rest on the SRAMs' typical-only views and
 specified powers, so those figures are estimates. Release 1.2's figures at
 889 ps are in [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Status
 
-Release 1.3 is commit a82ef66, release 1.2 is commit e9c0bcc, release 1.1 is
-commit a1c2e4c and release 1.0 is commit f676c5f. Their release notes are in
+Release 1.4 is commit 4f72506, release 1.3 is commit a82ef66, release 1.2
+is commit e9c0bcc, release 1.1 is commit a1c2e4c and release 1.0 is commit
+f676c5f. Their release notes are in
 [doc/release_notes.rst](doc/release_notes.rst). The block is signed off at
-`PIPES` = 1: from a clean checkout of a82ef66, `.ci/run` passes and `make
-signoff` gives SIGNOFF PASS with the release bars for the four releases,
-and the own checks pass (run R34). Nothing stands in `signoff/pending`.
-The commits after a82ef66 change documents only.
+`PIPES` = 1: from a clean checkout of 4f72506, `.ci/run` passes and `make
+signoff` gives SIGNOFF PASS with the release bars for the five releases,
+and the own checks pass (run R36). Nothing stands in `signoff/pending`.
+The commits after 4f72506 change documents only.
+
+Release 1.4 is a metal-only ECO on the 1.3 routed database (specification,
+section 10). Its patches in `dft/` come after those of 1.3 in a copy of the
+project in `build/txpe-dft`:
+
+- every clock gate's test enable is `scan_en` alone, so in capture each
+  gate follows its enable; two line assertions skip the cycle after a shift
+  edge (`dft/01`);
+- a `capture` mode in the constraints and the flow, with `scan_en` timed at
+  mid-cycle against both clocks (`dft/02`).
+
+`flow/metal_eco.tcl` finds the OR2 behind the 101 SE pins by query, moves
+its `test_mode` pin onto the `scan_en` buffer's net and routes those two
+nets again; no cell is added, removed, moved or resized, and the fill
+stays. `make dft-capture` shows the gain: a capture test through the chains
+of the routed netlist detects 185 of the 202 enable faults on 1.4 and none
+on 1.3.
 
 Release 1.3 closes release 1.2 at 800 ps with the same function, ports,
 test modes, power levers and latency. Its RTL, constraint and flow changes
@@ -147,6 +173,40 @@ Closed at 1.2:
   goal, the power report by class, unit, lever and gate (R22), the hand-off
   views of the 1.2 database and `make signoff` over the three releases.
 
+Closed at 1.4:
+
+- the plan (specification, section 10) and its review before any change
+  (DR-59 to DR-69), with a test or run for each finding;
+- DR-24 for the unit, spare-word and line-word gates: the capture test
+  detects every enable fault of those gates but the register bank gate
+  stuck at 1, which no pattern can detect, and none on 1.3 (R35);
+- the ECO with frozen base layers, placement, clock tree, ports, pins, pin
+  order and outline against the 1.3 final DEF, 0 cells changed and 2 nets
+  rerouted, and every 1.3 figure kept (R35);
+- the `capture` mode timed at SS and FF in sign-off and in the flow, with
+  the timeplate of the integration notes, section 5;
+- every own check of 1.3 on the 1.4 database, the hand-off views of 1.4
+  with their read-back, the models' comparison and an abstract equal to
+  that of 1.3, and `make signoff` over the five releases.
+
+Open at 1.4:
+
+- the 16 enable faults of the macro gates are not detected by one capture:
+  the 8 stuck at 1 are redundant, and the 8 stuck at 0 need a write, a read
+  and a capture; the macro arrays are tested by no block pattern;
+- the capture test runs without delays, so capture timing rests on the
+  timer, and no ATPG was run;
+- a comparison of the 1.4 and 1.3 GDS below M1 was not run; sign-off's
+  frozen base layers compare cells, places and fill from the DEF;
+- the `capture` mode takes the values of `shift` in the project's sign-off
+  configuration, because the locked limits give it no entry;
+- CI runs the 1.4 copy's bench runs with the collision mode and its lock
+  and design checks; its assertion mutants and its sign-off bench, coverage
+  and mutant groups run in `make signoff` alone, because in `func` the 1.4
+  RTL runs as the 1.3 RTL does, whose groups CI runs, and the mutant builds
+  take four minutes;
+- the items open at 1.3 stay open, except DR-24.
+
 Closed at 1.3:
 
 - the speed grade plan (specification, section 9) and its review before any
@@ -195,6 +255,7 @@ Open at 1.2:
 
 - the clock gates are open in every test mode, so no capture pattern
   observes the enable logic of the new gates (DR-24), and no ATPG was run;
+  releases 1.2 and 1.3 keep this, and 1.4 closes it;
 - the power figure rests on the macro views' fixed energy for every clock
   edge, which a compiled SRAM does not spend with its enable low, and on
   zero-delay activity, which leaves out glitches;
@@ -288,10 +349,16 @@ Other targets:
 | `make grade-ci` | every bench run of the 1.3 RTL in four states with the collision mode, the assertion mutants, and the copy's lock, design, bench, coverage and mutants |
 | `make grade-picture` | `doc/layout_1_3.png` from the 1.3 routed DEF |
 | `make grade-report` | the 1.3 workload power by class, unit, macro and gate against 1.2 |
-| `make handoff` | GDS, LEF abstract, netlists, SPEF, SDC and Liberty models of the 1.3 database, read back |
+| `make dft` | release 1.4: the patched copy, its synthesis and the metal-only ECO on the 1.3 final database, to GDS in `build/txpe-dft` |
+| `make dft-checks` | the 1.3 own checks on the 1.4 copy and database, the one-pin netlist difference, the routed netlist's bench runs, the path classes and the capture test |
+| `make dft-capture` | the capture test of the gates' enables on the 1.4 netlist (must pass) and the 1.3 netlist (must detect none) |
+| `make dft-ci` | every bench run of the 1.4 RTL with the collision mode, and the copy's lock and design |
+| `make handoff` | GDS, LEF abstract, netlists, SPEF, SDC of the three modes and Liberty models of the 1.4 database, read back |
+| `make grade-handoff` | the same views of the 1.3 database |
+| `make dft-lef-compare` | the 1.4 abstract against that of 1.3 |
 | `make power-handoff` | the same views of the 1.2 database |
 | `make model-accuracy` | the SS and FF models against flat routed timing |
-| `make signoff` | the 1.0 base, the 1.1 ECO, the 1.2 re-implementation and the 1.3 speed grade, each to GDS with `signoff` at the release bars and its own checks, and the hand-off views of 1.3 |
+| `make signoff` | the 1.0 base, the 1.1 ECO, the 1.2 re-implementation, the 1.3 speed grade and the 1.4 ECO, each to GDS with `signoff` at the release bars and its own checks, and the hand-off views of 1.3 and 1.4 |
 
 `build/` holds every generated file. Each stage runs again only when the
 content of its inputs changes.
@@ -304,12 +371,13 @@ content of its inputs changes.
 | `eco/` | patches of release 1.1 to the sources, and the CT0 schedule replay |
 | `power/` | patches of release 1.2 to the RTL, tests and flow, applied after those of `eco/` |
 | `grade/` | patches of release 1.3 to the RTL, constraints and flow, applied after those of `power/` |
+| `dft/` | patches of release 1.4 to the RTL, constraints and flow, applied after those of `grade/` |
 | `model/` | reference model and its tests |
-| `tb/`, `tests/` | top-level testbench, vectors and their generator, unit benches |
+| `tb/`, `tests/` | top-level testbench, vectors and their generator, unit benches, scan shift and capture tests |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO, picture and hand-off scripts |
 | `tools/` | tool command lines, synthesis script, versions |
 | `scripts/` | own checks and reports, the power breakdown |
-| `signoff/` | sign-off configurations of 1.0, the 1.1 ECO, 1.2 and 1.3, locked limits, pending list |
+| `signoff/` | sign-off configurations of 1.0, the 1.1 ECO, 1.2, 1.3 and the 1.4 ECO, locked limits, pending list |
 | `doc/` | specification, interface, design review, integration notes, routed results, release notes |
 | `runs/` | run table and records |
