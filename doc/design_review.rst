@@ -504,9 +504,11 @@ DR-59 to DR-69 in the following table, and section 10 gives each fix.
                   gate.
    DR-60 medium   The capture mode had no pass       Capture is a mode of the 1.4 sign- sign-off of txpe_dft; the ECO
                   criterion, it is the first to time off configuration, whose slack     stage's summary before the change
-                  the test-only paths, and a metal-  checks apply to it, and it is      (R35)
-                  only change cannot add a hold      timed on the 1.3 database before
-                  buffer.                            the ECO with the same constraints.
+                  the test-only paths, and a metal-  checks apply to it, with the       (R35)
+                  only change cannot add a hold      values of shift where the locked
+                  buffer.                            limits give it no entry. It is
+                                                     timed on the 1.3 database before
+                                                     the ECO with the same constraints.
    DR-61 medium   Nothing checked that the base      The stage runs no placement, fill  [frozen] and goals of txpe_dft
                   layers stay as released. An ECO    or repair step. The final stage's  (R35); the final log's 0 fillers
                   stage taken from 1.1 could         fill step finds no gap. Sign-off   placed. A GDS comparison below M1
