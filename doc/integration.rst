@@ -217,7 +217,9 @@ sign-off's frozen check of the routed DEF against 1.3.
    ==================== =========== ====================================================
 
 A top level that has closed timing on the 1.3 models needs no timing change
-for ``func``, and must take the 1.4 netlist and GDS for its LVS and DRC.
+for ``func``, and must take the 1.4 netlist and GDS for its LVS and DRC. The
+1.4 models lie within -0.1 to +0.8 ps of flat timing at SS and FF (run
+R36).
 Its test program changes (section 5): patterns made for 1.3 fail on good
 1.4 dies, and patterns made for 1.4 fail on good 1.3 dies, so the netlist
 of each release must be used for its own dies. One capture pattern that

@@ -26,11 +26,14 @@ release run are given in the following table.
    ======================== =================================================
    Step                     Result
    ======================== =================================================
-   commit                   RELEASE_COMMIT, run R36 from a clean checkout
-   ``.ci/run``              RELEASE_CI
-   ``make signoff``         RELEASE_SIGNOFF
-   hand-off read-back       RELEASE_VIEWS
-   timing models            RELEASE_MODELS
+   commit                   4f72506, run R36 from a clean checkout
+   ``.ci/run``              CI PASSED in 17 min 35 s (R36)
+   ``make signoff``         SIGNOFF PASS with the release bars for 1.0,
+                            the 1.1 ECO, 1.2, 1.3 and the 1.4 ECO, every
+                            own check of the five passed, 111 min 19 s
+   hand-off read-back       13 views of the 1.4 database, no FAIL line,
+                            abstract equal to that of 1.3
+   timing models            SS and FF within -0.1 to +0.8 ps of flat timing
    ======================== =================================================
 
 1.2 Change

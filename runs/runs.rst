@@ -54,6 +54,7 @@ the standard-cell area without macros (5,056 um2 of macros in every run).
    R33    cf0ee35   sign-off       59,699   +50.3  0      +12.7    2        0     9,130     ``r33_status_event_fix.rst``
    R34    a82ef66   make signoff   59,699   +50.3  0      +12.7    2        0     9,130     ``r34_release_1_3.rst``
    R35    3b29bfa   ECO sign-off   59,699   +50.3  0      +12.7    n/a      0     9,130     ``r35_test_enable_1_4.rst``
+   R36    4f72506   make signoff   59,699   +50.3  0      +12.7    n/a      0     9,130     ``r36_release_1_4.rst``
    ====== ========= ============== ======== ====== ====== ======== ======== ===== ========= ======================================
 
 In R05 and R06 the DRC column is the router's own marker count, and in R07
@@ -82,4 +83,6 @@ judges the 1.3 database with the status event fix and the SRAM gate
 buffers, and R34, the release run of release 1.3, rebuilt all four
 releases from a clean checkout with the figures of R18, R21, R22 and
 R33. R35 judges the 1.4 database, the 1.3 final database with the
-test enable moved onto ``scan_en`` by a metal-only ECO.
+test enable moved onto ``scan_en`` by a metal-only ECO, and R36, the
+release run of release 1.4, rebuilt all five releases from a clean
+checkout with the figures of R18, R21, R22, R33 and R35.
