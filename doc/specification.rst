@@ -1333,3 +1333,258 @@ Any other logic change needs new cells, so it changes the base layers, as
 the 1.1 ECO did. Spare gates in a later implementation would be an
 exception to the rule that every cell serves the function, and would have
 to be given in its specification with their reason, number and spread.
+
+11. Two-pipe derivative, release 2.0
+====================================
+
+11.1 Design point
+-----------------
+
+Release 2.0 is the top module ``txpe`` with ``PIPES`` = 2 at 1.125 GHz
+(889 ps). Pipe 0 processes X and pipe 1 processes Y, so one slice delivers
+1.5 samples a cycle and 80 slices carry the traffic that 160 one-pipe
+slices carry (requirements, Throughput, section 5). The function, the
+power levers of section 8, the status fixes of release 1.3 (design review
+DR-45 and DR-53), the macro gate feeds of section 9 and the test enable of
+section 10 are those of release 1.4. The clocks, modes (``func``, ``shift``
+and ``capture``), port names and register map are those of 1.4, with one
+added output, ``smp_out_pol``. The same sources with ``PIPES`` = 1 keep
+the function and the latency of 884 cycles of release 1.4.
+
+Two pipes need ten macros, as the following table gives.
+
+.. table:: Macros of release 2.0
+
+   ========================== ================= ===== ===================================
+   Memory                     Macro             Count Users
+   ========================== ================= ===== ===================================
+   input banks 0 and 1        fakeram_256x64    2     both pipes
+   CT0, CT1, mirror buffer    fakeregfile_128x64 6    one of each per pipe
+   coefficient banks 0 and 1  fakeram_256x128   2     both pipes, one read a cycle
+   ========================== ================= ===== ===================================
+
+A second pipe is the one change that doubles the throughput at the same
+clock. Two independent one-pipe slices would need fourteen macros and two
+coefficient engines, and a one-pipe slice at twice the clock is far beyond
+the transforms' stage budgets. With one pipe for each polarization the
+input banks, the coefficient banks, the coefficient engine, the report
+FIFO, the registers and the output port are shared.
+
+11.2 Input pairing
+------------------
+
+The sender interleaves the beats of one X block and one Y block one for
+one, X first, so that the two blocks enter together as a pair of 128
+beats. Pair beat j (j = 0 to 127) is X beat j/2 for even j and Y beat
+(j - 1)/2 for odd j. The port takes at most one beat every two cycles, so
+a pair takes at least 256 cycles. A pair must be sent without a gap, beat
+j in cycle 2j of the pair, and pairs start at least 256 cycles apart.
+``blk_in_first`` is 1 on pair beats 0 and 1, and ``blk_in_pol`` is 1 on
+odd pair beats.
+
+Both blocks of a pair fill one input bank: X beat k writes words 2k and
+2k + 1, and Y beat k writes words 128 + 2k and 129 + 2k. Pair n uses bank
+n mod 2. Cycle 0 is the cycle in which pair beat 0 is taken, and the
+schedule of each pair is given in the following table.
+
+.. table:: Input schedule of a pair
+
+   =========== ====================================================================
+   Cycles      Event
+   =========== ====================================================================
+   0 to 254    pair beat j taken in cycle 2j
+   1 to 256    the beat taken in cycle c writes its low word in c + 1 and its
+               high word in c + 2, one word a cycle into the write bank
+   256         earliest cycle in which pair beat 0 of the next pair is taken
+   257 to 512  256 reads of the bank, read r in cycle 257 + r
+   513         earliest write of the pair after next into the same bank
+   =========== ====================================================================
+
+A bank is therefore written in 256 cycles and read in the next 256, and
+each of its ports is busy in every cycle of back-to-back traffic. No bank
+is read and written in one cycle.
+
+11.3 Column reads and lockstep
+------------------------------
+
+Read r serves pipe r mod 2, and the pipes take the reads on alternate
+cycles. With i = r / 2 (0 to 127), column pair m = i / 16 and row n1 = i
+mod 16, pipe p reads word 128 p + 8 n1 + m, which holds sample 16 n1 + 2m
+of column 2m in bits 31 to 0 and sample 16 n1 + 2m + 1 of column 2m + 1 in
+bits 63 to 32. Each pipe has a column buffer of 16 words of 64 bits, and
+read r is written into word n1 of its pipe's buffer in cycle 258 + r.
+
+Pipe 0 delivers stream position t (section 3) in cycle 275 + t, and pipe
+1 in cycle 276 + t. Position t = 32m + n1 takes bits 31 to 0 of buffer word
+n1, and position 32m + 16 + n1 takes bits 63 to 32. The low half is held
+for 15 - n1 cycles and the high half for 31 - n1 cycles, and the next
+write of the word comes at the earliest in the cycle after its high half
+is taken, so the buffer needs no more than 16 words. The start in cycle
+275 is the least that gives row n1 = 15 of the first column its word.
+
+The two pipes are identical and run in lockstep, pipe 1 one cycle behind
+pipe 0 in every unit. Pipe 0's bin multiply issues the coefficient read,
+and pipe 1 takes the Y half of the same word one cycle later, from a
+64-bit register behind the bank's read register. The coefficient banks
+thus see one read a cycle at most, as in release 1.4. The Y blocks enter
+two cycles after the X blocks and leave the pipe one cycle after them, so
+one register stage on pipe 1's output (valid, first and 32 data bits)
+gives X and Y the same latency.
+
+11.4 Output order
+-----------------
+
+Each pipe drops samples 0 to 63 of a block and packs the others four to a
+beat, as in release 1.4. The output stage merges the two pipes onto the
+one 128-bit port. X output beat i is valid in cycle E + 4i and Y output
+beat i in cycle E + 2 + 4i (i = 0 to 47), where E is the cycle of the
+pair's first X output beat, so a pair leaves as 96 beats, X and Y in turn,
+one every two cycles. ``smp_out_pol`` is 0 with an X beat and 1 with a Y
+beat, and 0 while ``smp_out_valid`` is 0. With ``PIPES`` = 1 it carries the
+block's polarization. The collector must take both polarizations from one
+slice and sort them by ``smp_out_pol``.
+
+11.5 Latency
+------------
+
+The latency is the same for X and Y, from the cycle in which a block's
+first beat is taken to the cycle in which its first output beat is valid.
+It is worked out from the 1.4 figure in the following table.
+
+.. table:: Latency of release 2.0 in cycles
+
+   ============================================ ======= =========
+   Step                                         1.4     2.0
+   ============================================ ======= =========
+   first sample delivered to S1 (pipe 0)        132     275
+   S1 to the first output beat                  752     752
+   X latency                                    884     1,027
+   Y: taken 2 cycles after X, pipe 1 one
+   cycle later, one register on its output      -       1,027
+   limit                                        1,072   1,072
+   ============================================ ======= =========
+
+The 45 spare cycles are kept for registers on the shared buses that the
+floorplan may need (section 11.8). The RTL measures the latency, and the
+figure is given by the top-level testbench run.
+
+11.6 Framing, late pairs and resets
+-----------------------------------
+
+Framing is checked per pair. A beat that breaks the rules of section 11.2
+sets the sticky ``framing_error`` bit, and the input then drops beats
+until the first beat of an X block (``blk_in_first`` 1, ``blk_in_pol`` 0)
+that is taken at least 256 cycles after the start of the pair in flight.
+The cases are:
+
+- a first beat of X while a pair is filling;
+- a Y beat where an X beat is due, or an X beat where a Y beat is due
+  (a missing beat of either polarization);
+- ``blk_in_first`` 0 on pair beat 1, or 1 on pair beats 2 to 127;
+- any beat other than the first beat of an X block once a pair is
+  complete.
+
+A pair that breaks the framing is processed as it stands, with its
+missing words read as they stand in the bank. A pair whose 128th beat has
+not been taken by cycle 254 is a late pair: it is processed as it stands,
+the sticky ``late_block`` bit is set in cycle 257, and its later beats are
+dropped without a write until cycle 256, after which they break the
+framing. A late pair therefore costs the slice the pair that follows,
+never the bank schedule.
+
+A core reset alone drops every pair in flight, in whatever cycle it comes,
+the cycle of a bank swap included. After it the input takes no beat until
+the synchronized reset ends and then hunts for the first beat of an X
+block. A fabric reset alone leaves the pairs flowing with the active set,
+as in release 1.4. The reset rules of section 6 hold unchanged.
+
+11.7 Coefficients
+-----------------
+
+A new set takes effect at the first beat of a pair, for both
+polarizations. The bank select travels with both streams of the pair. A
+bank returns to the engine once the last pair that uses it has left pipe
+1's bin multiply, which reads one cycle after pipe 0's. The engine,
+registers, report FIFO and fabric side are those of release 1.4.
+
+11.8 Floorplan
+--------------
+
+The outline is the requirements' L (Outline, section 7), regrown to 54%
+utilization for ten macros. The first estimate scales section 7.1 by the
+cell estimate of section 11.10: about 13,300 um2 of synthesized cells and
+5,899 um2 of macros give a core of about 40,000 um2 and a box of about 270
+by 180 um with a notch of 108 by 81 um. The outline is fixed at RTL freeze
+from the placed area of the trial run, as for release 1.0.
+
+The pipes run as two lanes from west to east, X in the north arm and Y in
+the south band below it. The first placement is given in the following
+table.
+
+.. table:: First placement of release 2.0
+
+   ============================== =================================================
+   Object                         Place
+   ============================== =================================================
+   ``blk_*``, ``clk``, ``rst_n``  west edge, at the height of the input banks
+   input banks 0 and 1            on the west edge between the lanes, 10 um inside
+                                  the core, pins east
+   CT0 of each pipe               in its lane, east of the input banks
+   mirror buffer of each pipe     in its lane, at the middle of the main body
+   coefficient banks              between the two mirror multiplies, pins facing
+                                  them
+   CT1 of each pipe               in its lane, at the east end: X against the
+                                  notch's inner corner, Y below it
+   output merge, ``smp_*``        the notch's inner vertical edge (M4)
+   engine, report FIFO, registers the foot of the L, south-east under the notch
+   ``fab_*``, ``scan_*``,         south edge, ``fab_*`` under the foot
+   ``test_mode``
+   ============================== =================================================
+
+Three buses are shared by the lanes and must be short at 889 ps: the read
+data of an input bank to both forward transforms, the coefficient word to
+both bin multiplies, and both pipes' results to the output merge. Each
+starts and ends at a flop or a macro pin, so its wire is the whole path.
+With the placement above each spans at most half the box height, about 90
+um, which costs about 60 ps at SS with buffers. The floorplan run gives
+the lengths and the slack, and a bus that needs a register takes it from
+the spare cycles of section 11.5.
+
+11.9 Power grid, scan and spare cells
+-------------------------------------
+
+The grid is that of section 7.3. Every macro lies under the M5 and M6
+straps, so each of the ten is fed as the seven of release 1.4 are, and the
+static drop is checked with 1.6, 1.1 and 2.4 mW for each 256x64, 128x64
+and 256x128 macro.
+
+The 16 scan chains of section 6 stay, with about twice as many flops each.
+The ports do not change, and a chain of under 2,000 flops shifts in
+under 20 us at 100 MHz. Chains are balanced within each clock domain and none mixes
+the domains. The ``capture`` mode of section 10 is timed from the first
+full pass.
+
+Spare cells are the one exception to the rule that every cell serves the
+function. They let a later logic fix change only metal and vias, which no
+earlier layout of the block allowed. The flow places them after global
+placement, in groups of ten cells, one for each 100 placed cells, spread
+over the core in proportion to the density of the placed logic. A group
+holds two INVx2, two NAND2xp5, two NOR2xp33, one AO22x1, one OAI22xp5,
+one DFFHQNx1 and one TIELOx1, all R cells, and every input of the group
+is tied low by its TIELOx1. The instances are named ``spare_<group>_<kind>``
+so that an ECO finds them by query. Their outputs are open.
+
+11.10 Estimates
+---------------
+
+The pipes hold most of the logic, so two pipes roughly double it. From
+the unit syntheses of release 1.4 the first estimate is about 88,800
+synthesized cells and 100,000 placed, with a cell ceiling of 200,000 in
+the sign-off limits. The trial synthesis replaces these figures (section
+11.11). Workload power is aimed at 107.6 mW at most, twice the 53.82 mW of
+release 1.2, so that the energy per sample is no worse than 1.2's.
+
+11.11 Measured
+--------------
+
+This section is filled from the runs of the two-pipe derivative.
