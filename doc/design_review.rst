@@ -568,3 +568,81 @@ DR-59 to DR-69 in the following table, and section 10 gives each fix.
                   break the rule that every cell     stated exception of a later
                   serves the function.               specification.
    ===== ======== ================================== ================================== ===================================
+
+9. Review of the 2.0 two-pipe plan
+==================================
+
+Section 11 of the specification was written before any RTL of release
+2.0. A reviewer who had no part in it was given only the requirements, the
+specification and the plan, and worked through the framing errors on each
+beat position of a pair, missing X and Y beats, late pairs, a core reset in
+the cycle of a bank swap, a coefficient switch at the end of a pair, the
+bank ports at full duty, the column buffers, the shared coefficient read,
+the output merge, the latency of X and Y, the bus lengths, the drop with
+ten macros, the estimates, the spare cells and scan. The findings are
+DR-70 to DR-78 in the following table, and section 11 gives each fix.
+
+Design review DR-4 (one latency for X and Y with two pipes) is fixed by
+construction: both blocks of a pair fill one bank and start together, and
+one register on pipe 1's output evens out their one-cycle offset. Every
+run of the two-pipe testbench prints one latency for both polarizations
+(run R38).
+
+.. table:: Findings on the two-pipe plan
+
+   ===== ======== ================================== ================================== ===================================
+   ID    Severity Failing case                       Fix                                Covered by
+   ===== ======== ================================== ================================== ===================================
+   DR-70 high     The first placement gave X only    The lanes meet 10% of the box      floorplan check and placed
+                  the north arm (33% of the core)    height below the notch, Y runs     utilization of the first placement
+                  and the foot (26%) only the        into the foot, and the engine,     (R38); the layout picture
+                  engine, FIFO and registers: one    FIFO and registers take the foot's
+                  pipe and four shared macros would  south edge (section 11.8).
+                  fill the arm to 74-81% and leave
+                  the foot 13-32% full.
+   DR-71 medium   Each spare group held a DFFHQNx1   The groups hold no flop. A fix     sign-off of txpe_2p and the
+                  with D and CLK tied low: a non-    that needs one takes a scan flop   floorplan check's chains (R38)
+                  scan state element with no clock,  of the logic it changes (section
+                  outside the chains and the RTL.    11.9).
+   DR-72 medium   "The pair in flight" let a pair    The hunt counts 256 cycles from    assertion a_bank_single_port in
+                  start 256 cycles after an older    beat 0 of the last pair that       every bench run; bench runs
+                  pair: a framing error in cycle     started (section 11.6).            pair_missing_x, pair_missing_y,
+                  260 and a new X beat in 262 would                                     pair_first_mid
+                  write bank A in 263 while read 6
+                  of the same bank is issued.
+   DR-73 medium   A late pair's outcome depended on  Every pair closes in its cycle     bench runs pair_late, pair_stray
+                  the reading: with the last beat    256. A beat taken in cycle 255 is
+                  in cycle 255 the next X beat in    dropped without a write, later
+                  257 was both a framing error and   ones break the framing, and the
+                  a resynchronization, and the plan  next X first beat 256 cycles on
+                  claimed a late pair always costs   starts the next pair. late_block
+                  the next pair.                     is set for any pair read with
+                                                     fewer than 128 beats.
+   DR-74 medium   No M5 strap phase was given for    The floorplan snaps each macro     first full pass, router markers
+                  the ten macros, though a mirror    column to a phase that routed      (R38)
+                  buffer 0.6 pitch off the 1.0 phase clean, one per macro and
+                  left markers at every pin in R29.  orientation (section 11.8).
+   DR-75 low      The 270 by 180 um outline gave a   The floorplan derives the outline  outline.txt of the floorplan
+                  core of 38,050 um2, not 40,000,    from the netlist with the spare    stage and the floorplan check's
+                  and left out the column buffers    field as a line of its own; the    utilization (R37, R38)
+                  (1,536 more flops) and the spare   trial synthesis counts the column
+                  field.                             buffers.
+   DR-76 low      The column-buffer start of cycle   Section 11.3 gives 275 as exact    assertions a_column_low and
+                  275 is exact: a start one cycle    and allows a register only ahead   a_column_high in every bench run
+                  later takes the next column's      of the buffer or after its select.
+                  sample for row 0.
+   DR-77 low      "One group for each 100 cells"     One group for every 1,000 cells,   spares.txt of the placement stage
+                  meant 10% spare cells, and two     named spare_<group>_<kind>_<index> (R38)
+                  cells of a kind had one name.      (section 11.9).
+   DR-78 low      The cycle in which a finished set  A set armed by the cycle after the bench runs pair_set_switch and
+                  reaches a pair was not given, so   one in which a pair's beat 0 is    pair_set_same_cycle
+                  the bench's expected output could  taken applies to that pair
+                  differ by a whole pair.            (section 11.7).
+   ===== ======== ================================== ================================== ===================================
+
+The review also recomputed and found sound: the bank schedule with one
+access per bank per cycle, the read map, the column buffer occupancy, the
+latency of 1,027 cycles for X and Y, the output merge, the shared
+coefficient read across a switch and a reset, the throughput of 1.5
+samples a cycle, the bus lengths against 889 ps, the average drop and the
+scan chain lengths.

@@ -1417,10 +1417,12 @@ read r is written into word n1 of its pipe's buffer in cycle 258 + r.
 Pipe 0 delivers stream position t (section 3) in cycle 275 + t, and pipe
 1 in cycle 276 + t. Position t = 32m + n1 takes bits 31 to 0 of buffer word
 n1, and position 32m + 16 + n1 takes bits 63 to 32. The low half is held
-for 15 - n1 cycles and the high half for 31 - n1 cycles, and the next
-write of the word comes at the earliest in the cycle after its high half
-is taken, so the buffer needs no more than 16 words. The start in cycle
-275 is the least that gives row n1 = 15 of the first column its word.
+for 15 - n1 cycles and the high half for 31 - n1 cycles. The start in
+cycle 275 is exact: row n1 = 15 of a column needs it at the least, and the
+high half of row 0 is taken at the edge that writes the word again, so a
+start one cycle later would take the next column's sample. A register can
+therefore be added only ahead of the buffer, which moves the start with
+it, or after its select.
 
 The two pipes are identical and run in lockstep, pipe 1 one cycle behind
 pipe 0 in every unit. Pipe 0's bin multiply issues the coefficient read,
@@ -1471,26 +1473,31 @@ figure is given by the top-level testbench run.
 11.6 Framing, late pairs and resets
 -----------------------------------
 
-Framing is checked per pair. A beat that breaks the rules of section 11.2
-sets the sticky ``framing_error`` bit, and the input then drops beats
-until the first beat of an X block (``blk_in_first`` 1, ``blk_in_pol`` 0)
-that is taken at least 256 cycles after the start of the pair in flight.
-The cases are:
+Framing is checked per pair. A pair is open from the cycle in which its
+beat 0 is taken to its cycle 256, and closed after that whatever number of
+beats it has. A beat that breaks the rules of section 11.2 while a pair is
+open sets the sticky ``framing_error`` bit, and the input then drops beats
+until it takes the first beat of an X block (``blk_in_first`` 1,
+``blk_in_pol`` 0) at least 256 cycles after beat 0 of the last pair that
+started. The cases are:
 
-- a first beat of X while a pair is filling;
+- a first beat of X while a pair is open;
 - a Y beat where an X beat is due, or an X beat where a Y beat is due
   (a missing beat of either polarization);
 - ``blk_in_first`` 0 on pair beat 1, or 1 on pair beats 2 to 127;
-- any beat other than the first beat of an X block once a pair is
-  complete.
+- a beat other than the first beat of an X block after a pair has closed,
+  before the next pair starts.
 
 A pair that breaks the framing is processed as it stands, with its
 missing words read as they stand in the bank. A pair whose 128th beat has
-not been taken by cycle 254 is a late pair: it is processed as it stands,
-the sticky ``late_block`` bit is set in cycle 257, and its later beats are
-dropped without a write until cycle 256, after which they break the
-framing. A late pair therefore costs the slice the pair that follows,
-never the bank schedule.
+not been taken by cycle 254 is a late pair. Its beat taken in cycle 255 is
+dropped without a write, later ones break the framing, and it is processed
+as it stands. The sticky ``late_block`` bit is set when the
+read of a pair starts with fewer than 128 beats written, whatever the
+cause, so a framing error inside a pair sets both bits, as in release 1.4.
+The next pair is taken as soon as its first X beat comes at least 256
+cycles after the late pair's beat 0, so a late pair loses only its own
+missing beats, never a bank slot.
 
 A core reset alone drops every pair in flight, in whatever cycle it comes,
 the cycle of a bank swap included. After it the input takes no beat until
@@ -1502,7 +1509,9 @@ as in release 1.4. The reset rules of section 6 hold unchanged.
 -----------------
 
 A new set takes effect at the first beat of a pair, for both
-polarizations. The bank select travels with both streams of the pair. A
+polarizations. A set that is armed by the cycle after the one in which a
+pair's beat 0 is taken applies to that pair, and one armed later applies
+to the next pair. The bank select travels with both streams of the pair. A
 bank returns to the engine once the last pair that uses it has left pipe
 1's bin multiply, which reads one cycle after pipe 0's. The engine,
 registers, report FIFO and fabric side are those of release 1.4.
@@ -1511,15 +1520,20 @@ registers, report FIFO and fabric side are those of release 1.4.
 --------------
 
 The outline is the requirements' L (Outline, section 7), regrown to 54%
-utilization for ten macros. The first estimate scales section 7.1 by the
-cell estimate of section 11.10: about 13,300 um2 of synthesized cells and
-5,899 um2 of macros give a core of about 40,000 um2 and a box of about 270
-by 180 um with a notch of 108 by 81 um. The outline is fixed at RTL freeze
-from the placed area of the trial run, as for release 1.0.
+utilization for ten macros. The floorplan derives it from the synthesized
+netlist as section 7.1 does, with the spare field as a line of its own.
+With about 13,300 um2 of synthesized cells and 5,899 um2 of macros the
+first estimate is a core of about 41,000 um2 and a box of about 280 by 187
+um with a notch of 112 by 84 um. The outline is fixed at RTL freeze from
+the placed area of the trial run, as for release 1.0.
 
-The pipes run as two lanes from west to east, X in the north arm and Y in
-the south band below it. The first placement is given in the following
-table.
+The pipes run as two lanes from west to east. X takes the north arm and a
+strip of the main body below it, Y the rest of the south band, and the
+foot under the notch holds the east end of the Y lane with the
+coefficient engine, report FIFO and registers along its south edge beside
+the fabric pins. The lanes meet 10% of the box height below the notch's
+lower edge, so that the north arm is not filled past the rest (design
+review DR-70). The first placement is given in the following table.
 
 .. table:: First placement of release 2.0
 
@@ -1527,19 +1541,25 @@ table.
    Object                         Place
    ============================== =================================================
    ``blk_*``, ``clk``, ``rst_n``  west edge, at the height of the input banks
-   input banks 0 and 1            on the west edge between the lanes, 10 um inside
-                                  the core, pins east
-   CT0 of each pipe               in its lane, east of the input banks
-   mirror buffer of each pipe     in its lane, at the middle of the main body
-   coefficient banks              between the two mirror multiplies, pins facing
-                                  them
-   CT1 of each pipe               in its lane, at the east end: X against the
-                                  notch's inner corner, Y below it
+   input banks 0 and 1            on the west edge at the lane boundary, 10 um
+                                  inside the core, pins east
+   CT0 of each pipe               in its lane, east of the input banks: X's at the
+                                  north edge, Y's at the south edge
+   coefficient banks              centred on the lane boundary in the middle of
+                                  the main body, pins facing each other across the
+                                  channel of the shared read
+   mirror buffer of each pipe     X's above the coefficient banks, Y's below them
+   CT1 of each pipe               X's against the notch's inner corner, Y's in the
+                                  foot
    output merge, ``smp_*``        the notch's inner vertical edge (M4)
-   engine, report FIFO, registers the foot of the L, south-east under the notch
+   engine, report FIFO, registers south edge of the foot
    ``fab_*``, ``scan_*``,         south edge, ``fab_*`` under the foot
    ``test_mode``
    ============================== =================================================
+
+Every macro column keeps a phase against the 5.4 um M5 straps that routed
+clean in an earlier release, one for each macro and orientation (section
+9.5).
 
 Three buses are shared by the lanes and must be short at 889 ps: the read
 data of an input bank to both forward transforms, the coefficient word to
@@ -1566,13 +1586,19 @@ full pass.
 
 Spare cells are the one exception to the rule that every cell serves the
 function. They let a later logic fix change only metal and vias, which no
-earlier layout of the block allowed. The flow places them after global
-placement, in groups of ten cells, one for each 100 placed cells, spread
-over the core in proportion to the density of the placed logic. A group
-holds two INVx2, two NAND2xp5, two NOR2xp33, one AO22x1, one OAI22xp5,
-one DFFHQNx1 and one TIELOx1, all R cells, and every input of the group
-is tied low by its TIELOx1. The instances are named ``spare_<group>_<kind>``
-so that an ECO finds them by query. Their outputs are open.
+earlier layout of the block allowed. The flow adds them after the first
+global placement, in groups of ten cells, one group for every 1,000 placed
+cells, so that they make about 1% of the cells. The core is cut into bins
+of 20 um, each bin gets groups in proportion to the cells placed in it,
+and a group stands at the mean position of those cells before the
+placement is legalized. A group holds two INVx2, two NAND2x1, two NOR2x1,
+one AO22x1, one OAI22x1, one BUFx2 and one TIELOx1, all RVT, and every
+input of the group is tied low by its TIELOx1. The instances are named
+``spare_<group>_<kind>_<index>`` so that an ECO finds them by query, and
+their outputs are open. The group holds no flop: a spare flop would be a
+state element outside the scan chains with no clock, which full scan,
+timing and equivalence would all have to except. A fix that needs a flop
+takes a scan flop of the logic it changes in the same ECO.
 
 11.10 Estimates
 ---------------
