@@ -435,3 +435,95 @@ loaded from the idle bus before that. In both the flag is 0 from the 3rd
 edge on, so the first transfer after the reset completes with OKAY and no
 wait state. A fabric reset alone at power-up, with ``rst_n`` high, leaves
 the flag unknown on the first kind of bus, and is not allowed.
+
+8. Two pipes, release 2.0
+=========================
+
+Release 2.0 has two pipes, one for each polarization, and takes an X block
+and a Y block together as a pair. Sections 1 to 7 hold for it except where
+this section says otherwise. The specification gives the schedule behind
+these rules (section 11).
+
+8.1 Ports
+---------
+
+One output is added, as the following table gives. Every other port is
+that of section 2.
+
+.. table:: Port added in release 2.0
+
+   ================== ====== ===== ========= =====================================
+   Port               Dir    Width Clock     Function
+   ================== ====== ===== ========= =====================================
+   ``smp_out_pol``    out    1     clk       polarization of the output beat
+                                             (0 = X), 0 while ``smp_out_valid``
+                                             is 0
+   ================== ====== ===== ========= =====================================
+
+8.2 Pairs
+---------
+
+A pair is 128 beats: pair beat j is beat j/2 of the X block for even j and
+beat (j - 1)/2 of the Y block for odd j. ``blk_in_first`` is 1 on pair
+beats 0 and 1 and 0 on the others, and ``blk_in_pol`` is 1 on odd pair
+beats. The slice accepts at most one beat every two cycles, and the sender
+must send a pair without a gap, so pair beat j is taken in cycle 2j of the
+pair. The cycle in which pair beat 0 is taken is cycle 0 of the pair, and a
+new pair can start in its cycle 256 or later. After the 128th beat,
+``blk_in_ready`` stays 0 until cycle 256.
+
+8.3 Errors and late pairs
+-------------------------
+
+A pair is open up to its cycle 256. The following cases break the framing.
+In each, the sticky ``FRAMING_ERROR`` bit is set and the slice drops beats
+until it takes the first beat of an X block at least 256 cycles after beat
+0 of the last pair that started.
+
+.. table:: Framing errors of a pair
+
+   ================================================= ====================================================
+   Case                                              Outcome
+   ================================================= ====================================================
+   beat with ``blk_in_first`` = 1 and                beat dropped, the pair is processed as it stands,
+   ``blk_in_pol`` = 0 on pair beats 1 to 127         slice hunts
+   a Y beat where an X beat is due, or an X beat     beat dropped, the pair is processed as it stands,
+   where a Y beat is due                             slice hunts
+   ``blk_in_first`` = 0 on pair beat 1, or 1 on      beat dropped, the pair is processed as it stands,
+   pair beats 2 to 127                               slice hunts
+   any beat but the first beat of an X block after   beat dropped, slice hunts
+   a pair has closed and before the next pair
+   ================================================= ====================================================
+
+A pair whose 128th beat has not been taken by cycle 254 is late. A beat
+of it taken in cycle 255 is dropped without a write, and a later one breaks
+the framing. The pair is processed as it stands, with missing samples
+holding what the buffer held. ``LATE_BLOCK`` is set in cycle 257 for every
+pair read with fewer than 128 beats, so a pair cut by a framing error sets
+both bits. The next pair is taken once its first beat comes 256 cycles or
+more after the late pair's beat 0.
+
+A core reset drops every pair in flight, whatever the cycle. In the first
+cycle after it ends ``blk_in_ready`` is 1, and the first beat of an X block
+taken then starts a pair at once.
+
+8.4 Samples out
+---------------
+
+For each pair ``smp_out_valid`` is 1 on 96 cycles, one every two cycles:
+X output beat i in cycle E + 4i and Y output beat i in cycle E + 2 + 4i
+(i = 0 to 47), where E is the cycle of the pair's first output beat. Beat
+contents follow section 4 for each polarization. The latency of section 4
+is the same for X and Y, each counted from the cycle in which its block's
+first beat is taken (pair cycles 0 and 2).
+
+8.5 Coefficient sets
+--------------------
+
+A new set takes effect at the first beat of a pair, for both
+polarizations. A set that the slice arms in or before the cycle after the
+one in which a pair's beat 0 is taken applies to that pair; one armed
+later applies to the next pair. The arming cycle is internal to the slice,
+and the rule holds for one pipe as well. It replaces the last row of the
+table in section 5.3, which gave the next block for a set armed in the
+cycle of an X block's beat 0.
