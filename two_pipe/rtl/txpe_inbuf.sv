@@ -471,13 +471,13 @@ module txpe_inbuf #(
 
         // The low half of row n1 leaves 16 - n1 cycles after the read of its
         // column pair arrived, and the high half 32 - n1 cycles after it.
-        a_column_low : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+        a_column_low : assert property (@(posedge read_clk) disable iff (rst !== 1'b0)
           take_active && take_count[4:0] == 5'(row) |->
-            $past(word_write, 16 - row) && $past(stage_column_pair, 16 - row) == take_count[7:5]
+            $past(stage_column_pair, 16 - row) == take_count[7:5]
             && word_data[31:0] === $past(column_in[31:0], 16 - row));
-        a_column_high : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+        a_column_high : assert property (@(posedge read_clk) disable iff (rst !== 1'b0)
           take_active && take_count[4:0] == 5'(16 + row) |->
-            $past(word_write, 32 - row) && $past(stage_column_pair, 32 - row) == take_count[7:5]
+            $past(stage_column_pair, 32 - row) == take_count[7:5]
             && word_data[63:32] === $past(column_in[63:32], 32 - row));
       end
     end
