@@ -17,7 +17,7 @@ CI_SIGNOFF   := lock,design,bench,coverage,mutants
 # CI
 # ------------------------------------------------------------------------------
 # Cheap steps come first, so a broken flow fails in minutes.
-ci: ci-model placed-checks check equivalence early ci-signoff eco-ci power-ci grade-ci dft-ci
+ci: ci-model placed-checks check equivalence early ci-signoff eco-ci power-ci grade-ci dft-ci two-pipe-ci
 	@echo "CI PASSED"
 
 ci-model:
@@ -95,16 +95,19 @@ control-fanout: $(REPORT_DB)
 
 # ------------------------------------------------------------------------------
 # Sign-off: the 1.0 base, the 1.1 ECO, the 1.2 re-implementation, the 1.3
-# speed grade and the 1.4 test enable ECO, each to GDS, its whole run and its
-# own checks
+# speed grade, the 1.4 test enable ECO and the 2.0 two-pipe derivative, each
+# to GDS, its whole run and its own checks
 # ------------------------------------------------------------------------------
 # Every part runs before the verdict, so one report lists every miss. The
 # hand-off views are those of the 1.4 database, whose abstract is compared
-# with that of 1.3.
+# with that of 1.3. The 2.0 database and its own checks run beside the
+# releases; the copies' sources are made first, so that the two sides never
+# make them at once.
 signoff:
-	$(MAKE) gds
-	rm -rf build/signoff build/signoff-eco build/signoff-power build/signoff-1g25 build/signoff-dft
-	signoff run signoff/txpe.toml --release --out build/signoff; base=$$?; \
+	rm -rf build/signoff build/signoff-eco build/signoff-power build/signoff-1g25 build/signoff-dft build/signoff-2p
+	$(MAKE) dft-src two-pipe-src $(VERIFY)/cells/cells.f
+	{ $(MAKE) two-pipe-release; echo $$? > build/two-pipe-release.status; } > build/two-pipe-release.log 2>&1 & \
+	$(MAKE) gds && signoff run signoff/txpe.toml --release --out build/signoff; base=$$?; \
 	$(MAKE) -k reports xcheck scan-shift unit mutant-asserts REPORT_STAGE=final \
 	    SCAN_DB=$(BUILD)/final/final.odb; base_own=$$?; \
 	$(MAKE) eco-gds && signoff run signoff/txpe_eco.toml --release --out build/signoff-eco; eco=$$?; \
@@ -116,12 +119,15 @@ signoff:
 	$(MAKE) -k grade-collision grade-checks grade-report grade-handoff; grade_own=$$?; \
 	$(MAKE) dft-gds && signoff run signoff/txpe_dft.toml --release --out build/signoff-dft; dft=$$?; \
 	$(MAKE) -k dft-collision dft-checks dft-report handoff model-accuracy dft-lef-compare; dft_own=$$?; \
+	wait; two_own=$$(cat build/two-pipe-release.status 2>/dev/null || echo 1); \
+	grep -E '^(PASS|FAIL)' build/two-pipe-release.log; \
+	$(MAKE) two-pipe-gds && signoff run signoff/txpe_2p.toml --out build/signoff-2p; two=$$?; \
 	echo "verdicts: 1.0 sign-off $$base, 1.0 own checks $$base_own, 1.1 sign-off $$eco, 1.1 own checks $$eco_own," \
 	    "1.2 sign-off $$power, 1.2 own checks $$power_own, 1.3 sign-off $$grade, 1.3 own checks $$grade_own," \
-	    "1.4 sign-off $$dft, 1.4 own checks $$dft_own"; \
+	    "1.4 sign-off $$dft, 1.4 own checks $$dft_own, 2.0 sign-off $$two, 2.0 own checks $$two_own"; \
 	test $$base -eq 0 && test $$base_own -eq 0 && test $$eco -eq 0 && test $$eco_own -eq 0 && \
 	    test $$power -eq 0 && test $$power_own -eq 0 && test $$grade -eq 0 && test $$grade_own -eq 0 && \
-	    test $$dft -eq 0 && test $$dft_own -eq 0
+	    test $$dft -eq 0 && test $$dft_own -eq 0 && test $$two -eq 0 && test $$two_own -eq 0
 
 # Releases 1.3, 1.2, 1.1 and 1.4. The 1.4 file sets the hand-off source,
 # which needs the variables of the others.
@@ -130,3 +136,4 @@ include scripts/power.mk
 include scripts/eco.mk
 include scripts/dft.mk
 include scripts/capture.mk
+-include scripts/two_pipe.mk
