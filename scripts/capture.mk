@@ -9,6 +9,8 @@ CAPTURE_BASE_SRC  ?= build/txpe-1g25/src
 CAPTURE_ROOT      ?= build/capture
 CAPTURE_JOBS      ?= 8
 CAPTURE_SEED      ?= 20261222
+# The pattern generator; release 2.0 has its own for the column buffers
+CAPTURE_PATTERNS  ?= tests/capture/make_patterns.py
 CAPTURE_MODELS    := tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v tb/models/fakeregfile_128x64.v
 CAPTURE_BENCH     := tests/capture/txpe_capture_tb.sv
 
@@ -42,7 +44,7 @@ test -f $(1) || { echo "FAIL no database $(1)"; exit 1; }
 test -d $(2)/tb/models || { echo "FAIL no macro models in $(2)/tb/models"; exit 1; }
 $(call run_layout_script,scripts/layout_netlist.tcl,$(1),$(3)/layout.v)
 $(call run_layout_script,tests/capture/capture_map.tcl,$(1),$(3)/map.txt)
-python3 tests/capture/make_patterns.py --chains $(3)/chains.txt --gates $(3)/gates.txt --seed $(CAPTURE_SEED) \
+python3 $(CAPTURE_PATTERNS) --chains $(3)/chains.txt --gates $(3)/gates.txt --seed $(CAPTURE_SEED) \
     --out $(3)/patterns.txt --list $(3)/patterns.list
 { printf '%s\n' $(3)/layout.v $(addprefix $(2)/,$(CAPTURE_MODELS)) $(3)/probes.sv $(CAPTURE_BENCH); \
   cat $(VERIFY)/cells/cells.f; } > $(3)/files.f

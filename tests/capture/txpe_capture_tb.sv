@@ -7,7 +7,7 @@
 module txpe_capture_tb;
 
   localparam int  CHAINS   = 16;
-  localparam int  LONGEST  = 1024;
+  localparam int  LONGEST  = 2048;  // above the longest chain of any release (1,184 flops in 2.0)
   localparam real QUARTER  = 2.5;
 
   // ---------------------------------------------------------------------------
