@@ -31,6 +31,22 @@ txpe_1g25,setup_slack_ns,0.05027
 txpe_1g25,synth_cells,52657
 txpe_1g25,timed_endpoints,52020
 txpe_1g25,wire_length_um,277288
+txpe_2p,bench_latency_cycles,1027
+txpe_2p,bench_samples_per_cycle,1.5
+txpe_2p,cell_area_um2,16399
+txpe_2p,core_area_um2,50825.7
+txpe_2p,die_area_um2,52793.5
+txpe_2p,excepted_endpoints,42521
+txpe_2p,exceptions,20
+txpe_2p,hold_slack_ns,0.008452
+txpe_2p,latency_spread_cycles,0
+txpe_2p,max_delays_ns,13.878
+txpe_2p,period_ns,0.889
+txpe_2p,power_mw,74.8279
+txpe_2p,setup_slack_ns,0.049184
+txpe_2p,synth_cells,91186
+txpe_2p,timed_endpoints,152305
+txpe_2p,wire_length_um,443152
 txpe_dft,bench_latency_cycles,884
 txpe_dft,bench_samples_per_cycle,0.75
 txpe_dft,cell_area_um2,9129.5

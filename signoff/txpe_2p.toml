@@ -79,6 +79,12 @@ workload = "test=workload"
 figure = "power_mw"                 # twice the 53.82 mW of release 1.2
 max    = 107.6
 
+# The outline, fixed at RTL freeze (commit c618da8) from the first full pass:
+# 281.34 x 187.65 um in run R38
+[[goal]]
+figure = "die_area_um2"
+max    = 52794
+
 # ------------------------------------------------------------------------------
 # Netlist structure
 # ------------------------------------------------------------------------------
