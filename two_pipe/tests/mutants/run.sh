@@ -13,6 +13,11 @@ mkdir -p "$out"
 
 rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
+# The column buffers' own assertions fire first on a late take by pipe 1,
+# so the mutant that moves that take deletes them, and the lockstep
+# assertion must then see the fault itself.
+no_column_checks="/a_column_low : assert/,/));\$/d; /a_column_high : assert/,/));\$/d"
+
 # name, file, sed expression, assertion that must fail
 mutants=(
   mirror_sum_valid rtl/txpe_mirror.sv
@@ -30,9 +35,9 @@ mutants=(
   column_early rtl/txpe_inbuf.sv
   "s/(read_count == 8'(16 + pipe))/(read_count == 8'(15 + pipe))/" a_column_low
   pipe_one_late rtl/txpe_inbuf.sv
-  "s/(read_count == 8'(16 + pipe))/(read_count == 8'(16 + 2 * pipe))/" a_coef_fetch_lockstep
-  beats_together rtl/txpe_inbuf.sv
-  "s/(read_count == 8'(16 + pipe))/(read_count == 8'(16 + 3 * pipe))/" a_beats_apart
+  "s/(read_count == 8'(16 + pipe))/(read_count == 8'(16 + 2 * pipe))/; $no_column_checks" a_coef_fetch_lockstep
+  beats_together rtl/txpe_outbuf.sv
+  "s/emit <= kept \& (position\[1:0\] == 2'd3);/emit <= kept \& (position[1:0] == 2'(3 - 2 * pipe));/" a_beats_apart
   read_early rtl/txpe_inbuf.sv
   "s/(PIPES == 1) ? 9'd129 : 9'd256/(PIPES == 1) ? 9'd129 : 9'd255/" a_bank_single_port
   line_gate_index rtl/txpe_delay_line.sv
