@@ -39,9 +39,10 @@ Bench runs are named by their ``+test`` argument.
                                                      ``blk_in_ready`` is 0 before the
                                                      input logic's first reset edge
                                                      (DR-11).
-   DR-4  high     With two pipes taking X then Y     With ``PIPES`` = 2 the sender      open: only ``PIPES`` = 1 is built,
-         if       blocks, X and Y get latencies of   interleaves X and Y beats and both and the short run at ``PIPES`` = 2
-         chosen   about 1,050 and 923 cycles.        pipes start together.              is not written
+   DR-4  high     With two pipes taking X then Y     With ``PIPES`` = 2 the sender      every run of the two-pipe bench,
+         if       blocks, X and Y get latencies of   interleaves X and Y beats and both on the RTL and on the routed
+         chosen   about 1,050 and 923 cycles.        pipes start together (section      netlist: 1,027 cycles for every X
+                                                     11).                               and Y block (R38)
    DR-5  medium   The core's copy of lambda and the  The engine takes the configuration bench ``core_reset`` (reset, then a
                   band edge returns to its default   at word 0 of each set, and the     set compared with the model),
                   after a core reset while the       fabric side sends it again after   ``registers`` (``LAMBDA`` written

@@ -546,7 +546,8 @@ The limits of this release are the following:
 - The kit has no layout and only typical views for the SRAMs, so SRAM
   timing, power and static drop are estimates, and the GDS holds the SRAMs
   as abstract cells.
-- ``PIPES`` = 2 is not built.
+- ``PIPES`` = 2 is built as release 2.0, which has no hand-off views yet
+  (section 8).
 - The router reports 258 markers at the ``smp_*`` pins, which stand against
   its own model of the notch (section 2).
 - The scan chains were proven by shift simulation alone.
@@ -562,4 +563,41 @@ The limits of this release are the following:
   and the macro arrays are tested by no block pattern (section 5).
 - The capture timing rests on the timer alone; no capture run with delays
   was made.
+
+8. Release 2.0, before closure
+==============================
+
+Release 2.0 has two pipes and is at its first full pass (run R38); its
+closure, hand-off views and release run are still to come, so these notes
+give what changes for the top and its neighbours, not views to take. The
+interface document gives the pair rules (section 8) and the specification
+the schedule (section 11).
+
+.. table:: What changes from release 1.4 to 2.0
+
+   ============================= ==================================================================
+   For                           Change
+   ============================= ==================================================================
+   the sender                    interleaves X and Y beats one for one, X first, one beat every two
+                                 cycles without a gap: a pair of 128 beats every 256 cycles or later.
+                                 ``blk_in_first`` is 1 on pair beats 0 and 1, ``blk_in_pol`` 1 on the
+                                 odd ones; the first X beat after a framing error or a core reset
+                                 starts a pair
+   the collector                 takes 96 beats per pair on the one 128-bit port, X and Y beats in
+                                 turn two cycles apart, and sorts them by the new output
+                                 ``smp_out_pol`` (0 = X), which is 0 while ``smp_out_valid`` is 0
+   the latency budget            1,027 ``clk`` cycles for X and Y alike (884 in 1.x), each counted
+                                 from the cycle in which its block's first beat is taken
+   the coefficient software      a new set takes effect at a pair boundary for both polarizations
+                                 (interface, section 8.5); registers and reports are as in 1.4
+   the floorplan of the top      a 281.34 x 187.65 um box with the notch in the north-east (52,793.5
+                                 um2), against 227.34 x 151.74 um in 1.3 and 1.4; the pins keep their
+                                 edges, and ``smp_out_pol`` joins the ``smp_*`` pins on the notch
+                                 edge
+   the supply                    74.83 mW on the workload at TT (58.17 mW in 1.4), 1.57% of static
+                                 drop with the same bump assumptions (estimates)
+   the test program              16 chains of up to 1,184 flops (676 in 1.4), the ports and modes of
+                                 1.4, and 950 spare cells with tied inputs and open outputs
+   a slice count                 80 slices carry the traffic of 160 one-pipe slices
+   ============================= ==================================================================
 

@@ -111,3 +111,52 @@ The remaining own figures of run R33 are listed in the following table.
    workload power           58.17 mW            at most 63.3 mW
    static drop              2.17% (15.2 mV)     at most 3%
    ======================== =================== ======================
+
+5. Release 2.0, first full pass
+===============================
+
+The first full pass of the two-pipe derivative (run R38) gives the
+following figures against release 1.2, the release with the same 889 ps
+clock whose power sets the 2.0 aim. The energy per sample is the workload
+power over the sample rate (samples per cycle at 1.125 GHz), and the die
+area per sample per cycle is the box area over the samples per cycle.
+
+.. table:: Release 2.0 against release 1.2
+
+   ================================ ================ ================ ==========
+   Figure                           1.2 (R22, R23)   2.0 (R38)        Change
+   ================================ ================ ================ ==========
+   samples per cycle                0.75             1.5              x 2
+   workload power at TT             53.82 mW         74.83 mW         +39.0%
+   energy per sample                63.8 pJ          44.3 pJ          -30.5%
+   die box                          32,838.2 um2     52,793.5 um2     +60.8%
+   die area per sample per cycle    43,784 um2       35,196 um2       -19.6%
+   setup at SS, ``func``            +31.6 ps         +49.2 ps
+   hold at FF                       +11.8 ps         +8.5 ps
+   static drop                      1.98%            1.57%
+   SLVT share                       17.8%            13.7%
+   ================================ ================ ================ ==========
+
+The two pipes share the input banks, the coefficient banks and read, the
+coefficient engine, the registers and the report FIFO, so the power and
+area per sample fall. Of the 74.83 mW, the ten macros take 38.35 mW and
+the clock tree 5.88 mW. Both power figures rest on the macro views' fixed
+energy per clock edge and on zero-delay activity.
+
+The worst setup slack of each stage at SS, from the stage slack report of
+the routed 2.0 database (``make two-pipe-checks``):
+
+.. table:: Stage slack of release 2.0 at SS (R38)
+
+   =================== ========== ==========
+   Stage               Pipe 0, ps Pipe 1, ps
+   =================== ========== ==========
+   S1                  49.4       50.8
+   forward twiddle     58.0       54.7
+   S2                  53.0       55.9
+   S3                  55.4       59.1
+   inverse twiddle     44.7       56.3
+   S4                  54.1       48.3
+   bin multiply        49.2       51.2
+   reciprocal, shared  55.9       -
+   =================== ========== ==========

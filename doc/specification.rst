@@ -1355,13 +1355,13 @@ Two pipes need ten macros, as the following table gives.
 
 .. table:: Macros of release 2.0
 
-   ========================== ================= ===== ===================================
-   Memory                     Macro             Count Users
-   ========================== ================= ===== ===================================
-   input banks 0 and 1        fakeram_256x64    2     both pipes
-   CT0, CT1, mirror buffer    fakeregfile_128x64 6    one of each per pipe
-   coefficient banks 0 and 1  fakeram_256x128   2     both pipes, one read a cycle
-   ========================== ================= ===== ===================================
+   ========================== ================== ===== ===================================
+   Memory                     Macro              Count Users
+   ========================== ================== ===== ===================================
+   input banks 0 and 1        fakeram_256x64     2     both pipes
+   CT0, CT1, mirror buffer    fakeregfile_128x64 6     one of each per pipe
+   coefficient banks 0 and 1  fakeram_256x128    2     both pipes, one read a cycle
+   ========================== ================== ===== ===================================
 
 A second pipe is the one change that doubles the throughput at the same
 clock. Two independent one-pipe slices would need fourteen macros and two
@@ -1557,9 +1557,13 @@ review DR-70). The first placement is given in the following table.
    ``test_mode``
    ============================== =================================================
 
-Every macro column keeps a phase against the 5.4 um M5 straps that routed
-clean in an earlier release, one for each macro and orientation (section
-9.5).
+Every macro column repeats a column that routed clean in release 1.3, up
+to whole periods of 10.8 um, one phase for each macro and orientation
+(section 9.5): 8.664 um for a register file in R0, and 8.524 and 0.444 um
+for a 256x128 bank in MY and in R0. The period is two pitches of the M5
+straps and a whole number of M5 tracks (225), while one strap pitch is
+112.5 tracks: a first route with register files moved by an odd number of
+strap pitches left 1,541 router markers at their pins.
 
 Three buses are shared by the lanes and must be short at 889 ps: the read
 data of an input bank to both forward transforms, the coefficient word to
@@ -1568,7 +1572,8 @@ starts and ends at a flop or a macro pin, so its wire is the whole path.
 With the placement above each spans at most half the box height, about 90
 um, which costs about 60 ps at SS with buffers. The floorplan run gives
 the lengths and the slack, and a bus that needs a register takes it from
-the spare cycles of section 11.5.
+the spare cycles of section 11.5. In the first full pass (run R38) no bus
+needed one (section 11.11).
 
 11.9 Power grid, scan and spare cells
 -------------------------------------
@@ -1604,13 +1609,66 @@ takes a scan flop of the logic it changes in the same ECO.
 ---------------
 
 The pipes hold most of the logic, so two pipes roughly double it. From
-the unit syntheses of release 1.4 the first estimate is about 88,800
-synthesized cells and 100,000 placed, with a cell ceiling of 200,000 in
-the sign-off limits. The trial synthesis replaces these figures (section
-11.11). Workload power is aimed at 107.6 mW at most, twice the 53.82 mW of
-release 1.2, so that the energy per sample is no worse than 1.2's.
+the unit syntheses of release 1.4 the first estimate was about 88,800
+synthesized cells, 13,300 um2 of cells and 100,000 placed cells, with a
+cell ceiling of 200,000 in the sign-off limits. The trial synthesis (run
+R37) measured 91,196 cells and 13,577.7 um2, and the first placement
+(R38) 104,190 cells; these replace the estimate. The estimate had left out
+the column buffers (1,536 flops more than the spare words) and the second
+output lane. Workload power is aimed at 107.6 mW at most, twice the 53.82
+mW of release 1.2, so that the energy per sample is no worse than 1.2's.
 
 11.11 Measured
 --------------
 
-This section is filled from the runs of the two-pipe derivative.
+The first full pass (run R38, ``make two-pipe-gds`` and ``signoff run
+signoff/txpe_2p.toml``) gave the following figures. The ``rtl`` check is
+the one sign-off failure (``signoff/pending``).
+
+.. table:: First full pass of release 2.0
+
+   ================================ ========================= ==========================
+   Figure                           R38                       Plan or limit
+   ================================ ========================= ==========================
+   synthesized cells                91,196                    about 88,800
+   placed cells, spares included    104,190                   about 100,000
+   cells after routing, well taps   113,396 (106,551 without  at most 200,000
+   included                         taps)
+   spare cells                      950 in 95 groups          about 1%
+   box                              281.34 x 187.65 um        3:2, 54% of the L
+                                    (52,793.5 um2)
+   utilization of the L             54.5%                     54% +- 2.5
+   setup at SS, ``func``            +49.2 ps                  at least +25 ps (aim)
+   worst stage at SS                +44.7 ps (pipe 0 inverse  at least +25 ps (aim)
+                                    twiddle)
+   hold at FF                       +8.5 ps in every mode     met
+   ``shift`` and ``capture``        +1,096.5 ps setup,        met
+                                    +24.2 ps hold at SS
+   latency, X and Y                 1,027 cycles, no spread   at most 1,072
+   throughput                       1.5 samples per cycle     at least 1.5
+   workload power                   74.83 mW                  at most 107.6 mW (aim)
+   static drop                      1.57% (11.0 mV)           at most 3%
+   SLVT share                       13.7%                     at most 32%
+   control fanout                   32                        at most 32
+   ================================ ========================= ==========================
+
+The buses that the pipes share were measured on the routed database at SS
+(``make two-pipe-buses``), as the distance between the centres of each
+path's start and end cells.
+
+.. table:: Shared buses in the first full pass
+
+   ================================= ==== ========== ============= =============
+   Bus                               Pipe Slack, ps  Longest, um   Mean, um
+   ================================= ==== ========== ============= =============
+   input bank to column buffer       both 311.0      73.0          41.7
+   column buffer to forward          0    277.7      85.5          10.3
+   column buffer to forward          1    290.8      54.2          14.2
+   coefficient word to bin multiply  0    531.5      55.0          18.6
+   coefficient word to bin multiply  1    595.7      48.8          19.7
+   inverse transform to output       0    245.6      62.2          9.1
+   inverse transform to output       1    446.4      88.8          5.4
+   ================================= ==== ========== ============= =============
+
+Every bus keeps at least 245 ps, so the first plan stands and no bus takes
+a register from the spare cycles.

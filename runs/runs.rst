@@ -55,6 +55,8 @@ the standard-cell area without macros (5,056 um2 of macros in every run).
    R34    a82ef66   make signoff   59,699   +50.3  0      +12.7    2        0     9,130     ``r34_release_1_3.rst``
    R35    3b29bfa   ECO sign-off   59,699   +50.3  0      +12.7    n/a      0     9,130     ``r35_test_enable_1_4.rst``
    R36    4f72506   make signoff   59,699   +50.3  0      +12.7    n/a      0     9,130     ``r36_release_1_4.rst``
+   R37    36c94f5   synthesis      91,196   n/a    n/a    n/a      n/a      n/a   13,578    ``r37_first_synthesis_2_0.rst``
+   R38    5167ee7   sign-off       106,551  +49.2  0      +8.5     0        0     16,399    ``r38_first_full_pass_2_0.rst``
    ====== ========= ============== ======== ====== ====== ======== ======== ===== ========= ======================================
 
 In R05 and R06 the DRC column is the router's own marker count, and in R07
@@ -86,3 +88,10 @@ R33. R35 judges the 1.4 database, the 1.3 final database with the
 test enable moved onto ``scan_en`` by a metal-only ECO, and R36, the
 release run of release 1.4, rebuilt all five releases from a clean
 checkout with the figures of R18, R21, R22, R33 and R35.
+
+R37 and R38 are the first synthesis and the first full pass of release 2.0,
+the two-pipe derivative, in its copy of the project. Their area column
+leaves out the ten macros of 2.0 (5,899 um2). R38's sign-off failed on
+``rtl`` alone, and its router count is that of the sign-off routing check;
+the router itself ended with the 260 notch markers of the 130 ``smp_*``
+pins.

@@ -18,6 +18,11 @@ enables.
 
 ![txpe layout](doc/layout_1_3.png)
 
+Release 2.0, the two-pipe derivative at 1.125 GHz (`PIPES` = 2, ten SRAM
+macros, 1.5 samples per cycle), has reached its first full pass and RTL
+freeze; its closure and release run are still to come (section Status).
+Its first layout is [doc/layout_2_0.png](doc/layout_2_0.png).
+
 The picture is drawn from the 1.3 layout by `make grade-picture`, and the
 1.4 layout differs from it in the wires of two nets. The 1.2
 layout is [doc/layout_1_2.png](doc/layout_1_2.png), the 1.0 layout
@@ -66,14 +71,101 @@ specified powers, so those figures are estimates. Release 1.2's figures at
 
 ## Status
 
+### Release 2.0: first full pass and RTL freeze
+
+Release 2.0 is the two-pipe derivative of specification section 11: two
+lockstep pipes, X in pipe 0 and Y in pipe 1, fed from shared input banks
+that take an X and a Y block as one pair, with one coefficient read for
+both pipes and both polarizations leaving on the one output port, marked
+by `smp_out_pol`. Its sources are whole files in `two_pipe/` (RTL,
+constraints, flow and the checks that change), applied to a copy of the
+project in `build/txpe-2p` after the patches of 1.1 to 1.4, with the
+two-pipe bench as a patch on the locked 1.1 bench. Releases 1.0 to 1.4
+rebuild as released.
+
+**RTL freeze: commit c618da8.** The first full pass (run R38) and its
+reports call for no RTL change: every stage keeps at least +44.7 ps at SS,
+every shared bus at least +245 ps, and power, drop and utilization lie
+inside their aims. A later RTL change needs a reason from a report, a
+review or a failing test. The outline of R38 joined `signoff/txpe_2p.toml`
+as a goal on `die_area_um2` (at most 52,794 um2).
+
+The figures of the first full pass come from run R38 on the flow of commit
+5167ee7 and the RTL of c618da8; later commits change checks and documents,
+not the 2.0 database.
+
+| Figure | Aim or limit | R38 |
+|---|---|---|
+| Setup at SS, `func`, 889 ps | at least +25 ps | +49.2 ps |
+| Every reported stage at SS | at least +25 ps | worst +44.7 ps (pipe 0 inverse twiddle) |
+| Hold at FF, every mode | met | +8.5 ps |
+| Shift and capture at 100 MHz | met | +1,096.5 ps setup, +24.2 ps hold at SS |
+| Latency, X and Y | one value, at most 1,072 cycles | 1,027, no spread |
+| Throughput | at least 1.5 samples per cycle | 1.5 |
+| Workload power | at most 107.6 mW | 74.83 mW (estimate) |
+| Energy per sample | no worse than 1.2 (63.8 pJ) | 44.3 pJ |
+| Die area per sample per cycle | against 1.2 (43,784 um2) | 35,196 um2 |
+| Utilization of the L | 54% +- 2.5 | 54.5% on a 281.34 x 187.65 um box |
+| Static drop | at most 3% | 1.57% (11.0 mV), estimate |
+| SLVT share, control fanout | at most 32%, at most 32 | 13.7%, 32 |
+| Cells | at most 200,000 | 91,196 synthesized; 104,190 at placement and 113,396 after routing with the well taps (106,551 without) |
+| Spare cells | about 1% | 950 in 95 groups |
+
+Closed for 2.0 so far:
+
+- the plan (specification, section 11) and its review before the RTL
+  (DR-70 to DR-78), each finding with its test or run; DR-4 is closed by
+  the two-pipe bench, where every block of X and Y has a latency of 1,027
+  (R38);
+- the RTL with `PIPES` = 2, whose sources with `PIPES` = 1 pass the twelve
+  runs of the 1.4 bench bit-exact at a latency of 884 (`make two-pipe-one`);
+- the two-pipe bench (interleaved driver, a monitor for each polarization,
+  the twelve cases in pair form and eleven pair cases), bit-exact in all 23
+  runs on the RTL and on the routed netlist, coverage of 99.7% of lines
+  and 99.2% of branches, and 28 of 30 and 18 of 20 sign-off mutants (R38);
+- the trial synthesis against the estimate (R37: 91,196 cells, +2.7%) and
+  the estimate corrected in the specification;
+- the floorplan, macro columns, pins, grid and spare field by query, and
+  the first full pass to GDS with every own check of 1.4 passing on the 2.0
+  database, the capture test included (363 of 388 enable faults, the same
+  classes undetected as in 1.4), and the shared bus report (R38);
+- CI over the 2.0 lock, design and bench, the `PIPES` = 1 runs and the flow
+  through placement with the early sign-off.
+
+Open for 2.0:
+
+- `signoff run signoff/txpe_2p.toml` fails on `rtl` alone: 18 counter and
+  position registers of the RTL get no partner and every difference comes
+  through them; the equivalence checker ends without a proof after 1,200 s
+  (`make two-pipe-equivalence`, a listed miss). The cause is not known, and
+  the check stands in `signoff/pending` (R38);
+- four sign-off mutants survive (8, 16, 107, 109). Mutants 8 and 107 fail
+  their own assertions when applied by hand (`mirror_sum_valid`,
+  `rotate_pending` in `make mutant-asserts` of the copy); 109 starts pipe
+  1 on `in_first` alone, which rises only with `in_valid`, a reasoned and
+  not a proved equivalence; 16 has no test that kills it;
+- the router's 260 notch markers (two for each `smp_*` pin, one pin more
+  than 1.x), explained by the notch check as in 1.x;
+- `make signoff` over all six designs was not run end to end; the 2.0 parts
+  were run one by one (R38);
+- the 2.0 hold margin at FF (+8.5 ps) is below the 1.x releases' (+12.7 ps
+  in 1.3), and the SRAM and power figures rest on typical-only macro views
+  and zero-delay activity, as in 1.x;
+- no hand-off views, integration views or release run of 2.0 yet; they
+  belong to the closure job.
+
+### Releases 1.0 to 1.4
+
 Release 1.4 is commit 4f72506, release 1.3 is commit a82ef66, release 1.2
 is commit e9c0bcc, release 1.1 is commit a1c2e4c and release 1.0 is commit
 f676c5f. Their release notes are in
 [doc/release_notes.rst](doc/release_notes.rst). The block is signed off at
 `PIPES` = 1: from a clean checkout of 4f72506, `.ci/run` passes and `make
 signoff` gives SIGNOFF PASS with the release bars for the five releases,
-and the own checks pass (run R36). Nothing stands in `signoff/pending`.
-The commits after 4f72506 change documents only.
+and the own checks pass (run R36). `signoff/pending` holds one row, for the
+2.0 configuration alone. The commits after 4f72506 change documents, 2.0
+files and checks that the 1.x builds do not read, and the capture bench's
+largest chain length.
 
 Release 1.4 is a metal-only ECO on the 1.3 routed database (specification,
 section 10). Its patches in `dft/` come after those of 1.3 in a copy of the
@@ -322,6 +414,13 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
+For release 2.0, CI runs the copy's lock, design and bench checks, the
+twelve 1.4 runs with `PIPES` = 1, and the flow through placement with its
+placed checks and the early sign-off. The 2.0 routing, sign-off run, own
+checks on the routed database and equivalence run are left to `make
+signoff`, because the routed flow and a sign-off run of 113,000 cells take
+about 40 minutes together, twice the CI aim of 20 minutes.
+
 Other targets:
 
 | Target | Does |
@@ -358,7 +457,17 @@ Other targets:
 | `make dft-lef-compare` | the 1.4 abstract against that of 1.3 |
 | `make power-handoff` | the same views of the 1.2 database |
 | `make model-accuracy` | the SS and FF models against flat routed timing |
-| `make signoff` | the 1.0 base, the 1.1 ECO, the 1.2 re-implementation, the 1.3 speed grade and the 1.4 ECO, each to GDS with `signoff` at the release bars and its own checks, and the hand-off views of 1.3 and 1.4 |
+| `make two-pipe` | release 2.0: the copy of the project with the whole files of `two_pipe/`, and its flow to GDS in `build/txpe-2p` |
+| `make two-pipe-one` | the twelve runs of the 1.4 bench on the 2.0 sources with `PIPES` = 1, at a latency of 884 |
+| `make two-pipe-bench` | every run of the two-pipe bench on the 2.0 RTL |
+| `make two-pipe-checks` | the reports (25 ps per stage), four-state check, scan shift, unit benches and assertion mutants on the 2.0 copy and database, the shared buses, every bench run on its routed netlist and the capture test |
+| `make two-pipe-buses` | slack and length of the buses that the pipes share |
+| `make two-pipe-capture` | the capture test of every gate enable on the 2.0 netlist |
+| `make two-pipe-equivalence` | the placed 2.0 netlist against the RTL in the equivalence checker (a listed miss: no proof) |
+| `make two-pipe-ci` | the `PIPES` = 1 runs, the placed checks, the early sign-off and the copy's lock, design and bench |
+| `make two-pipe-signoff` | `signoff run signoff/txpe_2p.toml` on the 2.0 database |
+| `make two-pipe-picture` | `doc/layout_2_0.png` from the 2.0 routed DEF |
+| `make signoff` | the 1.0 base, the 1.1 ECO, the 1.2 re-implementation, the 1.3 speed grade and the 1.4 ECO, each to GDS with `signoff` at the release bars and its own checks, the hand-off views of 1.3 and 1.4, and beside them the 2.0 database with its own checks and then its sign-off run (without the release bars) and equivalence run |
 
 `build/` holds every generated file. Each stage runs again only when the
 content of its inputs changes.
@@ -372,12 +481,13 @@ content of its inputs changes.
 | `power/` | patches of release 1.2 to the RTL, tests and flow, applied after those of `eco/` |
 | `grade/` | patches of release 1.3 to the RTL, constraints and flow, applied after those of `power/` |
 | `dft/` | patches of release 1.4 to the RTL, constraints and flow, applied after those of `grade/` |
+| `two_pipe/` | release 2.0 as whole files (RTL, constraints, flow, its checks) and the two-pipe bench patch, applied after those of `dft/` |
 | `model/` | reference model and its tests |
 | `tb/`, `tests/` | top-level testbench, vectors and their generator, unit benches, scan shift and capture tests |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO, picture and hand-off scripts |
 | `tools/` | tool command lines, synthesis script, versions |
 | `scripts/` | own checks and reports, the power breakdown |
-| `signoff/` | sign-off configurations of 1.0, the 1.1 ECO, 1.2, 1.3 and the 1.4 ECO, locked limits, pending list |
+| `signoff/` | sign-off configurations of 1.0, the 1.1 ECO, 1.2, 1.3, the 1.4 ECO and 2.0, locked limits, pending list |
 | `doc/` | specification, interface, design review, integration notes, routed results, release notes |
 | `runs/` | run table and records |
