@@ -24,7 +24,8 @@ SHELL := /bin/bash
 
 .PHONY: all synth floorplan pdn place clone cts route final gds picture check clean FORCE
 
-all: gds
+# The 1.0 database and the 2.0 database, each to GDS
+all: gds two-pipe-gds
 
 # Stamp: $(call stamp,FILE,INPUT_FILES,SETTINGS)
 define stamp

@@ -21,7 +21,8 @@ enables.
 Release 2.0, the two-pipe derivative at 1.125 GHz (`PIPES` = 2, ten SRAM
 macros, 1.5 samples per cycle), has reached its first full pass and RTL
 freeze; its closure and release run are still to come (section Status).
-Its first layout is [doc/layout_2_0.png](doc/layout_2_0.png).
+Its first layout is [doc/layout_2_0.png](doc/layout_2_0.png), drawn by
+`make two-pipe-picture`.
 
 The picture is drawn from the 1.3 layout by `make grade-picture`, and the
 1.4 layout differs from it in the wires of two nets. The 1.2
@@ -425,6 +426,7 @@ Other targets:
 
 | Target | Does |
 |---|---|
+| `make` | the 1.0 and the 2.0 databases, each to GDS |
 | `make synth` | synthesis at SS |
 | `make place` | floorplan, power grid, scan and placement |
 | `make gds` | clock tree, routing and GDS |
