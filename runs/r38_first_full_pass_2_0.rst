@@ -196,7 +196,22 @@ The shared bus report stopped with an error when one of its cell patterns
 was changed to match nothing (``u_coefx.*``: "no cell matches"), so a
 missing bus cannot pass.
 
-5. Not run or open
+5. CI
+=====
+
+``.ci/run`` on a clean clone of commit 20d58c4 with an empty home passed
+in 23 min 54 s, with the 2.0 part (the ``PIPES`` = 1 runs, the flow to
+placement with the placed checks, the early sign-off and the copy's lock,
+design and bench checks). A 4-thread simulation job shared the machine for
+part of that time.
+
+.. code-block:: text
+
+   figures: bench_samples_per_cycle=1.5 bench_latency_cycles=1027
+   SIGNOFF PARTIAL txpe_2p (not signed off): 2 passed; not applicable: lock; ...
+   CI PASSED
+
+6. Not run or open
 ==================
 
 - The four surviving sign-off mutants: 8 (pipe 0's ``sum_valid`` set in
@@ -207,7 +222,8 @@ missing bus cannot pass.
   ``rotate_pending``, which fail ``a_empty_after_reset`` and
   ``a_marker_after_first`` when applied by hand. For 109, ``in_first``
   rises only with ``in_valid`` at the column buffer, so no input can tell
-  it apart; this was reasoned, not proved. 16 has no test that kills it
-  yet.
-- Not run: ``make signoff`` across all six designs, an SDF run of the
-  capture test, and any ATPG.
+  it apart. 16 sticks bit 12 of the 17-bit value at 0 at the input of
+  its comparison with -32,768 only, and that comparison is decided by bits
+  16 and 15 alone. Both were reasoned, not proved.
+- Not run: an SDF run of the capture test, and any ATPG, and ``make
+  signoff`` across all six designs end to end.

@@ -135,16 +135,22 @@ Closed for 2.0 so far:
 
 Open for 2.0:
 
-- `signoff run signoff/txpe_2p.toml` fails on `rtl` alone: 18 counter and
-  position registers of the RTL get no partner and every difference comes
-  through them; the equivalence checker ends without a proof after 1,200 s
-  (`make two-pipe-equivalence`, a listed miss). The cause is not known, and
-  the check stands in `signoff/pending` (R38);
+- `signoff run signoff/txpe_2p.toml` fails on `rtl` alone: 18 registers
+  of the RTL get no partner and every difference comes through them. Eight
+  are forward-stage position bits that synthesis removed as read to no
+  effect; the other ten (one of the two equal stage B line pointers of each
+  pipe, and pipe 0's inverse line counter) are in the netlist under the
+  same names. The equivalence checker ends without a proof after 1,200 s
+  (`make two-pipe-equivalence`, a listed miss). Why the named registers
+  are not paired is not known, and the check stands in `signoff/pending`
+  (R38);
 - four sign-off mutants survive (8, 16, 107, 109). Mutants 8 and 107 fail
   their own assertions when applied by hand (`mirror_sum_valid`,
-  `rotate_pending` in `make mutant-asserts` of the copy); 109 starts pipe
-  1 on `in_first` alone, which rises only with `in_valid`, a reasoned and
-  not a proved equivalence; 16 has no test that kills it;
+  `rotate_pending` in `make mutant-asserts` of the copy). 109 starts pipe
+  1 on `in_first` alone, which rises only with `in_valid`; 16 sticks bit
+  12 of a 17-bit value at 0 at the input of its comparison with -32,768,
+  which bits 16 and 15 alone decide. Both are reasoned, not proved,
+  equivalences;
 - the router's 260 notch markers (two for each `smp_*` pin, one pin more
   than 1.x), explained by the notch check as in 1.x;
 - `make signoff` over all six designs was not run end to end; the 2.0 parts
@@ -420,7 +426,10 @@ twelve 1.4 runs with `PIPES` = 1, and the flow through placement with its
 placed checks and the early sign-off. The 2.0 routing, sign-off run, own
 checks on the routed database and equivalence run are left to `make
 signoff`, because the routed flow and a sign-off run of 113,000 cells take
-about 40 minutes together, twice the CI aim of 20 minutes.
+about 40 minutes together, twice the CI aim of 20 minutes. With the 2.0
+part, `.ci/run` passed in 23 min 54 s on a clean clone of commit 20d58c4,
+while a 4-thread simulation job shared the machine (run R38); 1.4 alone
+took 17 min 35 s (R36). The 20-minute aim is not met.
 
 Other targets:
 
