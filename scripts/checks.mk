@@ -10,15 +10,28 @@ REPORT_STAGE ?= final
 REPORT_DB    ?= $(BUILD)/$(REPORT_STAGE)/$(REPORT_STAGE).odb
 CI_SIGNOFF   := lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-model ci-signoff placed-checks equivalence early \
+.PHONY: ci ci-one-pipe ci-model ci-signoff placed-checks equivalence early \
         reports slvt utilization port-clocks port-clocks-ff pins notch-pins stage-slack control-fanout signoff
 
 # ------------------------------------------------------------------------------
 # CI
 # ------------------------------------------------------------------------------
-# Cheap steps come first, so a broken flow fails in minutes.
-ci: ci-model placed-checks check equivalence early ci-signoff eco-ci power-ci grade-ci dft-ci two-pipe-ci
-	@echo "CI PASSED"
+# The 1.x part and the 2.0 part share only the copy of the 1.4 sources,
+# which is made first; they then run side by side, the 2.0 part into its
+# log, which is printed when both have ended. Cheap steps come first in
+# each, so a broken flow fails in minutes.
+ci:
+	$(MAKE) dft-src
+	@mkdir -p build
+	@$(MAKE) two-pipe-ci > build/ci-two-pipe.log 2>&1 & two_pipe=$$!; \
+	one=0; $(MAKE) ci-one-pipe || one=1; \
+	two=0; wait $$two_pipe || two=1; \
+	echo "---- 2.0 part (make two-pipe-ci) ----"; cat build/ci-two-pipe.log; \
+	test $$one -eq 0 || echo "CI FAILED in the 1.x part"; \
+	test $$two -eq 0 || echo "CI FAILED in the 2.0 part"; \
+	test $$one -eq 0 && test $$two -eq 0 && echo "CI PASSED"
+
+ci-one-pipe: ci-model placed-checks check equivalence early ci-signoff eco-ci power-ci grade-ci dft-ci
 
 ci-model:
 	python3 model/test_model.py
