@@ -136,13 +136,16 @@ signoff:
 	grep -E '^(PASS|FAIL)' build/two-pipe-release.log; \
 	$(MAKE) two-pipe-gds && signoff run signoff/txpe_2p.toml --out build/signoff-2p; two=$$?; \
 	$(MAKE) two-pipe-equivalence; two_equivalence=$$?; \
+	$(MAKE) two-pipe-rtl-placed; two_placed=$$?; \
 	echo "verdicts: 1.0 sign-off $$base, 1.0 own checks $$base_own, 1.1 sign-off $$eco, 1.1 own checks $$eco_own," \
 	    "1.2 sign-off $$power, 1.2 own checks $$power_own, 1.3 sign-off $$grade, 1.3 own checks $$grade_own," \
 	    "1.4 sign-off $$dft, 1.4 own checks $$dft_own, 2.0 sign-off $$two, 2.0 own checks $$two_own," \
+	    "2.0 rtl and equiv before the register copies $$two_placed," \
 	    "2.0 equivalence $$two_equivalence (a listed miss, not in the verdict)"; \
 	test $$base -eq 0 && test $$base_own -eq 0 && test $$eco -eq 0 && test $$eco_own -eq 0 && \
 	    test $$power -eq 0 && test $$power_own -eq 0 && test $$grade -eq 0 && test $$grade_own -eq 0 && \
-	    test $$dft -eq 0 && test $$dft_own -eq 0 && test $$two -eq 0 && test $$two_own -eq 0
+	    test $$dft -eq 0 && test $$dft_own -eq 0 && test $$two -eq 0 && test $$two_own -eq 0 && \
+	    test $$two_placed -eq 0
 
 # Releases 1.3, 1.2, 1.1 and 1.4. The 1.4 file sets the hand-off source,
 # which needs the variables of the others.

@@ -21,7 +21,7 @@ two_runs = $(shell python3 -c 'import json, sys; print(" ".join(a.split("=", 1)[
            $(shell python3 -c 'import tomllib, sys; print(" ".join(a.split("=", 1)[1] for b in tomllib.load(open(sys.argv[1], "rb"))["extra_bench"] for a in b["plusargs"]))' signoff/txpe_2p.toml)
 
 .PHONY: two-pipe two-pipe-src two-pipe-synth two-pipe-place two-pipe-gds two-pipe-picture two-pipe-one \
-        two-pipe-bench two-pipe-early two-pipe-placed two-pipe-ci two-pipe-equivalence two-pipe-checks \
+        two-pipe-bench two-pipe-early two-pipe-placed two-pipe-ci two-pipe-equivalence two-pipe-rtl-placed two-pipe-checks \
         two-pipe-buses two-pipe-netlist two-pipe-capture two-pipe-signoff two-pipe-release
 
 two-pipe: two-pipe-gds
@@ -109,9 +109,19 @@ two-pipe-placed: two-pipe-place
 two-pipe-equivalence: two-pipe-place
 	$(TWO_MAKE) equivalence
 
+# The rtl check of the sign-off does not pair ten registers of the routed
+# netlist that carry their RTL names (signoff/pending). It stands in on the
+# placed netlist, the last before the register copies of the fanout limit,
+# with the equiv check of the placed netlist against the synthesized one;
+# the sign-off run's equiv check compares the routed netlist with the
+# synthesized one.
+two-pipe-rtl-placed: two-pipe-place
+	rm -rf build/signoff-2p-placed
+	signoff run signoff/txpe_2p_placed.toml --only rtl,equiv --out build/signoff-2p-placed
+
 two-pipe-ci: two-pipe-one two-pipe-placed two-pipe-early
 	rm -rf build/signoff-2p-ci
-	signoff run signoff/txpe_2p.toml --only lock,design,bench --out build/signoff-2p-ci
+	signoff run signoff/txpe_2p.toml --only lock,design,bench,coverage,mutants --out build/signoff-2p-ci
 
 # ------------------------------------------------------------------------------
 # Own checks on the 2.0 database

@@ -130,20 +130,22 @@ Closed for 2.0 so far:
   the first full pass to GDS with every own check of 1.4 passing on the 2.0
   database, the capture test included (363 of 388 enable faults, the same
   classes undetected as in 1.4), and the shared bus report (R38);
-- CI over the 2.0 lock, design and bench, the `PIPES` = 1 runs and the flow
-  through placement with the early sign-off.
+- CI over the 2.0 lock, design, bench, coverage and mutants, the `PIPES` =
+  1 runs and the flow through placement with the early sign-off.
 
 Open for 2.0:
 
-- `signoff run signoff/txpe_2p.toml` fails on `rtl` alone: 18 registers
-  of the RTL get no partner and every difference comes through them. Eight
-  are forward-stage position bits that synthesis removed as read to no
-  effect; the other ten (one of the two equal stage B line pointers of each
-  pipe, and pipe 0's inverse line counter) are in the netlist under the
-  same names. The equivalence checker ends without a proof after 1,200 s
-  (`make two-pipe-equivalence`, a listed miss). Why the named registers
-  are not paired is not known, and the check stands in `signoff/pending`
-  (R38);
+- `signoff run signoff/txpe_2p.toml` fails on `rtl` alone, so 2.0 is not
+  signed off. The check does not pair ten registers of the routed netlist
+  that carry their RTL names (one of the two equal stage B line pointers
+  of each pipe, which have copies for the fanout limit, and pipe 0's
+  inverse line counter), and every difference comes through them (R38).
+  On the placed netlist, before the copies, the same check passes, and
+  the equiv check proves the placed and the routed netlists equal to the
+  synthesized one (R40). The row in `signoff/pending` is therefore a fault
+  of the command (`tool:`), and `make two-pipe-rtl-placed` stands in for
+  it. The equivalence checker on the placed netlist still ends without a
+  proof after 1,200 s (`make two-pipe-equivalence`, a listed miss);
 - four sign-off mutants survive (8, 16, 107, 109). Mutants 8 and 107 fail
   their own assertions when applied by hand (`mirror_sum_valid`,
   `rotate_pending` in `make mutant-asserts` of the copy). 109 starts pipe
@@ -421,18 +423,24 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-For release 2.0, CI runs the copy's lock, design and bench checks, the
-twelve 1.4 runs with `PIPES` = 1, and the flow through placement with its
-placed checks and the early sign-off. The 2.0 routing, sign-off run, own
-checks on the routed database and equivalence run are left to `make
-signoff`, because the routed flow and a sign-off run of 113,000 cells take
-about 40 minutes together, twice the CI aim of 20 minutes. `make ci`
-runs its 1.x part (`make ci-one-pipe`) and its 2.0 part (`make
-two-pipe-ci`) side by side once the copy of the 1.4 sources that both
-read is made, and prints the 2.0 part's log at the end. Run one after the
-other, they took 23 min 54 s on a clean clone of commit 20d58c4, while a
-4-thread simulation job shared the machine (run R38); 1.4 alone took 17
-min 35 s (R36).
+For release 2.0, CI runs the copy's lock, design, bench, coverage and
+mutants checks, the twelve 1.4 runs with `PIPES` = 1, and the flow through
+placement with its placed checks and the early sign-off. The 2.0 routing,
+sign-off run, own checks on the routed database and equivalence run are
+left to `make signoff`, because the routed flow and a sign-off run of
+113,000 cells take about 40 minutes together, twice the CI aim of 20
+minutes. `make ci` runs its 1.x part (`make ci-one-pipe`) and its 2.0 part
+(`make two-pipe-ci`) side by side once the copy of the 1.4 sources that
+both read is made, and prints the 2.0 part's log at the end.
+
+The 20-minute aim is not met. Run one after the other, the two parts took
+23 min 54 s on a clean clone of commit 20d58c4 while a 4-thread simulation
+job shared the machine (R38). Side by side they took 35 min 47 s on a
+clean clone of commit cd418bd while an rtl check of 30 minutes shared the
+machine (R39). Neither figure was taken
+on an idle machine, and 1.4 alone took 17 min 35 s (R36). The coverage and
+mutants checks of 2.0 were added after R39 and took 9 min 13 s together
+with the lock, design and bench checks, on a shared machine.
 
 Other targets:
 
@@ -477,11 +485,12 @@ Other targets:
 | `make two-pipe-checks` | the reports (25 ps per stage), four-state check, scan shift, unit benches and assertion mutants on the 2.0 copy and database, the shared buses, every bench run on its routed netlist and the capture test |
 | `make two-pipe-buses` | slack and length of the buses that the pipes share |
 | `make two-pipe-capture` | the capture test of every gate enable on the 2.0 netlist |
+| `make two-pipe-rtl-placed` | the rtl and equiv checks of `signoff` on the placed 2.0 netlist, in place of the routed netlist's rtl check (`signoff/pending`) |
 | `make two-pipe-equivalence` | the placed 2.0 netlist against the RTL in the equivalence checker (a listed miss: no proof) |
 | `make two-pipe-ci` | the `PIPES` = 1 runs, the placed checks, the early sign-off and the copy's lock, design and bench |
 | `make two-pipe-signoff` | `signoff run signoff/txpe_2p.toml` on the 2.0 database |
 | `make two-pipe-picture` | `doc/layout_2_0.png` from the 2.0 routed DEF |
-| `make signoff` | the 1.0 base, the 1.1 ECO, the 1.2 re-implementation, the 1.3 speed grade and the 1.4 ECO, each to GDS with `signoff` at the release bars and its own checks, the hand-off views of 1.3 and 1.4, and beside them the 2.0 database with its own checks and then its sign-off run (without the release bars) and equivalence run |
+| `make signoff` | the 1.0 base, the 1.1 ECO, the 1.2 re-implementation, the 1.3 speed grade and the 1.4 ECO, each to GDS with `signoff` at the release bars and its own checks, the hand-off views of 1.3 and 1.4, and beside them the 2.0 database with its own checks and then its sign-off run (without the release bars), the rtl and equiv checks on its placed netlist and its equivalence run |
 
 `build/` holds every generated file. Each stage runs again only when the
 content of its inputs changes.
