@@ -146,6 +146,10 @@ after its budget of 1,200 s (exit 2, INCONCLUSIVE). The cause is not known
 yet, so the check stands in ``signoff/pending``; the routed netlist passes
 the sign-off gate-level runs and every run of the two-pipe bench.
 
+Run R40 later found that the same check passes on the placed netlist,
+before the register copies, and that the equiv check proves the placed
+netlist equal to the synthesized one.
+
 4. Own checks on the 2.0 database
 =================================
 
