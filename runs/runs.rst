@@ -57,6 +57,7 @@ the standard-cell area without macros (5,056 um2 of macros in every run).
    R36    4f72506   make signoff   59,699   +50.3  0      +12.7    n/a      0     9,130     ``r36_release_1_4.rst``
    R37    36c94f5   synthesis      91,196   n/a    n/a    n/a      n/a      n/a   13,578    ``r37_first_synthesis_2_0.rst``
    R38    5167ee7   sign-off       106,551  +49.2  0      +8.5     0        0     16,399    ``r38_first_full_pass_2_0.rst``
+   R39    cd418bd   release run    n/a      n/a    n/a    n/a      n/a      n/a   n/a       ``r39_release_run_2_0.rst``
    R40    f8c4f4b   rtl, equiv     106,551  +49.2  0      +8.5     0        0     16,399    ``r40_rtl_check_placed_2_0.rst``
    ====== ========= ============== ======== ====== ====== ======== ======== ===== ========= ======================================
 
@@ -100,3 +101,7 @@ pins.
 R40 rebuilt the 2.0 database of R38 bit for bit and ran the rtl check on
 its placed netlist, where it passes, and the equiv check of the placed
 netlist against the synthesized one.
+
+R39 ran CI and ``make signoff`` on a clean clone. The five releases 1.0
+to 1.4 gave SIGNOFF PASS and the 2.0 own checks passed; the run was
+stopped during the 2.0 sign-off run.

@@ -155,8 +155,9 @@ Open for 2.0:
   equivalences;
 - the router's 260 notch markers (two for each `smp_*` pin, one pin more
   than 1.x), explained by the notch check as in 1.x;
-- `make signoff` over all six designs was not run end to end; the 2.0 parts
-  were run one by one (R38);
+- `make signoff` over all six designs was not run to its end. On a clean
+  clone of commit cd418bd it gave SIGNOFF PASS for 1.0 to 1.4 and passed
+  every 2.0 own check, and was stopped during the 2.0 sign-off run (R39);
 - the 2.0 hold margin at FF (+8.5 ps) is below the 1.x releases' (+12.7 ps
   in 1.3), and the SRAM and power figures rest on typical-only macro views
   and zero-delay activity, as in 1.x;
