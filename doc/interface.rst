@@ -32,9 +32,11 @@ that edge.
    ================== ====== ===== ========= =====================================
    Port               Dir    Width Clock     Function
    ================== ====== ===== ========= =====================================
-   ``clk``            in     1               core clock, 1.125 GHz
+   ``clk``            in     1               core clock, 889 ps (1.125 GHz) in
+                                             releases 1.0 to 1.2 and 2.0, 800 ps
+                                             (1.25 GHz) in 1.3 and 1.4
    ``rst_n``          in     1               core reset, active low, asynchronous
-   ``fab_clk``        in     1               fabric clock, 500 MHz
+   ``fab_clk``        in     1               fabric clock, 2,000 ps (500 MHz)
    ``fab_rst_n``      in     1               fabric reset, active low, asynchronous
    ``blk_in_valid``   in     1     clk       beat offered
    ``blk_in_ready``   out    1     clk       beat taken when valid and ready
@@ -65,6 +67,11 @@ that edge.
    ``scan_out``       out    16    both      scan chain outputs
    ================== ====== ===== ========= =====================================
 
+Every rule of this document holds at any phase of the two clocks with
+``fab_clk`` at 2,000 ps and ``clk`` at any period from the rated period of the
+release up to 1,000 ps, except the status delays in ns of section 6.2, which
+hold at the rated periods only.
+
 ``scan_en`` and ``test_mode`` must be 0 in functional operation. Up to
 release 1.3 ``test_mode`` also opens every clock gate; from release 1.4
 only ``scan_en`` does, so in capture each gate follows its own enable.
@@ -87,7 +94,8 @@ The slice accepts at most one beat every two cycles, so ``blk_in_ready`` is
 block within 128 cycles of its first beat. A new block can start 256 cycles
 or more after the previous one. After the 64th beat of a block,
 ``blk_in_ready`` stays 0 until 256 cycles after that block's first beat.
-``blk_in_ready`` is 0 while the core reset is asserted (section 7).
+``blk_in_ready`` is 0 while the core reset is asserted (section 7). In all
+other cycles, hunting included, it is 1.
 
 The cycle in which beat 0 is taken is cycle 0 of the block. Every block then
 follows one fixed schedule, so the output of a block never depends on the
@@ -117,7 +125,8 @@ of an X block is taken as a block start.
 
 While the slice hunts, ``blk_in_ready`` follows the one-beat-in-two rule, and
 an X block's beat 0 that arrives less than 256 cycles after the previous
-block start is dropped as well.
+block start is dropped as well. Beats dropped while the slice hunts, after a
+framing error or a core reset, set no status bit.
 
 3.3 Late blocks
 ---------------
@@ -165,9 +174,10 @@ back-pressure.
 A report set is 516 words: bins k = 0 to 128 in order, and within a bin the
 tributaries XI, XQ, YI and YQ. Word 4k + t is the response estimate H of
 tributary t in bin k. A word is taken when ``fab_rpt_valid`` and
-``fab_rpt_ready`` are both 1. The slice counts the words it takes, and word 0
-of each set is the one taken when that count is 0 (the count restarts after
-word 515 and after either reset).
+``fab_rpt_ready`` are both 1. The sender may lower ``fab_rpt_valid`` or change
+the word in any cycle in which it is not taken. The slice counts the words it
+takes, and word 0 of each set is the one taken when that count is 0 (the
+count restarts after word 515 and after either reset).
 
 The slice inverts each estimate, forms the per-bin coefficients of both
 polarizations and writes them into the shadow coefficient bank. When bin 128
@@ -175,7 +185,10 @@ is written the set is armed and the sticky ``SET_ARMED`` bit is set. An
 armed set takes effect at the first beat of the next X block that is taken
 as a block start. That X block, its Y block and every later block then use
 the new set, so a new set takes effect at one block boundary for both
-polarizations.
+polarizations. At the ports, an X block whose beat 0 is taken at most 27
+``clk`` cycles after the ``fab_clk`` edge that takes word 515 of a set uses
+the set before it, and one whose beat 0 is taken 30 or more ``clk`` cycles
+after that edge uses the new set.
 
 Until the first set takes effect after a core reset, every block uses the
 default set, which passes each polarization with unit gain and the same bulk
@@ -197,6 +210,11 @@ no set yet stays aligned with slices that have one.
 - at word 0 of a set, while a ``LAMBDA`` or ``BAND_EDGE`` value written since
   the last transfer of the configuration (or since either reset) has not yet
   reached the core.
+
+Once the other conditions of this list hold, word 0 is taken at most three
+``fab_clk`` cycles after the end of cycle 3 of the first block that uses the
+previous set, or after the end of cycle 793 of the last block that uses the
+bank it replaced if that is later.
 
 The configuration is sent to the core only while the report word count is
 0. A write between sets is sent at once, and a write during a set is sent
@@ -221,7 +239,7 @@ resource.
    word 0 is taken
    a write whose data phase ends in an earlier cycle      applies to the set of that word 0, which waits
    than word 0 is taken                                   (ready 0) until the new value has reached the core
-   ``LAMBDA`` written as 0                                stored, read back and used as 1
+   ``LAMBDA`` written with bits 30 to 0 at 0              stored, read back and used as 1
    ``BAND_EDGE`` written above 128                        bits 7 to 0 are kept, and a value above 128 is
                                                           stored, read back and used as 128
    fabric reset during a set                              the set is discarded, the words in the FIFO are
@@ -234,7 +252,6 @@ resource.
                                                           is lost
    either reset after word 515 is taken, before the set   the set is discarded like a set in progress
    is armed
-   set armed in the same cycle as an X block's beat 0     the set takes effect at the next X block
    ====================================================== ====================================================
 
 6. Registers
@@ -289,12 +306,22 @@ cycle as the clearing write leaves the bit set.
    === ================== ====== =====================================================
 
 Bits 5 to 3 show the core's state through synchronizers that only the core
-reset clears, so they keep showing it during and after a fabric reset.
-Reserved bits of every register read 0.
+reset clears, so bits 4 and 3 keep showing it during and after a fabric
+reset. Bit 5 is also held at 0 by the fabric side while a ``LAMBDA`` or
+``BAND_EDGE`` value has not yet reached the core, so it reads 0 from the read
+that follows a write to either register, and after either reset, until the
+value has reached the core. Each of bits 5 to 3 passes its own synchronizer,
+so a read close to a core edge that changes two of them can return one
+changed and the other not, a state that the core never had (for example
+``SET_ACTIVE`` and ``SWAP_PENDING`` both 0 as the first set after a core reset
+takes effect). The next read returns both changed. Reserved bits of every
+register read 0.
 
-``fab_irq`` is 1 while any of ``STATUS`` bits 2 to 0 is set with its enable
-bit. Addresses 0x020 to 0xFFC are unmapped. ``fab_hrdata`` is 0 outside the
-data phase of a read. In release 1.3, status from the core domain reaches
+``fab_irq`` is a register output. It is 1 in the cycle after each cycle in
+which one of ``STATUS`` bits 2 to 0 is set with its enable bit, and 0 after
+every other cycle and while the fabric logic is held in reset. Addresses
+0x014 to 0xFFC are unmapped. ``fab_hrdata`` is 0 outside the data phase of a
+read. In release 1.3, status from the core domain reaches
 ``STATUS`` at most 9.2 ns after the event, or 11.2 ns where a synchronizer
 flop goes metastable (specification, section 4.5). From release 1.3 on, the
 toggle that carries a status bit flips at most once every four ``clk``
@@ -495,6 +522,8 @@ until it takes the first beat of an X block at least 256 cycles after beat
    a pair has closed and before the next pair
    ================================================= ====================================================
 
+Beats dropped while the slice hunts set no status bit, as in section 3.2.
+
 A pair whose 128th beat has not been taken by cycle 254 is late. A beat
 of it taken in cycle 255 is dropped without a write, and a later one breaks
 the framing. The pair is processed as it stands, with missing samples
@@ -522,8 +551,8 @@ first beat is taken (pair cycles 0 and 2).
 
 A new set takes effect at the first beat of a pair, for both
 polarizations. A set that the slice arms in or before the cycle after the
-one in which a pair's beat 0 is taken applies to that pair; one armed
+one in which a pair's beat 0 is taken applies to that pair, and one armed
 later applies to the next pair. The arming cycle is internal to the slice,
-and the rule holds for one pipe as well. It replaces the last row of the
-table in section 5.3, which gave the next block for a set armed in the
-cycle of an X block's beat 0.
+and the rule holds for one pipe as well. At the ports, the bounds of
+sections 5.1 and 5.2 hold for pairs, with pair beat 0 in place of beat 0 and
+cycle 937 of a pair in place of cycle 793 of a block.

@@ -458,6 +458,14 @@ The block has two asynchronous clock domains, listed in the following table.
    ``fab_clk`` 2,000 ps 50 / 8 ps   registers, write side of the report FIFO
    =========== ======== =========== ====================================================
 
+Releases 1.3 and 1.4 run ``clk`` at 800 ps (section 9), and release 2.0 at
+889 ps (section 11). The interface description, section 2, gives the range
+of periods over which its rules hold. Its upper end of 1,000 ps for ``clk``
+is the longest period at which the coefficient engine, which takes a report
+word every second ``clk`` cycle, still keeps pace with one word every
+``fab_clk`` cycle, so that no word waits ahead of the last word of a set as
+the switch bounds of its section 5.1 assume.
+
 Each domain has its own active-low reset. Every flip-flop has a synchronous
 reset or none, because the ASAP7 scan flip-flop has no asynchronous reset, so
 both edges of each reset port pass a two-flop synchronizer before they reach
