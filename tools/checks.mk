@@ -56,3 +56,18 @@ gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_ou
 cd $$(realpath $(1)) && { $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
     grep -h 'Verdict' run.log | tail -n 1; exit $$status; }
 endef
+
+# ------------------------------------------------------------------------------
+# A check on a bad input: $(call expect_failure,SCRIPT,INPUT,SDC,REPORT,LINE)
+# ------------------------------------------------------------------------------
+# The script must exit with an error and print a line that matches LINE, in
+# its report or on its output.
+define expect_failure
+@mkdir -p $(dir $(4)) && rm -f $(4) $(4:.txt=.log) $(4:.txt=.out)
+FLOW_DIR=flow FLOW_INPUT=$(2) CHECK_INPUT=$(2) SDC_FILE=$(3) DESIGN_TOP=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) \
+FLOW_HOOK_SETUP=tools/layout_setup.tcl CHECK_STAGE=place CHECK_REPORT=$(4) \
+    $(LAYPNR) -threads $(THREADS) -no_splash -exit -log $(4:.txt=.log) $(1) > $(4:.txt=.out) 2>&1; \
+    test $$? -ne 0 && { cat $(4) 2>/dev/null; cat $(4:.txt=.out); } | grep -E '$(5)' \
+    && echo "PASS $(notdir $(1)) fails on $(notdir $(2)) with $(notdir $(3))" \
+    || { echo "FAIL $(notdir $(1)) passes $(notdir $(2)) with $(notdir $(3)), or fails otherwise"; exit 1; }
+endef
