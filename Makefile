@@ -27,11 +27,12 @@ SHELL := /bin/bash
 # The 1.0 database and the 2.0 database, each to GDS
 all: gds two-pipe-gds
 
-# Stamp: $(call stamp,FILE,INPUT_FILES,SETTINGS)
+# Stamp: $(call stamp,FILE,INPUT_FILES,SETTINGS). CI runs several makes side
+# by side, so each writes its own scratch file.
 define stamp
 @mkdir -p $(dir $(1))
-@{ echo '$(3)'; echo '$(TOOL_VERSIONS)'; cat $(2); } | sha256sum > $(1).new
-@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+@new=$(1).$$$$; { echo '$(3)'; echo '$(TOOL_VERSIONS)'; cat $(2); } | sha256sum > $$new; \
+    if cmp -s $$new $(1); then rm $$new; else mv $$new $(1); fi
 endef
 
 FLOW_COMMON := flow/setup.tcl $(SDC_FUNC) $(TOOL_FILES) Makefile

@@ -10,28 +10,41 @@ REPORT_STAGE ?= final
 REPORT_DB    ?= $(BUILD)/$(REPORT_STAGE)/$(REPORT_STAGE).odb
 CI_SIGNOFF   := lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-one-pipe ci-model ci-signoff placed-checks equivalence early \
-        reports slvt utilization port-clocks port-clocks-ff pins notch-pins stage-slack control-fanout signoff
+.PHONY: ci ci-one-pipe ci-layouts ci-model ci-signoff placed-checks check-clone equivalence early \
+        reports slvt floorplan-targets port-clocks port-clocks-ff pins notch-pins stage-slack control-fanout signoff
 
 # ------------------------------------------------------------------------------
 # CI
 # ------------------------------------------------------------------------------
-# The 1.x part and the 2.0 part share only the copy of the 1.4 sources,
-# which is made first; they then run side by side, the 2.0 part into its
-# log, which is printed when both have ended. Cheap steps come first in
-# each, so a broken flow fails in minutes.
+# Three parts run side by side: the 1.x RTL and 1.0 placement checks, the
+# gates on the placed databases of releases 1.2 to 1.4, and the 2.0 part. The
+# source copies and the 1.0 placement, which more than one part reads, are
+# made first. The logs of the second and third parts are printed when all
+# have ended. Cheap steps come first in each, so a broken flow fails in
+# minutes.
 ci:
-	$(MAKE) dft-src
+	$(MAKE) eco-src power-src grade-src dft-src $(PLACED)
 	@mkdir -p build
 	@$(MAKE) two-pipe-ci > build/ci-two-pipe.log 2>&1 & two_pipe=$$!; \
+	$(MAKE) ci-layouts > build/ci-layouts.log 2>&1 & layouts=$$!; \
 	one=0; $(MAKE) ci-one-pipe || one=1; \
+	gates=0; wait $$layouts || gates=1; \
 	two=0; wait $$two_pipe || two=1; \
+	echo "---- placed gates of 1.2 to 1.4 (make ci-layouts) ----"; cat build/ci-layouts.log; \
 	echo "---- 2.0 part (make two-pipe-ci) ----"; cat build/ci-two-pipe.log; \
 	test $$one -eq 0 || echo "CI FAILED in the 1.x part"; \
+	test $$gates -eq 0 || echo "CI FAILED in the placed gates of 1.2 to 1.4"; \
 	test $$two -eq 0 || echo "CI FAILED in the 2.0 part"; \
-	test $$one -eq 0 && test $$two -eq 0 && echo "CI PASSED"
+	test $$one -eq 0 && test $$gates -eq 0 && test $$two -eq 0 && echo "CI PASSED"
 
 ci-one-pipe: ci-model placed-checks check equivalence early ci-signoff eco-ci power-ci grade-ci dft-ci
+
+# The delivered layout is that of release 1.3, which release 1.4 keeps, so its
+# placed database meets the floorplan and scan targets, the constraint gates
+# with the 1.3 and 1.4 constraints and the early sign-off; the gates must fail
+# on its bad copies. Release 1.2 and the 1.0 register copies get the same.
+ci-layouts: grade-check grade-placed grade-faults grade-early dft-placed dft-early \
+            check-clone power-check power-placed power-early
 
 ci-model:
 	python3 model/test_model.py
@@ -43,12 +56,26 @@ ci-signoff:
 # ------------------------------------------------------------------------------
 # Gates on the placed design
 # ------------------------------------------------------------------------------
+# A release that keeps another's layout gives its own constraints and logs.
+PLACED_SDCS ?= $(SDC_FUNC) $(SDC_SHIFT)
+PLACED_LOGS ?= $(BUILD)/synth/synth.log $(BUILD)/floorplan/floorplan.log $(BUILD)/pdn/pdn.log $(BUILD)/place/place.log
+placed_mode  = $(lastword $(subst _, ,$(basename $(notdir $(1)))))
+
+define newline
+
+
+endef
+
 placed-checks: $(PLACED)
-	$(call run_report,scripts/check_constraints.tcl,$<,$(SDC_FUNC),place,$(REPORTS)/constraints_func.txt)
-	$(call run_report,scripts/check_constraints.tcl,$<,$(SDC_SHIFT),place,$(REPORTS)/constraints_shift.txt)
-	$(call sdc_unmatched,$(BUILD)/synth/synth.log $(BUILD)/floorplan/floorplan.log $(BUILD)/pdn/pdn.log \
-	    $(BUILD)/place/place.log $(REPORTS)/constraints_func.log $(REPORTS)/constraints_shift.log)
+	$(foreach sdc,$(PLACED_SDCS),$(call run_report,scripts/check_constraints.tcl,$<,$(sdc),place,$(REPORTS)/constraints_$(call placed_mode,$(sdc)).txt)$(newline))
+	$(call sdc_unmatched,$(PLACED_LOGS) $(foreach sdc,$(PLACED_SDCS),$(REPORTS)/constraints_$(call placed_mode,$(sdc)).log))
 	$(call run_report,scripts/check_layout.tcl,$<,$(SDC_FUNC),place,$(REPORTS)/layout_place.txt)
+
+# The floorplan and scan targets once more after the register copies, which
+# the layout splices into the chains
+check-clone: $(BUILD)/clone/clone.odb
+	@mkdir -p $(BUILD)/check
+	$(call run_check,scripts/check_floorplan.tcl,$<) | tee $(BUILD)/check/floorplan_clone.txt
 
 # ------------------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL
@@ -70,20 +97,17 @@ early: $(PLACED)
 # ------------------------------------------------------------------------------
 # Own reports, on the routed database unless REPORT_STAGE names another
 # ------------------------------------------------------------------------------
-reports: slvt utilization port-clocks port-clocks-ff pins notch-pins stage-slack control-fanout
+reports: slvt floorplan-targets port-clocks port-clocks-ff pins notch-pins stage-slack control-fanout
 
 slvt: $(REPORT_DB)
 	$(call run_report,scripts/report_slvt.tcl,$<,$(SDC_FUNC),$(REPORT_STAGE),$(REPORTS)/slvt.txt)
 
-# The floorplan check holds the utilization of the L; only its line counts here.
-utilization: $(REPORT_DB)
+# The whole floorplan and scan check on the stage's database. Before hold
+# repair it allows for the macro inputs' hold buffers in the utilization.
+floorplan-targets: $(REPORT_DB)
 	@mkdir -p $(REPORTS)
-	-CHECK_HOLD_ALLOWANCE=$(if $(filter floorplan pdn place clone,$(REPORT_STAGE)),1,0) \
-	    $(call run_check,scripts/check_floorplan.tcl,$<) > $(REPORTS)/floorplan_$(REPORT_STAGE).txt
-	@grep -E '^(PASS|FAIL) +utilization ' $(REPORTS)/floorplan_$(REPORT_STAGE).txt > $(REPORTS)/utilization.txt \
-	    || echo "FAIL utilization line missing from the floorplan check" > $(REPORTS)/utilization.txt
-	@cat $(REPORTS)/utilization.txt
-	@grep -q '^PASS' $(REPORTS)/utilization.txt
+	CHECK_HOLD_ALLOWANCE=$(if $(filter floorplan pdn place clone,$(REPORT_STAGE)),1,0) \
+	    $(call run_check,scripts/check_floorplan.tcl,$<) | tee $(REPORTS)/floorplan_$(REPORT_STAGE).txt
 
 # Insertion delay and skew at SS and at FF, one corner a session
 port-clocks: $(REPORT_DB)
@@ -121,17 +145,19 @@ signoff:
 	$(MAKE) dft-src two-pipe-src $(VERIFY)/cells/cells.f
 	{ $(MAKE) two-pipe-release; echo $$? > build/two-pipe-release.status; } > build/two-pipe-release.log 2>&1 & \
 	$(MAKE) gds && signoff run signoff/txpe.toml --release --out build/signoff; base=$$?; \
-	$(MAKE) -k reports xcheck scan-shift unit mutant-asserts REPORT_STAGE=final \
+	$(MAKE) -k reports xcheck scan-shift unit mutant-asserts check check-clone placed-checks early REPORT_STAGE=final \
 	    SCAN_DB=$(BUILD)/final/final.odb; base_own=$$?; \
 	$(MAKE) eco-gds && signoff run signoff/txpe_eco.toml --release --out build/signoff-eco; eco=$$?; \
 	$(MAKE) -k eco-schedule eco-collision-base eco-assertion-base eco-collision eco-reset-mutant eco-checks; \
 	eco_own=$$?; \
 	$(MAKE) power-gds && signoff run signoff/txpe_power.toml --release --out build/signoff-power; power=$$?; \
-	$(MAKE) -k power-collision power-checks power-report; power_own=$$?; \
+	$(MAKE) -k power-collision power-checks power-report power-check power-placed power-early; power_own=$$?; \
 	$(MAKE) grade-gds && signoff run signoff/txpe_1g25.toml --release --out build/signoff-1g25; grade=$$?; \
-	$(MAKE) -k grade-collision grade-checks grade-report grade-handoff; grade_own=$$?; \
+	$(MAKE) -k grade-collision grade-checks grade-report grade-handoff grade-check grade-placed grade-faults \
+	    grade-early; grade_own=$$?; \
 	$(MAKE) dft-gds && signoff run signoff/txpe_dft.toml --release --out build/signoff-dft; dft=$$?; \
-	$(MAKE) -k dft-collision dft-checks dft-report handoff model-accuracy dft-lef-compare; dft_own=$$?; \
+	$(MAKE) -k dft-collision dft-checks dft-report handoff model-accuracy dft-lef-compare dft-placed dft-early; \
+	    dft_own=$$?; \
 	wait; two_own=$$(cat build/two-pipe-release.status 2>/dev/null || echo 1); \
 	grep -E '^(PASS|FAIL)' build/two-pipe-release.log; \
 	$(MAKE) two-pipe-gds && signoff run signoff/txpe_2p.toml --out build/signoff-2p; two=$$?; \

@@ -34,7 +34,7 @@ dft_list = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])
 
 .PHONY: dft dft-src dft-synth dft-eco dft-gds dft-collision dft-mutants dft-ci dft-checks \
         dft-netlist-diff dft-netlist-collision dft-paths dft-paths-ss dft-paths-ff dft-report dft-handoff \
-        dft-lef-compare dft-signoff
+        dft-lef-compare dft-signoff dft-placed dft-early
 
 dft: dft-gds
 
@@ -105,6 +105,19 @@ dft-collision: $(DFT_DESIGN)
 # The assertions of the gates and of the lines against mutants of the copy
 dft-mutants: $(DFT_DESIGN)
 	$(DFT_MAKE) mutant-asserts
+
+# ------------------------------------------------------------------------------
+# The 1.4 constraints on the 1.3 placed database, which release 1.4 keeps
+# ------------------------------------------------------------------------------
+# The unmatched-constraint scan reads the 1.4 synthesis log with the logs of
+# the three modes.
+dft-placed: dft-synth grade-place
+	$(DFT_MAKE) placed-checks PLACED=$(GRD_BUILD)/place/place.odb REPORTS=$(DFT_BUILD)/placed \
+	    PLACED_SDCS="$(patsubst $(DFT_SRC)/%,%,$(DFT_SDC))" PLACED_LOGS=$(DFT_BUILD)/synth/synth.log
+
+dft-early: dft-src grade-place
+	rm -rf build/signoff-dft-early
+	signoff run signoff/txpe_dft.toml --early $(GRD)/place/place.def --out build/signoff-dft-early
 
 # ------------------------------------------------------------------------------
 # CI of the copy

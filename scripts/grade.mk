@@ -22,7 +22,7 @@ grd_list = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])
 
 .PHONY: grade grade-src grade-synth grade-place grade-route grade-gds grade-picture grade-collision grade-mutants \
         grade-reset-sweep grade-status-proof grade-status-bench grade-ci grade-checks grade-netlist-collision grade-paths grade-paths-ss grade-paths-ff grade-report \
-        grade-handoff grade-signoff
+        grade-handoff grade-signoff grade-check grade-placed grade-early grade-faults
 
 grade: grade-gds
 
@@ -171,6 +171,47 @@ grade-status-bench: $(GRD_DESIGN) $(GRD_BASE)
 # The assertions of the gates and of the cut against mutants of the copy
 grade-mutants: $(GRD_DESIGN)
 	$(GRD_MAKE) mutant-asserts
+
+# ------------------------------------------------------------------------------
+# Gates on the 1.3 placed database, which release 1.4 keeps
+# ------------------------------------------------------------------------------
+# Floorplan and scan targets before and after the register copies
+grade-check: grade-place
+	$(GRD_MAKE) check check-clone
+
+# Unconstrained endpoints, constraints that match nothing, macros and supplies
+grade-placed: grade-place
+	$(GRD_MAKE) placed-checks
+
+grade-early: grade-place
+	rm -rf build/signoff-1g25-early
+	signoff run signoff/txpe_1g25.toml --early $(GRD)/place/place.def --out build/signoff-1g25-early
+
+# Each gate on a bad copy of the placed database or of the constraints, where
+# it must fail: a west pin above the input banks, one macro over another, one
+# open supply pin, no outputs delays on smp_*, a constraint on a port that
+# does not exist, and no taps in the lower half
+GRD_FAULTS := $(GRD)/faults
+
+grade-faults: grade-place
+	rm -rf $(GRD_FAULTS) build/signoff-1g25-faults
+	mkdir -p $(GRD_FAULTS)
+	$(call run_report,scripts/make_faults.tcl,$(GRD)/place/place.odb,$(GRD_SDC),place,$(GRD_FAULTS)/faults.txt)
+	sed '/^set_output_delay .*$$samples_out$$/d' $(GRD_SDC) > $(GRD_FAULTS)/no_sample_delay_func.sdc
+	test $$(diff $(GRD_SDC) $(GRD_FAULTS)/no_sample_delay_func.sdc | grep -c '^<') -eq 2
+	{ cat $(GRD_SDC); echo 'set_false_path -to [get_ports smp_spare]'; } > $(GRD_FAULTS)/unknown_port_func.sdc
+	$(call expect_failure,scripts/check_floorplan.tcl,$(GRD_FAULTS)/pin_off_side.odb,$(GRD_SDC),$(GRD_FAULTS)/floorplan.txt,^FAIL pin_sides .*blk_in_valid)
+	$(call expect_failure,scripts/check_layout.tcl,$(GRD_FAULTS)/macro_overlap.odb,$(GRD_SDC),$(GRD_FAULTS)/macro.txt,^FAIL macro_overlap )
+	$(call expect_failure,scripts/check_layout.tcl,$(GRD_FAULTS)/supply_open.odb,$(GRD_SDC),$(GRD_FAULTS)/supply.txt,^FAIL supply_connected )
+	$(call expect_failure,scripts/check_constraints.tcl,$(GRD)/place/place.odb,$(GRD_FAULTS)/no_sample_delay_func.sdc,$(GRD_FAULTS)/unconstrained.txt,^FAIL +[0-9]+ unconstrained endpoint)
+	$(call run_report,scripts/check_constraints.tcl,$(GRD)/place/place.odb,$(GRD_FAULTS)/unknown_port_func.sdc,place,$(GRD_FAULTS)/unmatched.txt)
+	grep -HE '$(SDC_UNMATCHED)' $(GRD_FAULTS)/unmatched.log | grep smp_spare \
+	    && echo "PASS the unmatched-constraint scan finds the constraint on smp_spare" \
+	    || { echo "FAIL the unmatched-constraint scan misses the constraint on smp_spare"; exit 1; }
+	signoff run signoff/txpe_1g25.toml --early $(GRD_FAULTS)/no_taps.def --out build/signoff-1g25-faults \
+	    > $(GRD_FAULTS)/early.txt 2>&1; test $$? -ne 0 && grep -E '^FAIL +placement' $(GRD_FAULTS)/early.txt \
+	    && echo "PASS the early sign-off fails on no_taps.def" \
+	    || { tail -n 20 $(GRD_FAULTS)/early.txt; echo "FAIL the early sign-off passes no_taps.def, or fails otherwise"; exit 1; }
 
 # ------------------------------------------------------------------------------
 # CI of the copy

@@ -19,7 +19,8 @@ PWR_MAKE      = $(MAKE) --no-print-directory -C $(PWR_SRC) BUILD=$(PWR_BUILD) PI
 pwr_list = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] if sys.argv[2] == "files" else d["bench"]["files"]))' $(PWR_DESIGN) $(1) 2>/dev/null)
 
 .PHONY: power power-src power-synth power-place power-gds power-picture power-collision power-collision-map power-mutants \
-        power-ci power-checks power-netlist-collision power-macro-clocks power-report power-signoff
+        power-ci power-checks power-netlist-collision power-macro-clocks power-report power-signoff \
+        power-check power-placed power-early
 
 power: power-gds
 
@@ -115,6 +116,20 @@ power-collision-map: $(PWR_DESIGN)
 # The assertions of the new gates against mutants of the copy
 power-mutants: $(PWR_DESIGN)
 	$(PWR_MAKE) mutant-asserts
+
+# ------------------------------------------------------------------------------
+# Gates on the 1.2 placed database
+# ------------------------------------------------------------------------------
+# The 1.0 floorplan with the pins of release 1.1, held to the same targets
+power-check: power-place
+	$(PWR_MAKE) check check-clone
+
+power-placed: power-place
+	$(PWR_MAKE) placed-checks
+
+power-early: power-place
+	rm -rf build/signoff-power-early
+	signoff run signoff/txpe_power.toml --early $(PWR)/place/place.def --out build/signoff-power-early
 
 # ------------------------------------------------------------------------------
 # CI of the copy

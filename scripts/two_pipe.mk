@@ -53,7 +53,7 @@ two-pipe-synth: $(TWO_DESIGN)
 	$(TWO_MAKE) synth
 
 two-pipe-place: $(TWO_DESIGN)
-	$(TWO_MAKE) place check
+	$(TWO_MAKE) place check check-clone
 
 two-pipe-gds: $(TWO_DESIGN)
 	$(TWO_MAKE) gds

@@ -174,8 +174,9 @@ f676c5f. Their release notes are in
 signoff` gives SIGNOFF PASS with the release bars for the five releases,
 and the own checks pass (run R36). `signoff/pending` holds one row, for the
 2.0 configuration alone. The commits after 4f72506 change documents, 2.0
-files and checks that the 1.x builds do not read, and the capture bench's
-largest chain length.
+files, checks, the capture bench's largest chain length and the stamps of
+the stages; the 1.3 and 1.4 final DEFs built before and after the change of
+the stamps are the same (R41).
 
 Release 1.4 is a metal-only ECO on the 1.3 routed database (specification,
 section 10). Its patches in `dft/` come after those of 1.3 in a copy of the
@@ -289,7 +290,14 @@ Closed at 1.4:
   the timeplate of the integration notes, section 5;
 - every own check of 1.3 on the 1.4 database, the hand-off views of 1.4
   with their read-back, the models' comparison and an abstract equal to
-  that of 1.3, and `make signoff` over the five releases.
+  that of 1.3, and `make signoff` over the five releases;
+- the delivered layout held to its floorplan and scan targets in CI and
+  `make signoff`: the whole floorplan check on the 1.3 placed database,
+  which 1.4 keeps, before and after the register copies, the constraint
+  gates with the 1.3 and the 1.4 constraints, the early sign-off of both
+  configurations, and each gate seen to fail on a bad copy (`make
+  grade-faults`, R41). The 1.2 placed database gets the same gates, and
+  every final database the whole floorplan check (`make reports`).
 
 Open at 1.4:
 
@@ -424,15 +432,22 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-For release 2.0, CI runs the copy's lock, design, bench, coverage and
-mutants checks, the twelve 1.4 runs with `PIPES` = 1, and the flow through
-placement with its placed checks and the early sign-off. The 2.0 routing,
+CI runs in three parts side by side, once the source copies and the 1.0
+placement that more than one part reads are made. The 1.x part (`make
+ci-one-pipe`) runs the model tests, the 1.0 placed gates and early
+sign-off, the equivalence run and the RTL checks of every release. The
+layout part (`make ci-layouts`) places releases 1.2 and 1.3 and holds
+their placed databases to the floorplan and scan targets, the constraint
+gates and the early sign-off, with the 1.4 constraints as well, and shows
+each gate failing on a bad input. For release 2.0, CI runs the copy's
+lock, design, bench, coverage and mutants checks, the twelve 1.4 runs with
+`PIPES` = 1, and the flow through placement with its placed checks and the
+early sign-off. The 2.0 routing,
 sign-off run, own checks on the routed database and equivalence run are
 left to `make signoff`, because the routed flow and a sign-off run of
 113,000 cells take about 40 minutes together, twice the CI aim of 20
-minutes. `make ci` runs its 1.x part (`make ci-one-pipe`) and its 2.0 part
-(`make two-pipe-ci`) side by side once the copy of the 1.4 sources that
-both read is made, and prints the 2.0 part's log at the end.
+minutes. `make ci` prints the logs of the layout part and the 2.0 part
+at the end.
 
 The 20-minute aim is not met. Run one after the other, the two parts took
 23 min 54 s on a clean clone of commit 20d58c4 while a 4-thread simulation
@@ -441,7 +456,8 @@ clean clone of commit cd418bd while an rtl check of 30 minutes shared the
 machine (R39). Neither figure was taken
 on an idle machine, and 1.4 alone took 17 min 35 s (R36). The coverage and
 mutants checks of 2.0 were added after R39 and took 9 min 13 s together
-with the lock, design and bench checks, on a shared machine.
+with the lock, design and bench checks, on a shared machine. The 1.x and
+layout parts took 18 min 36 s side by side, without the 2.0 part (R41).
 
 Other targets:
 
@@ -455,7 +471,10 @@ Other targets:
 | `make scan-shift` | shift through every scan chain |
 | `make unit` | every unit bench |
 | `make mutant-asserts` | the three surviving mutants, each against its assertion |
-| `make reports` | SLVT share, utilization, port clocks at SS and FF, pin map, notch markers, stage slack, control-register fanout |
+| `make reports` | SLVT share, floorplan and scan targets, port clocks at SS and FF, pin map, notch markers, stage slack, control-register fanout |
+| `make check`, `make check-clone` | floorplan and scan targets on the placed database, and after the register copies |
+| `make placed-checks` | unconstrained endpoints, constraints that match nothing, placement, macros and supplies on the placed database |
+| `make early` | the early sign-off on the placed DEF |
 | `make picture` | `doc/layout.png` from the routed DEF |
 | `make eco` | release 1.1: the patched copy of the sources, its synthesis and the ECO on the 1.0 route database, to GDS |
 | `make eco-checks` | the reports, four-state check, scan shift and unit benches on the ECO database, and every bench run on its routed netlist with the collision mode |
@@ -464,15 +483,19 @@ Other targets:
 | `make power` | release 1.2: the patched copy of the project and its flow to GDS in `build/txpe-power` |
 | `make power-checks` | the reports (25 ps per stage), four-state check, scan shift, unit benches and assertion mutants on the 1.2 copy and database, and every bench run on its routed netlist with the collision mode |
 | `make power-ci` | every bench run of the 1.2 RTL in four states with the collision mode, the 1.0 CT0 map on the 1.2 RTL (must fail), the assertion mutants, and the copy's lock, design, bench, coverage and mutants |
+| `make power-check`, `power-placed`, `power-early` | the floorplan and scan targets, the placed gates and the early sign-off on the 1.2 placed database |
 | `make power-picture` | `doc/layout_1_2.png` from the 1.2 routed DEF |
 | `make grade` | release 1.3: the patched copy of the project and its flow at 800 ps to GDS in `build/txpe-1g25` |
 | `make grade-checks` | the reports (25 ps per stage), four-state check, scan shift, unit benches and assertion mutants on the 1.3 copy and database, every bench run on its routed netlist with the collision mode, and the worst path of each class at SS and FF |
 | `make grade-reset-sweep` | the core and fabric reset runs over 25 clock periods on the 1.3 RTL (all must pass) and the 1.2 RTL (core resets must fail, DR-45) |
 | `make grade-ci` | every bench run of the 1.3 RTL in four states with the collision mode, the assertion mutants, and the copy's lock, design, bench, coverage and mutants |
+| `make grade-check`, `grade-placed`, `grade-early` | the floorplan and scan targets, the placed gates and the early sign-off on the 1.3 placed database |
+| `make grade-faults` | each placed gate and the early sign-off on a bad copy of the 1.3 placed database or constraints, where it must fail |
 | `make grade-picture` | `doc/layout_1_3.png` from the 1.3 routed DEF |
 | `make grade-report` | the 1.3 workload power by class, unit, macro and gate against 1.2 |
 | `make dft` | release 1.4: the patched copy, its synthesis and the metal-only ECO on the 1.3 final database, to GDS in `build/txpe-dft` |
 | `make dft-checks` | the 1.3 own checks on the 1.4 copy and database, the one-pin netlist difference, the routed netlist's bench runs, the path classes and the capture test |
+| `make dft-placed`, `dft-early` | the placed gates and the early sign-off with the 1.4 constraints on the 1.3 placed database |
 | `make dft-capture` | the capture test of the gates' enables on the 1.4 netlist (must pass) and the 1.3 netlist (must detect none) |
 | `make dft-ci` | every bench run of the 1.4 RTL with the collision mode, and the copy's lock and design |
 | `make handoff` | GDS, LEF abstract, netlists, SPEF, SDC of the three modes and Liberty models of the 1.4 database, read back |
