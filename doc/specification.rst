@@ -1630,8 +1630,10 @@ mW of release 1.2, so that the energy per sample is no worse than 1.2's.
 --------------
 
 The first full pass (run R38, ``make two-pipe-gds`` and ``signoff run
-signoff/txpe_2p.toml``) gave the following figures. The ``rtl`` check is
-the one sign-off failure (``signoff/pending``).
+signoff/txpe_2p.toml``) gave the following figures. The ``rtl`` check was
+its one sign-off failure. It passes in run R42, which lists the registers
+that the clone stage's copies leave unpaired under ``[[retimed]]``, and
+that run's figures equal these.
 
 .. table:: First full pass of release 2.0
 

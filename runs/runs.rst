@@ -60,6 +60,7 @@ the standard-cell area without macros (5,056 um2 of macros in every run).
    R39    cd418bd   release run    n/a      n/a    n/a    n/a      n/a      n/a   n/a       ``r39_release_run_2_0.rst``
    R40    f8c4f4b   rtl, equiv     106,551  +49.2  0      +8.5     0        0     16,399    ``r40_rtl_check_placed_2_0.rst``
    R41    d22f232   placed gates   n/a      n/a    n/a    n/a      n/a      n/a   n/a       ``r41_placed_gates_1_3.rst``
+   R42    f87310a   sign-off       106,551  +49.2  0      +8.5     0        0     16,399    ``r42_signoff_2_0.rst``
    ====== ========= ============== ======== ====== ====== ======== ======== ===== ========= ======================================
 
 In R05 and R06 the DRC column is the router's own marker count, and in R07
@@ -111,3 +112,7 @@ R41 held the placed databases of releases 1.2 and 1.3, which 1.4 keeps, to
 the floorplan and scan targets, the constraint gates with the 1.3 and 1.4
 constraints and the early sign-off, and showed each gate failing on a bad
 input. Every gate passed on the real layouts.
+
+R42 ran the 2.0 sign-off again on the database of R38, with the registers
+that the rtl check does not pair after the clone stage listed under
+``[[retimed]]``. It gave SIGNOFF PASS without the release bars.

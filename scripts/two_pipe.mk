@@ -109,12 +109,10 @@ two-pipe-placed: two-pipe-place
 two-pipe-equivalence: two-pipe-place
 	$(TWO_MAKE) equivalence
 
-# The rtl check of the sign-off does not pair ten registers of the routed
-# netlist that carry their RTL names (signoff/pending). It stands in on the
-# placed netlist, the last before the register copies of the fanout limit,
-# with the equiv check of the placed netlist against the synthesized one;
-# the sign-off run's equiv check compares the routed netlist with the
-# synthesized one.
+# On the routed netlist the rtl check needs the registers that the clone
+# stage copies listed under [[retimed]]. On the placed netlist, the last
+# before the copies, it pairs every register without that entry; the equiv
+# check compares the placed netlist with the synthesized one.
 two-pipe-rtl-placed: two-pipe-place
 	rm -rf build/signoff-2p-placed
 	signoff run signoff/txpe_2p_placed.toml --only rtl,equiv --out build/signoff-2p-placed
