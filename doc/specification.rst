@@ -1354,9 +1354,10 @@ Release 2.0 is the top module ``txpe`` with ``PIPES`` = 2 at 1.125 GHz
 slices carry (requirements, Throughput, section 5). The function, the
 power levers of section 8, the status fixes of release 1.3 (design review
 DR-45 and DR-53), the macro gate feeds of section 9 and the test enable of
-section 10 are those of release 1.4. The clocks, modes (``func``, ``shift``
-and ``capture``), port names and register map are those of 1.4, with one
-added output, ``smp_out_pol``. The same sources with ``PIPES`` = 1 keep
+section 10 are those of release 1.4. The clock domains, modes (``func``,
+``shift`` and ``capture``), port names and register map are those of 1.4,
+with one added output, ``smp_out_pol``, and ``clk`` runs at the 889 ps of
+releases 1.0 to 1.2. The same sources with ``PIPES`` = 1 keep
 the function and the latency of 884 cycles of release 1.4.
 
 Two pipes need ten macros, as the following table gives.
