@@ -61,6 +61,7 @@ the standard-cell area without macros (5,056 um2 of macros in every run).
    R40    f8c4f4b   rtl, equiv     106,551  +49.2  0      +8.5     0        0     16,399    ``r40_rtl_check_placed_2_0.rst``
    R41    d22f232   placed gates   n/a      n/a    n/a    n/a      n/a      n/a   n/a       ``r41_placed_gates_1_3.rst``
    R42    f87310a   sign-off       106,551  +49.2  0      +8.5     0        0     16,399    ``r42_signoff_2_0.rst``
+   R43    d17eeaf   release run    n/a      n/a    n/a    n/a      n/a      n/a   n/a       ``r43_signoff_all.rst``
    ====== ========= ============== ======== ====== ====== ======== ======== ===== ========= ======================================
 
 In R05 and R06 the DRC column is the router's own marker count, and in R07
@@ -116,3 +117,7 @@ input. Every gate passed on the real layouts.
 R42 ran the 2.0 sign-off again on the database of R38, with the registers
 that the rtl check does not pair after the clone stage listed under
 ``[[retimed]]``. It gave SIGNOFF PASS without the release bars.
+
+R43 ran ``make signoff`` on a clean clone to its end: SIGNOFF PASS for the
+releases 1.0 to 1.4 at the release bars and for 2.0 without them, with
+every own check passing.

@@ -103,9 +103,9 @@ two-pipe-placed: two-pipe-place
 	$(TWO_MAKE) placed-checks
 
 # The placed netlist against the RTL in the equivalence checker. On the 2.0
-# netlist of run R38 it ends without a proof (exit 2) after its budget of
-# 1,200 s, so it is a listed miss: make signoff runs it and prints its
-# status, and neither CI nor the verdict of make signoff waits on it.
+# netlist it ends without a proof (exit 2), so it is a listed miss: make
+# signoff runs it and prints its status, and neither CI nor the verdict of
+# make signoff waits on it.
 two-pipe-equivalence: two-pipe-place
 	$(TWO_MAKE) equivalence
 

@@ -133,6 +133,9 @@ Closed for 2.0 so far:
   classes undetected as in 1.4), and the shared bus report (R38);
 - CI over the 2.0 lock, design, bench, coverage and mutants, the `PIPES` =
   1 runs and the flow through placement with the early sign-off;
+- `make signoff` over all six designs on a clean clone of commit d17eeaf:
+  SIGNOFF PASS for 1.0 to 1.4 at the release bars and for 2.0 without
+  them, every own check passing, in 2 h 59 min (R43);
 - `signoff run signoff/txpe_2p.toml` gives SIGNOFF PASS without the release
   bars (29 checks, R42). The rtl check, which does not pair the stage B line
   pointers and pipe 0's inverse line counter once the clone stage has
@@ -143,8 +146,9 @@ Closed for 2.0 so far:
 
 Open for 2.0:
 
-- the equivalence checker on the placed netlist ends without a proof after
-  1,200 s (`make two-pipe-equivalence`, a listed miss). The rtl check of
+- the equivalence checker on the placed netlist ends without a proof
+  (`make two-pipe-equivalence`, a listed miss); in R43 it reported that it
+  found no relation between the registers and asked for a named reset. The rtl check of
   sign-off passes with the registers that the clone stage's copies leave
   unpaired listed under `[[retimed]]`, so their loads rest on its random
   runs (R42);
@@ -157,9 +161,6 @@ Open for 2.0:
   equivalences;
 - the router's 260 notch markers (two for each `smp_*` pin, one pin more
   than 1.x), explained by the notch check as in 1.x;
-- `make signoff` over all six designs was not run to its end. On a clean
-  clone of commit cd418bd it gave SIGNOFF PASS for 1.0 to 1.4 and passed
-  every 2.0 own check, and was stopped during the 2.0 sign-off run (R39);
 - the 2.0 hold margin at FF (+8.5 ps) is below the 1.x releases' (+12.7 ps
   in 1.3), and the SRAM and power figures rest on typical-only macro views
   and zero-delay activity, as in 1.x;
