@@ -56,7 +56,10 @@ grade-faults`` saw every gate fail on its bad input. The whole run took
 3. Not run or open
 ==================
 
-- CI was not run in this clone. The landing run of CI gives its time.
+- CI was not run in this clone. On a second clean clone, of commit 2521431,
+  which adds this record's documents, ``.ci/run`` with an empty HOME
+  passed in 1,431 s (23 min 51 s) on an idle machine, with the three parts
+  side by side.
 - The equivalence checker on the placed 2.0 netlist again ended without a
   proof (exit 2), at 03:41 UTC and before its budget, with the message
   that it found no relation between the registers and that a named reset

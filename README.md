@@ -452,15 +452,9 @@ left to `make signoff`, because the routed flow and a sign-off run of
 minutes. `make ci` prints the logs of the layout part and the 2.0 part
 at the end.
 
-The 20-minute aim is not met. Run one after the other, the two parts took
-23 min 54 s on a clean clone of commit 20d58c4 while a 4-thread simulation
-job shared the machine (R38). Side by side they took 35 min 47 s on a
-clean clone of commit cd418bd while an rtl check of 30 minutes shared the
-machine (R39). Neither figure was taken
-on an idle machine, and 1.4 alone took 17 min 35 s (R36). The coverage and
-mutants checks of 2.0 were added after R39 and took 9 min 13 s together
-with the lock, design and bench checks, on a shared machine. The 1.x and
-layout parts took 18 min 36 s side by side, without the 2.0 part (R41).
+The 20-minute aim is not met. On an idle machine, `.ci/run` with an empty
+HOME took 23 min 51 s on a clean clone of commit 2521431, with all three
+parts passing (R43).
 
 Other targets:
 
